@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second set of cases came later from a reading of the plan alone. Each
+finding below has the case that broke the plan, what was changed, and the
+test or run that shows the change works. Test names are runs of the
+top-level testbench (``tb/runs.txt``) or flow runs recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With n = 8 and blowup 4 in natural order the successor of row i is
+       row i + 4, and a table indexed by row mod 4 gives the wrong zerofier,
+       because x^n - 1 is constant over a coset.
+     - serious
+     - Rows are sent coset by coset, the successor is the next row of the
+       same coset, the table is indexed by coset, and each coset's row 0 is
+       sent again after its last row.
+     - run ``blowup`` (b = 1, 4, 16 against the bench model); worked example
+       in the interface specification
+   * - R2
+     - With a one-row deal buffer the successor copy stalls the deal: about
+       42 cycles per lane-row at L = 8 against 34.
+     - serious
+     - Two-row (8-beat) deal buffer per lane, with credits kept in the
+       dealer.
+     - runs ``workload`` (L = 8) and ``lanes7`` (L = 7), figure
+       ``lane_cycles_per_row`` at most 34.0
+   * - R3
+     - Gather stages clocked from parked lanes' gated branches stop the
+       output when only lanes 0 and 1 are busy.
+     - serious
+     - The band trunk is gated only when the block is idle, the stages run
+       on occupancy gates, and a lane gate feeds only its lane.
+     - run ``partial`` completes with correct quotients
+   * - R4
+     - L = 6 and 1024 rows: padding in the short last round misdeals the
+       successor and the wrap row.
+     - serious
+     - The short round is dealt over m/8 lanes without padding, the wrap row
+       goes only to the lane holding row n - 1, and the deal carries own
+       and successor flags.
+     - run ``short_rounds`` (L = 1, 6 and 7 with a short last round)
+   * - R5
+     - The 256x128 macro has no write mask, so four 32-bit loads leave only
+       the last coefficient.
+     - serious
+     - The lane stages coefficients 0 to 2 and writes the word with
+       coefficient 3.
+     - run ``challenges`` with distinct random challenge powers
+   * - R6
+     - Parked lanes have no clock for loads, BIST or reset.
+     - serious
+     - A lane gate opens for a pending configuration write, for BIST and
+       through core reset plus the reset chain.
+     - runs ``bist_idle`` and ``resets``, and the four-state reset
+       simulation
+   * - R7
+     - Karatsuba with modular pre-adds gives negative integer terms, and an
+       unsigned accumulator wraps.
+     - serious
+     - Two's-complement accumulators, signed row-end reduction, and a term
+       limit of BASE_TERMS + 24 EXT_TERMS <= 582 with larger jobs refused.
+     - run ``limits``: every coefficient at p - 1 at the limit, and the
+       refusal above it
+   * - R8
+     - A lane sized from pre-scan synthesis misses 54% utilization, and a
+       fixed height breaks the 1.6:1 die.
+     - serious
+     - The lane is sized from the scanned netlist plus 15% and the outline
+       is solved for 1.6:1 for each LANES.
+     - floorplan check on the placed lane; outline ratio in the floorplan
+       script's derivation
+   * - R9
+     - Stage flops at the top clocked ahead of the lane's internal insertion
+       fail hold on about 2,500 lane inputs at FF.
+     - serious
+     - Stages are balanced against the lane's insertion delay from its
+       timing view, and lane ports get minimum delays.
+     - lane SDC minimum delays; flat timing at FF (not yet run)
+   * - R10
+     - With alternating bumps the top's drop is about 2.3% average against a
+       1.6% share.
+     - serious
+     - The IR limit is split lane 0.3%, top 2.1%, with a wide, dense M8/M9
+       mesh checked against the real bump map before routing.
+     - ``signoff ir`` at both levels (not yet run)
+   * - R11
+     - A lane gate that resets closed keeps the lane's synchronous reset
+       from landing.
+     - minor
+     - Folded into R6.
+     - as R6
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The number form of trace elements was not stated, and a Montgomery
+       multiply-add gives 6/2^32 + 4 instead of 10 for a = 2, b = 3, c = 4
+       in plain form.
+     - serious
+     - The interface fixes Montgomery form for trace elements and evaluator
+       constants, canonical form for challenge powers and the table, and
+       removes the factor 2^32 in the final Montgomery multiply by the
+       inverse zerofier.
+     - every bench run drives Montgomery-form rows and checks canonical
+       quotients; model cases in ``tests/cases``
+   * - S2
+     - The evaluator had no source of constants, so next_a - a - b or a
+       plain product cannot be compiled.
+     - serious
+     - A 16-entry constant store in each lane, loaded like the other
+       stores, selectable as operand b or c by two bits of the operation
+       word.
+     - bench programs that use constants 0, 1 and -1
+   * - S3
+     - A core reset while the gather token waits at an empty stage: the
+       stage's occupancy gate is closed and the root gate closes as the
+       sequencer returns to idle, so old state survives the reset.
+     - serious
+     - The root gate, every occupancy gate and every lane gate are held open
+       through core reset plus the reset chain, and the root gate also opens
+       for configuration writes and BIST.
+     - run ``resets`` (core reset in mid-job, then a full job)
