@@ -211,7 +211,9 @@ Registers
 AXI4-Lite, 12-bit byte addresses, 32-bit data, in the ``axil_clk`` domain.
 Only aligned full-word writes (``axil_wstrb`` = 4'b1111) act. Any other
 write, and any write or read of an address not in the table, is answered
-with SLVERR and has no effect (reads return 0). Reserved bits read 0.
+with SLVERR and has no effect (reads return 0). A write to a read-only
+register and a read of a write-only register are answered with OKAY, have no
+effect and read 0. Reserved bits read 0.
 
 ======  ==============  ======  ============================================
 offset  name            access  fields
@@ -317,11 +319,17 @@ reset           minimum length         what it clears
                                        neither DONE nor BIST_DONE), all rows
                                        and quotients in flight, lane error
                                        flags, ROWS_IN and QUOTIENTS_OUT
-``axil_rst_n``  8 ``axil_clk`` cycles  all registers, IRQ_STATUS and ``irq``;
-                                       a running job or BIST goes on, and
-                                       its DONE or BIST_DONE sets in the
-                                       fresh registers
+``axil_rst_n``  8 ``axil_clk`` cycles  the RW registers, DONE, ERROR,
+                                       BIST_DONE, BIST_RESULT, IRQ_STATUS
+                                       and ``irq``; a running job or BIST
+                                       goes on, and its DONE or BIST_DONE
+                                       sets in the fresh registers
 ==============  =====================  =====================================
+
+BUSY, BIST_BUSY, ROWS_IN and QUOTIENTS_OUT belong to the core side, so an
+AXI4-Lite reset alone leaves them as they are. A START, BIST or LOAD_DATA
+write that is still on its way to the core side when a core reset begins is
+answered but dropped.
 
 Core reset leaves the contents of the operation, challenge and constant
 stores undefined, so the host loads them again before the next job.
