@@ -1,0 +1,89 @@
+# cqe functional mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# axil_clk
+# The chip divides axil_clk by two from the source of core_clk and aligns its
+# rising edges with every other core_clk edge at our pins. Its divider is
+# outside the block, so there is no pin here to hang a generated clock on.
+# We declare it as a second clock on the same time base instead and put it in
+# no clock group: the timer then treats the two as synchronous and checks every
+# transfer between them at the nearest pair of edges, 941 ps apart.
+create_clock -name axil_clk -period 1882 -waveform {0 941} [get_ports axil_clk]
+set_clock_uncertainty -setup 30 [get_clocks axil_clk]
+set_clock_uncertainty -hold 8 [get_clocks axil_clk]
+
+# Mode
+# Functional mode holds test_mode low, so the scan clock muxes pass core_clk
+# and axil_clk.
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off also holds scan_en low, so that every clock gate follows its own
+# enable and every scan flop takes its functional input. The flow leaves
+# scan_en free, so that the chains' shift paths, timed here at core_clk, get
+# hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set axil_edge [at_mean_arrival axil_clk]
+
+# Trace input, from the NTT engine across the die
+set trace_inputs [get_ports {trace_tdata[*] trace_tvalid trace_tlast}]
+set_input_delay {*}$core_edge -max 470 $trace_inputs
+set_input_delay {*}$core_edge -min 0 $trace_inputs
+set_output_delay {*}$core_edge -max 470 [get_ports trace_tready]
+set_output_delay {*}$core_edge -min 0 [get_ports trace_tready]
+
+# Quotient output, to the adjacent hash engine
+set quotient_outputs [get_ports {quot_tdata[*] quot_tvalid quot_tlast}]
+set_output_delay {*}$core_edge -max 376 $quotient_outputs
+set_output_delay {*}$core_edge -min 0 $quotient_outputs
+set_input_delay {*}$core_edge -max 376 [get_ports quot_tready]
+set_input_delay {*}$core_edge -min 0 [get_ports quot_tready]
+
+# AXI4-Lite and interrupt
+set axil_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
+                             axil_bready axil_araddr[*] axil_arvalid axil_rready}]
+set axil_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+                             axil_rdata[*] axil_rresp[*] axil_rvalid irq}]
+set_input_delay {*}$axil_edge -max 850 $axil_inputs
+set_input_delay {*}$axil_edge -min 0 $axil_inputs
+set_output_delay {*}$axil_edge -max 850 $axil_outputs
+set_output_delay {*}$axil_edge -min 0 $axil_outputs
+
+# Resets
+# Both resets are asserted asynchronously and reach only the clear pins of
+# their synchronizers, so they get a bound and no hold check.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay {*}$axil_edge 0 [get_ports axil_rst_n]
+set_max_delay 1882 -ignore_clock_latency -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]
+
+# Test ports
+# scan_clk is idle in this mode and reaches only the deselected inputs of the
+# scan clock muxes. test_mode and scan_en are static. The chains hold still,
+# so scan_in and scan_out simply keep half the period on each side.
+set_input_delay {*}$core_edge 0 [get_ports {scan_clk test_mode scan_en}]
+set_input_delay {*}$core_edge -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

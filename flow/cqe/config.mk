@@ -1,0 +1,86 @@
+# cqe top on asap7, read by OpenROAD-flow-scripts from flow/cqe/top.mk
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW = $(PROJECT_DIR)/flow/cqe
+COMMON_FLOW = $(PROJECT_DIR)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = cqe
+export DESIGN_NICKNAME = cqe
+
+# Design
+# The lanes come in as hardened blocks from their abstract and timing views,
+# so the lane RTL is not read here.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cqe.func.sdc
+export CQE_FUNC_SDC = $(PROJECT_DIR)/constraints/cqe.func.sdc
+export CQE_SHIFT_SDC = $(PROJECT_DIR)/constraints/cqe.shift.sdc
+export CQE_COMMON_FLOW = $(COMMON_FLOW)
+export CQE_TOP_FLOW = $(TOP_FLOW)
+
+# Lane views
+LANE_VIEWS ?= $(PROJECT_DIR)/views
+export CQE_LANE_LEF ?= $(LANE_VIEWS)/cqe_lane.lef
+export CQE_LANE_LIB_SLOW ?= $(LANE_VIEWS)/cqe_lane_slow.lib
+export CQE_LANE_LIB_FAST ?= $(LANE_VIEWS)/cqe_lane_fast.lib
+export ADDITIONAL_LEFS = $(CQE_LANE_LEF)
+
+# Libraries and corners
+# As in the lane, LVT gives the flops and clock buffers and SLVT is left to
+# repair. The RVT buffers are read only because the port drivers are
+# BUFx2_ASAP7_75t_R; top.mk bars every RVT cell from use.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+PORT_DRIVER_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+PORT_DRIVER_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(CQE_LANE_LIB_SLOW) $(PORT_DRIVER_SLOW)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CQE_LANE_LIB_SLOW) $(PORT_DRIVER_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CQE_LANE_LIB_FAST) $(PORT_DRIVER_FAST)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIER_SEPARATOR = /
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CQE_CLOCK_GATE = ICGx1_ASAP7_75t_L
+
+# Floorplan
+# outline.tcl solves the die from the lane's abstract, floorplan.tcl places
+# the lanes, the keep-out and the pins.
+export CQE_LANES = 8
+export CQE_LANE_CHANNEL = 12
+export CQE_EDGE_MARGIN = 3.024
+export CQE_DIE_RATIO = 1.6
+export CQE_KEEPOUT = 40
+export CQE_AXIL_CHANNEL = 1
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
+export CQE_BUMP_PITCH = 50
+export CQE_BUMP_SIZE = 16
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+# Routability-driven placement is off. Its estimate counts the tiles over the
+# lanes, where only M7 is free, and on a trial it stayed at 34% of tiles
+# overflowed through 17 rounds without converging. Congestion is judged at
+# global route instead.
+export PLACE_DENSITY = 0.40
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
