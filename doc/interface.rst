@@ -111,16 +111,18 @@ The quotient of row i of coset k is
 
     Q(k, i) = zinv[k] * sum over terms t of C_t(row i, row i + 1) * alpha_t
 
-where C_t is the t-th value that the program emits (see Programs) and
-alpha_t is word t of the challenge store.
+where C_t is the t-th value that the program emits (see Programs), taken
+in plain form (the emitted Montgomery-form word times R^-1), and alpha_t is
+word t of the challenge store.
 
 Inverse zerofier
 ----------------
 
-On coset k the evaluation points are x = s * w^k * g^j, with s the coset
-shift (``COSET_SHIFT``), w the primitive b-th root of unity given in
-``BLOWUP_ROOT`` and g the n-th root that generates the trace domain. The
-zerofier x^n - 1 is therefore constant over a coset:
+The evaluation domain is s * <h>, with s the coset shift (``COSET_SHIFT``)
+and h a primitive (n * b)-th root of unity. Coset k holds the points
+x = s * h^k * g^j, where g = h^b generates the trace domain. With
+w = h^n, a primitive b-th root of unity given in ``BLOWUP_ROOT``, the
+zerofier x^n - 1 is constant over a coset:
 
     Z(k) = s^n * w^k - 1,  zinv[k] = Z(k)^-1
 
@@ -262,7 +264,8 @@ code  name       cause
 
 Codes 1 to 3 refuse the job: ERROR sets, BUSY falls and no beat is
 accepted. Codes 4 and 5 set ERROR while the job runs on to its end. Only the
-first error of a job is kept in ERROR_CODE. A job ends when its b * n
+first error of a job is kept in ERROR_CODE, and when several are found at
+once the lowest code is kept. A job ends when its b * n
 quotients have been sent. BUSY then falls and DONE sets. The CQE accepts
 trace beats only while BUSY is set, after the inverse-zerofier table is
 built, and only the job's 4b(n + 1) beats. Beats beyond them wait.
