@@ -1,0 +1,30 @@
+include = "signoff/cqe_lane.limits.toml"
+design = "designs/cqe_lane.json"
+
+[files]
+synth = "build/lane/results/asap7/cqe_lane/base/1_2_yosys.v"
+odb = "build/lane/results/asap7/cqe_lane/base/6_final.odb"
+gds = "build/lane/results/asap7/cqe_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cqe_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cqe_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
