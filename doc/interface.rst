@@ -349,7 +349,7 @@ response, and one accepted before a ``core_rst_n`` alone is completed.
 Ports
 -----
 
-Top (``cqe``), ``LANES`` = 8:
+Top (``cqe``), ``LANES`` = 6:
 
 ==========================  =====  ===========  ===================================
 port                        dir    clock        meaning
@@ -362,8 +362,8 @@ port                        dir    clock        meaning
 ``axil_rst_n``              in     async        AXI4-Lite reset, active low
 ``test_mode``               in     static       1 in scan shift
 ``scan_en``                 in     ``scan_clk`` scan shift enable
-``scan_in[35:0]``           in     ``scan_clk`` chains 0-3 top, 4l+4 to 4l+7 lane l
-``scan_out[35:0]``          out    ``scan_clk``
+``scan_in[27:0]``           in     ``scan_clk`` chains 0-3 top, 4l+4 to 4l+7 lane l
+``scan_out[27:0]``          out    ``scan_clk``
 ``trace_tdata[255:0]``      in     core_clk     AXI4-Stream row beats
 ``trace_tvalid``            in     core_clk
 ``trace_tlast``             in     core_clk     last beat of a coset

@@ -54,7 +54,7 @@ export CQE_CLOCK_GATE = ICGx1_ASAP7_75t_L
 # Floorplan
 # outline.tcl solves the die from the lane's abstract, floorplan.tcl places
 # the lanes, the keep-out and the pins.
-export CQE_LANES = 8
+export CQE_LANES = 6
 export CQE_LANE_CHANNEL = 12
 export CQE_EDGE_MARGIN = 3.024
 export CQE_DIE_RATIO = 1.6

@@ -44,7 +44,7 @@ export CQE_CLOCK_GATE = ICGx1_ASAP7_75t_L
 # floorplan.tcl solves DIE_AREA and CORE_AREA from the scanned netlist.
 export CQE_UTILIZATION = 54
 export CQE_GROWTH = 1.15
-export CQE_LANES = 8
+export CQE_LANES = 6
 export CQE_LANE_CHANNEL = 12
 export CQE_TOP_BAND = 60
 export CQE_DIE_RATIO = 1.6

@@ -2,7 +2,7 @@
 // sequencer, registers, clock control and the lane partitions
 
 module cqe #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic               core_clk,
   input  logic               axil_clk,
