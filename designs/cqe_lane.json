@@ -8,12 +8,12 @@
     "rtl/common/mont_mac.sv",
     "rtl/lane/cqe_lane.sv",
     "rtl/lane/ext_accumulator.sv",
-    "rtl/lane/ext_issue.sv",
     "rtl/lane/ext_modular_add.sv",
     "rtl/lane/ext_multiplier.sv",
     "rtl/lane/ext_operands.sv",
     "rtl/lane/ext_reduce.sv",
     "rtl/lane/ext_row_compressor.sv",
+    "rtl/lane/ext_sequencer.sv",
     "rtl/lane/ext_weights.sv",
     "rtl/lane/lane_bist.sv",
     "rtl/lane/lane_cfg.sv",
