@@ -105,8 +105,8 @@ def short_round(rng):
 
 
 def blowup_extension(rng):
-    """Four cosets of 128 rows over all eight lanes, with extension terms."""
-    job = model.Job(log_n=7, log_b=2, active_lanes=8, program_length=44, base_terms=5,
+    """Four cosets of 128 rows over six lanes, with a short round and extension terms."""
+    job = model.Job(log_n=7, log_b=2, active_lanes=6, program_length=44, base_terms=5,
                     extension_terms=3, coset_shift=model.GENERATOR, blowup_root=model.root_of_unity(4))
     constants = [residue(rng) for _ in range(model.REGISTERS)]
     trace = random_trace(rng, job)
