@@ -5,8 +5,10 @@ NUM_CORES ?= 8
 BUILD ?= build
 
 .PHONY: all ci lane-gpl lane-synth lane-floorplan lane-place lane-figures lane-check-faults lane-clean FORCE
+.PHONY: lane-detail lane-cts lane-route lane-gds lane-views lane-final lane-picture
 all: lane-gpl
-ci: lane-gpl lane-check-faults
+ci:
+	scripts/ci
 
 # Lane partition
 LANE_WORK = $(CURDIR)/$(BUILD)/lane
@@ -100,8 +102,86 @@ lane-check-faults: lane-place
 	  echo "fault $$fault: caught"; \
 	done
 
+# Detailed placement to the hand-off views
+# These stages read finish.mk, which includes config.mk, so that their
+# settings leave the stages up to global placement alone.
+LANE_FINISH_CONFIG = flow/cqe_lane/finish.mk
+LANE_FINISH_SETTINGS = $(subst $(CURDIR)/$(LANE_CONFIG),$(CURDIR)/$(LANE_FINISH_CONFIG),$(LANE_SETTINGS))
+ORFS_LANE_FINISH = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(LANE_FINISH_SETTINGS)
+LANE_FINISH_INPUTS = $(LANE_STAMPS)/settings $(LANE_CONFIG) $(LANE_FINISH_CONFIG) \
+  flow/cqe_lane/timing.tcl flow/cqe_lane/parasitics.tcl $(LANE_COMMON)
+
+# Repair on the legal placement
+$(LANE_STAMPS)/detail: $(LANE_RESULTS)/3_3_place_gp.odb FORCE
+	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_RESULTS)/3_3_place_gp.odb flow/cqe_lane/place_repair.tcl
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/detail
+	$(ORFS_LANE_FINISH) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	scripts/check_log $(addprefix $(LANE_LOGS)/,3_4_place_resized.log 3_5_place_dp.log)
+
+# Clock tree, with the SDC read again and repair after it
+$(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
+	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_RESULTS)/3_place.odb $(LANE_SDC) \
+	  flow/cqe_lane/cts_pre.tcl flow/cqe_lane/cts_post.tcl
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
+	$(ORFS_LANE_FINISH) do-4_1_cts do-4_cts
+	scripts/check_log $(LANE_LOGS)/4_1_cts.log
+
+# Global route, detailed route and fill cells
+$(LANE_STAMPS)/route: $(LANE_RESULTS)/4_cts.odb FORCE
+	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_RESULTS)/4_cts.odb flow/cqe_lane/route_check.tcl
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route
+	$(ORFS_LANE_FINISH) do-5_1_grt
+	scripts/check_log $(LANE_LOGS)/5_1_grt.log
+	$(ORFS_LANE_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, parasitics and GDS
+$(LANE_STAMPS)/gds: $(LANE_RESULTS)/5_route.odb FORCE
+	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_RESULTS)/5_route.odb
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/gds
+	$(ORFS_LANE_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views, each timing view in a session with its corner alone
+LANE_VIEWS = $(LANE_WORK)/views
+LANE_CORNERS = slow typical fast
+
+$(LANE_STAMPS)/views: $(LANE_RESULTS)/6_final.gds FORCE
+	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_RESULTS)/6_final.gds flow/cqe_lane/views.tcl
+
+$(LANE_VIEWS)/cqe_lane.lef: $(LANE_STAMPS)/views
+	mkdir -p $(LANE_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+	  $(ORFS_LANE_FINISH) RUN_SCRIPT=$(CURDIR)/flow/cqe_lane/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(LANE_VIEWS) run || exit 1; \
+	done
+	scripts/check_log $(foreach corner,$(LANE_CORNERS),$(LANE_LOGS)/7_views_$(corner).log)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/cqe_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/cqe_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/cqe_lane.spef
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/cqe_lane.sdc
+
+lane-detail: $(LANE_RESULTS)/3_place.odb
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-gds: $(LANE_RESULTS)/6_final.gds
+lane-views: $(LANE_VIEWS)/cqe_lane.lef
+
+lane-final: lane-gds lane-views
+	@$(MAKE) --no-print-directory lane-figures
+	@ls $(LANE_VIEWS)
+
+# Layout picture for the documents
+lane-picture: $(LANE_RESULTS)/6_final.gds
+	mkdir -p doc/figures
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=doc/figures/lane.png -rd height=900 -r scripts/lane_picture.py
+
 lane-clean:
-	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects $(LANE_STAMPS)
+	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects $(LANE_STAMPS) \
+	  $(LANE_VIEWS)
 
 FORCE:
 

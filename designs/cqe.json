@@ -81,7 +81,9 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/blowup_extension",
+      "tests/cases/extension_limit",
+      "tests/cases/short_round"
     ],
     "seconds": 40,
     "plusargs": [
@@ -89,9 +91,9 @@
       "+test=partial",
       "+test=idle",
       "+test=blowup",
-      "+test=lanes7",
+      "+test=fewer_lanes",
       "+test=short",
-      "+test=challenges",
+      "+test=challenges +cases=blowup_extension,extension_limit,short_round",
       "+test=bist",
       "+test=limits",
       "+test=backpressure",
