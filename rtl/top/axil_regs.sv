@@ -250,6 +250,7 @@ module axil_regs #(
   logic                 error_seen;
   logic                 bist_seen;
   logic                 done_arrives;
+  logic                 status_busy;
   logic                 error_arrives;
   logic                 bist_arrives;
   logic [2:0]           irq_set;
@@ -318,16 +319,26 @@ module axil_regs #(
   end
 
   // job and BIST results
-  assign done_arrives = done_event != done_seen && core_rst_sync_n && !reset;
-  assign error_arrives = error_event != error_seen && core_rst_sync_n && !reset;
-  assign bist_arrives = bist_event != bist_seen && core_rst_sync_n && !reset;
+  // BUSY reads high until the job's done or error toggle has landed, so a
+  // STATUS read never sees BUSY and DONE both low at the end of a job.
+  assign status_busy = core_busy || done_event != done_seen || error_event != error_seen;
+
+  assign done_arrives = done_event != done_seen && core_rst_sync_n && rst_sync_n;
+  assign error_arrives = error_event != error_seen && core_rst_sync_n && rst_sync_n;
+  assign bist_arrives = bist_event != bist_seen && core_rst_sync_n && rst_sync_n;
 
   // A core reset clears the event toggles, so they are followed without
   // effect for as long as it lasts. During a reset of this domain alone they
   // are held instead, and an event that comes in meanwhile lands in the
   // fresh registers.
+  //
+  // The toggles, the result flags and IRQ_STATUS take their reset from the
+  // synchronizer output, not from the registered reset a cycle behind it.
+  // With the lag, an event taken in the first cycle of the reset was wiped
+  // at the next edge, and after the release the first read could show BUSY
+  // low before DONE had set.
   always_ff @(posedge clk) begin
-    if (!core_rst_sync_n || !reset) begin
+    if (!core_rst_sync_n || rst_sync_n) begin
       done_seen <= done_event;
       error_seen <= error_event;
       bist_seen <= bist_event;
@@ -335,7 +346,7 @@ module axil_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_sync_n) begin
       done <= 1'b0;
       error <= 1'b0;
       job_error_code <= '0;
@@ -373,7 +384,7 @@ module axil_regs #(
   assign irq_clear = write_effect && write_word == IRQ_STATUS ? write_data[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_sync_n) begin
       irq_status <= '0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
@@ -399,7 +410,7 @@ module axil_regs #(
       ID: read_value = ID_VALUE;
       CTRL: read_value = '0;
       STATUS: read_value = {20'd0, job_error_code, 2'b00, |bist_fail, bist_done,
-                            core_bist_busy, error, done, core_busy};
+                            core_bist_busy, error, done, status_busy};
       IRQ_ENABLE: read_value = {29'd0, irq_enable};
       IRQ_STATUS: read_value = {29'd0, irq_status};
       BIST_RESULT: read_value = 32'(bist_fail);
