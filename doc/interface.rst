@@ -189,7 +189,11 @@ Term numbers t count base and extension terms together, from 0 in each row,
 in the order in which each term completes. A row's cost in the lane's two
 multipliers is 2 cycles a base term, 5 cycles an extension term and 2
 cycles for the quotient multiply, so with only base terms a lane retires one
-quotient every 2K + 2 cycles.
+quotient every 2K + 2 cycles. The evaluator runs one word a cycle and may run
+up to 8 terms ahead of the multipliers. So a program of at most 2K + 2 words
+keeps that rate as long as its emissions never bunch more than 8 terms ahead
+of the multipliers. Beyond that the evaluator waits, and the row takes
+longer.
 
 Term limits. The lane accumulates each coefficient of the row sum in a
 72-bit two's-complement accumulator. A base term adds at most

@@ -58,8 +58,10 @@ module cqe_lane (
   logic [11:0]  cfg_addr_in;
   logic [31:0]  cfg_data_in;
 
+  // These take the reset from the pin, not from rst_n, so that a transfer in
+  // the first cycle after core_rst_n rises is kept.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       deal_valid_in <= 1'b0;
       gath_ready_in <= 1'b0;
       cfg_valid_in <= 1'b0;

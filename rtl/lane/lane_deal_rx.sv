@@ -1,4 +1,4 @@
-// Deal buffer: two rows of beats, drained one 64-bit word a cycle
+// Deal buffer of two rows, drained one 64-bit word a cycle
 
 module lane_deal_rx (
   input  logic         clk,

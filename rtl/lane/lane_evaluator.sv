@@ -1,9 +1,9 @@
-// Constraint evaluator. It runs the stored program once per row over a block
-// in the trace window, one operation word a cycle with no gaps inside a row,
-// so that the slot timing of loads (visible 3 words later) and multiply-add
-// results (8 words later) falls out of fixed pipeline positions: operands are
-// read in stage 3, loads write in stage 5 and results in stage 10. When the
-// term queue fills, every stage holds at once, so the program never sees it.
+// Constraint evaluator. It runs the stored program once for each row of a
+// block in the trace window, one operation word a cycle and without gaps
+// inside a row. The slot timing of the program then follows from fixed
+// stages, since operands are read in stage 3, loads write the register file
+// in stage 5 and multiply-add results in stage 10. When the term queue is
+// full every stage holds at once, and the program cannot tell.
 
 module lane_evaluator (
   input  logic            clk,
@@ -69,7 +69,7 @@ module lane_evaluator (
 
   logic [10:1] valid;
 
-  // stage 0: fetch
+  // stage 0 fetch
   logic [7:0] pc;
   logic [2:0] row;
   logic       eval_bank;
@@ -150,7 +150,7 @@ module lane_evaluator (
 
   assign program_word = program_issued ? program_read_data[29:0] : program_shadow;
 
-  // stage 1: operation word
+  // stage 1 operation word
   logic [29:0] op_2;
   logic [2:0]  row_2;
   logic        bank_2;
@@ -171,7 +171,7 @@ module lane_evaluator (
     end
   end
 
-  // stage 2: decode
+  // stage 2 decode
   logic [3:0] op_rd;
   logic [3:0] op_ra;
   logic [3:0] op_rb;
@@ -247,7 +247,7 @@ module lane_evaluator (
     end
   end
 
-  // stage 3: operand read, trace read
+  // stage 3 operand and trace reads
   logic [30:0] operand_a;
   logic [30:0] operand_b;
   logic [30:0] operand_c;
@@ -292,7 +292,7 @@ module lane_evaluator (
     end
   end
 
-  // stage 4: multiply-add issue, trace word
+  // stage 4 multiply-add issue, trace word
   logic        trace_issued;
   logic [61:0] trace_shadow;
   logic [61:0] trace_word;
@@ -344,7 +344,7 @@ module lane_evaluator (
     end
   end
 
-  // stages 5 to 10: result tail
+  // stages 5 to 10 result tail
   logic [10:5][3:0] rd_tail;
   logic [10:5]      mac_write_tail;
   logic [10:5]      emit_base_tail;
@@ -401,7 +401,7 @@ module lane_evaluator (
     end
   end
 
-  // register writes: loads in stage 5, results in stage 10
+  // register writes
   logic [30:0] result_10;
   logic        mac_write_10;
   logic        load_write_5;
@@ -410,7 +410,7 @@ module lane_evaluator (
   assign mac_write_10 = advance && valid[10] && mac_write_tail[10];
   assign load_write_5 = advance && valid[5] && load_5;
 
-  // A result and a load landing on one register in the same slot: the
+  // When a result and a load land on one register in the same slot, the
   // result is kept.
   for (genvar i = 0; i < 16; i++) begin : g_register
     always_ff @(posedge clk) begin
@@ -422,7 +422,7 @@ module lane_evaluator (
     end
   end
 
-  // stage 10: terms and row ends
+  // stage 10 terms and row ends
   logic [1:0]  coefficient;
   logic [30:0] coefficients [3];
   logic [8:0]  base_count;
@@ -488,7 +488,6 @@ module lane_evaluator (
   logic queue_holding;
 
   assign push = emit_step && (base_term || ext_term || row_end);
-  assign zinv_index = coset_tail[10];
 
   lane_term_queue u_queue (
     .clk           (clk),
@@ -499,18 +498,20 @@ module lane_evaluator (
     .push_row_end  (row_end),
     .push_value    (ext_term ? {result_10, coefficients[2], coefficients[1], coefficients[0]} : {93'd0, result_10}),
     .push_alpha    (term_number),
-    .push_zinv     (zinv_value),
+    .push_coset    (coset_tail[10]),
     .full          (queue_full),
     .item_valid    (item_valid),
     .item_ready    (item_ready),
     .item_kind     (item_kind),
     .item_value    (item_value),
     .item_alpha    (item_alpha),
-    .item_zinv     (item_zinv),
+    .item_coset    (zinv_index),
     .quotient_room (quotient_room),
     .row_end_sent  (row_end_sent),
     .holding       (queue_holding)
   );
+
+  assign item_zinv = zinv_value;
 
   assign holding = |valid || queue_holding;
 

@@ -1,7 +1,7 @@
 // Term queue between the evaluator and the extension unit. An entry holds a
-// term, a row end, or a term followed by its row end; the term goes out
-// first. A row end goes out only when the gather queue has room for its
-// quotient, because the extension unit cannot be stopped once it has one.
+// term, a row end, or a term with the row end that follows it, and the term
+// goes out first. A row end goes out only when the gather queue has room for
+// its quotient, because the extension unit cannot be stopped once it has one.
 
 module lane_term_queue (
   input  logic         clk,
@@ -14,7 +14,7 @@ module lane_term_queue (
   input  logic         push_row_end,
   input  logic [123:0] push_value,
   input  logic [7:0]   push_alpha,
-  input  logic [30:0]  push_zinv,
+  input  logic [3:0]   push_coset,
   output logic         full,
 
   // extension unit side
@@ -23,7 +23,7 @@ module lane_term_queue (
   output logic [1:0]   item_kind,
   output logic [123:0] item_value,
   output logic [7:0]   item_alpha,
-  output logic [30:0]  item_zinv,
+  output logic [3:0]   item_coset,
 
   // gather room
   input  logic         quotient_room,
@@ -31,29 +31,30 @@ module lane_term_queue (
   output logic         holding
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
+  localparam int POINTER = $clog2(DEPTH);
 
   logic [DEPTH-1:0] term;
   logic [DEPTH-1:0] ext;
   logic [DEPTH-1:0] row_end;
   logic [123:0] value [DEPTH];
   logic [7:0] alpha [DEPTH];
-  logic [30:0] zinv [DEPTH];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] count;
+  logic [3:0] coset [DEPTH];
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER:0] count;
   logic term_sent;
 
   // storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && write_pointer == i) begin
+      if (push && write_pointer == POINTER'(i)) begin
         term[i] <= push_term;
         ext[i] <= push_ext;
         row_end[i] <= push_row_end;
         value[i] <= push_value;
         alpha[i] <= push_alpha;
-        zinv[i] <= push_zinv;
+        coset[i] <= push_coset;
       end
     end
   end
@@ -64,19 +65,19 @@ module lane_term_queue (
   logic pop;
 
   assign term_part = term[read_pointer] && !term_sent;
-  assign item_valid = count != 3'd0 && (term_part || quotient_room);
+  assign item_valid = count != '0 && (term_part || quotient_room);
   assign item_kind = term_part ? {1'b0, ext[read_pointer]} : 2'd2;
   assign item_value = value[read_pointer];
   assign item_alpha = alpha[read_pointer];
-  assign item_zinv = zinv[read_pointer];
+  assign item_coset = coset[read_pointer];
   assign accept = item_valid && item_ready;
   assign pop = accept && !(term_part && row_end[read_pointer]);
   assign row_end_sent = accept && !term_part;
 
   // pointers
-  logic [2:0] count_next;
+  logic [POINTER:0] count_next;
 
-  assign count_next = count + {2'd0, push} - {2'd0, pop};
+  assign count_next = count + (POINTER+1)'(push) - (POINTER+1)'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,13 +88,13 @@ module lane_term_queue (
       term_sent <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       count <= count_next;
-      full <= count_next == 3'(DEPTH);
+      full <= count_next == (POINTER+1)'(DEPTH);
       if (pop) begin
         term_sent <= 1'b0;
       end else if (accept) begin
@@ -102,6 +103,6 @@ module lane_term_queue (
     end
   end
 
-  assign holding = count != 3'd0;
+  assign holding = count != '0;
 
 endmodule

@@ -1,23 +1,23 @@
 // Operation store macro with the BIST port muxed in front
 
 module sram_program (
-  input  logic         clk,
-  input  logic         enable,
-  input  logic         write,
-  input  logic [7:0]   address,
-  input  logic [31:0] write_data,
-  output logic [31:0] read_data,
-  input  logic         bist_active,
-  input  logic         bist_enable,
-  input  logic         bist_write,
-  input  logic [7:0]   bist_address,
-  input  logic [31:0] bist_write_data
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]    address,
+  input  logic [31:0]   write_data,
+  output logic [31:0]   read_data,
+  input  logic          bist_active,
+  input  logic          bist_enable,
+  input  logic          bist_write,
+  input  logic [7:0]    bist_address,
+  input  logic [31:0]   bist_write_data
 );
 
-  logic         ram_enable;
-  logic         ram_write;
-  logic [7:0]   ram_address;
-  logic [31:0] ram_write_data;
+  logic          ram_enable;
+  logic          ram_write;
+  logic [7:0]    ram_address;
+  logic [31:0]   ram_write_data;
 
   assign ram_enable = bist_active ? bist_enable : enable;
   assign ram_write = bist_active ? bist_write : write;
