@@ -83,7 +83,8 @@
     "data": [
       "tests/cases/blowup_extension",
       "tests/cases/extension_limit",
-      "tests/cases/short_round"
+      "tests/cases/short_round",
+      "tests/cases/transition"
     ],
     "seconds": 40,
     "plusargs": [
@@ -93,7 +94,7 @@
       "+test=blowup",
       "+test=fewer_lanes",
       "+test=short",
-      "+test=challenges +cases=blowup_extension,extension_limit,short_round",
+      "+test=challenges +cases=blowup_extension,extension_limit,short_round,transition",
       "+test=bist",
       "+test=limits",
       "+test=backpressure",

@@ -66,7 +66,8 @@
     "data": [
       "tests/cases/blowup_extension",
       "tests/cases/extension_limit",
-      "tests/cases/short_round"
+      "tests/cases/short_round",
+      "tests/cases/transition"
     ],
     "seconds": 40,
     "instance": "dut.gen_lane[0].u_lane",
@@ -77,7 +78,7 @@
       "+test=blowup",
       "+test=fewer_lanes",
       "+test=short",
-      "+test=challenges +cases=blowup_extension,extension_limit,short_round",
+      "+test=challenges +cases=blowup_extension,extension_limit,short_round,transition",
       "+test=bist",
       "+test=limits",
       "+test=backpressure",

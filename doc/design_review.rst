@@ -36,8 +36,8 @@ First review
      - serious
      - Two-row (8-beat) deal buffer per lane, with credits kept in the
        dealer.
-     - runs ``workload`` (L = 8) and ``lanes7`` (L = 7), figure
-       ``lane_cycles_per_row`` at most 34.0
+     - runs ``workload`` (all 6 lanes) and ``fewer_lanes`` (5 lanes), each
+       34.000 lane cycles per row against a bar of 34.0
    * - R3
      - Gather stages clocked from parked lanes' gated branches stop the
        output when only lanes 0 and 1 are busy.
@@ -52,7 +52,8 @@ First review
      - The short round is dealt over m/8 lanes without padding, the wrap row
        goes only to the lane holding row n - 1, and the deal carries own
        and successor flags.
-     - run ``short_rounds`` (L = 1, 6 and 7 with a short last round)
+     - run ``short`` (1, 3, 5 and 6 lanes, with short last rounds and
+       wrap rows)
    * - R5
      - The 256x128 macro has no write mask, so four 32-bit loads leave only
        the last coefficient.
@@ -65,8 +66,8 @@ First review
      - serious
      - A lane gate opens for a pending configuration write, for BIST and
        through core reset plus the reset chain.
-     - runs ``bist_idle`` and ``resets``, and the four-state reset
-       simulation
+     - runs ``bist`` (loads and BIST from idle) and ``resets``, and
+       ``scripts/reset_xcheck``
    * - R7
      - Karatsuba with modular pre-adds gives negative integer terms, and an
        unsigned accumulator wraps.
@@ -125,8 +126,9 @@ Second review
        constants, canonical form for challenge powers and the table, and
        removes the factor 2^32 in the final Montgomery multiply by the
        inverse zerofier.
-     - every bench run drives Montgomery-form rows and checks canonical
-       quotients; model cases in ``tests/cases``
+     - model case ``transition`` in run ``challenges``: a product
+       constraint next_c - a * b on a trace that satisfies it gives zero
+       quotients only when rows are read in Montgomery form
    * - S2
      - The evaluator had no source of constants, so next_a - a - b or a
        plain product cannot be compiled.
@@ -134,7 +136,9 @@ Second review
      - A 16-entry constant store in each lane, loaded like the other
        stores, selectable as operand b or c by two bits of the operation
        word.
-     - bench programs that use constants 0, 1 and -1
+     - model case ``transition`` in run ``challenges`` (next_a - b,
+       next_b - a - b and next_c - a * b with constants 1, -1 and 0), and
+       random constant operands in every run
    * - S3
      - A core reset while the gather token waits at an empty stage: the
        stage's occupancy gate is closed and the root gate closes as the

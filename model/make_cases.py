@@ -146,10 +146,46 @@ def extension_limit(rng):
     return job, program, constants, challenges, trace
 
 
+def transition(rng):
+    """A compiled transition constraint set on a trace that satisfies it:
+    a' = b, b' = a + b and c' = a * b, written as next_a - b, next_b - a - b
+    and next_c - a * b with the constants 1, -1 and 0 from the constant store.
+    Every quotient is zero but that of row n - 1, whose successor is the wrap
+    row. The product term only vanishes if rows and constants are read in
+    Montgomery form."""
+    job = model.Job(log_n=5, log_b=1, active_lanes=2, program_length=16, base_terms=3,
+                    extension_terms=0, coset_shift=model.GENERATOR, blowup_root=model.root_of_unity(2))
+    one = model.to_montgomery(1)
+    constants = [one, PRIME - one, 0] + [residue(rng) for _ in range(13)]
+
+    trace = random_trace(rng, job)
+    for coset in trace:
+        for row in range(1, job.rows):
+            a, b, c = coset[row - 1][0:3]
+            coset[row][0:3] = [b, (a + b) % PRIME, model.multiply_add(a, b, 0)]
+
+    # registers: r0 a, r1 b, r2 c, r4 next_a, r5 next_b, r6 next_c
+    nop = Operation().encode()
+    program = [Operation(load=1, load_word=0, load_pair=0).encode(),
+               Operation(load=1, load_word=1, load_pair=1).encode(),
+               Operation(load=1, load_succ=1, load_word=0, load_pair=2).encode(),
+               Operation(load=1, load_succ=1, load_word=1, load_pair=3).encode(),
+               nop,
+               Operation(rd=8, ra=1, rb=1, rc=4, b_const=1, mac=1, emit=model.EMIT_BASE).encode(),
+               Operation(rd=9, ra=0, rb=1, rc=5, b_const=1, mac=1).encode(),
+               Operation(rd=10, ra=0, rb=1, rc=2, c_const=1, mac=1).encode(),
+               nop, nop, nop, nop, nop, nop,
+               Operation(rd=12, ra=9, rb=1, rc=1, b_const=1, mac=1, emit=model.EMIT_BASE).encode(),
+               Operation(rd=13, ra=10, rb=1, rc=6, b_const=1, mac=1, emit=model.EMIT_BASE).encode()]
+    challenges = [tuple(residue(rng) for _ in range(4)) for _ in range(job.base_terms)]
+    return job, program, constants, challenges, trace
+
+
 CASES = {
     "short_round": (short_round, 101),
     "blowup_extension": (blowup_extension, 102),
     "extension_limit": (extension_limit, 103),
+    "transition": (transition, 104),
 }
 
 

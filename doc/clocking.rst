@@ -1,0 +1,98 @@
+Clock gating and memory enables
+===============================
+
+The CQE stops every clock that has no work, at three levels: the root of the
+band trunk, each lane's tap, and each register group inside the units. Every
+gate is the kit's integrated clock gate (ICG), whose latch is transparent
+while the clock is low, and its test enable (SE) is ``scan_en``, so every
+gate is open during scan shift. This note lists the gates, what opens them,
+and how the SRAMs are enabled, for the chip team's power and test planning.
+
+Gates at the top
+----------------
+
+All gates of the top are instances of ``clock_gate`` in
+``rtl/top/clock_ctrl.sv``. The two scan clock muxes come first, so that in
+``shift`` mode ``scan_clk`` reaches every gate below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - gate
+     - feeds
+     - opens when
+   * - scan muxes (core, AXI4-Lite)
+     - both roots
+     - ``test_mode`` selects ``scan_clk``; static in each mode
+   * - root gate (``ICGx4``)
+     - band trunk
+     - core reset hold, or any unit not idle: the job sequencer, a pending
+       START, BIST or store load, the dealer's credits and pipeline, the
+       gather chain, the configuration bus, or any gate below still open
+   * - lane gate, one per lane
+     - the lane's ``core_clk`` pin
+     - the lane takes part in the job (from the job write until done), BIST
+       on every lane, a configuration write to the lane (the write waits 3
+       cycles for the gate), the lane's ``sts_busy``, or core reset hold
+   * - deal, gather and configuration stage gates, one of each per lane
+     - that lane's stage registers in the band
+     - the stage holds or receives data, gather setup at job start, or core
+       reset hold
+   * - inverse-zerofier gate
+     - ``zinv_unit``
+     - the sequencer is filling the table, or core reset hold
+
+Each lane gate's enable register is clocked by the ungated trunk beside the
+gate. The root gate's enable register and the reset hold counter are on the
+ungated root.
+
+Core reset hold. From the assertion of ``core_rst_n`` until LANES + 16
+cycles after its synchronizer releases, every gate above is held open. The
+lane reset chain has one register per lane on the trunk, so the synchronous
+resets of the chain, the stages and the lanes all land before any gate can
+close. This covers the case of a core reset while the gather order token
+waits at an empty stage, whose gate would otherwise be closed (review case
+S3).
+
+Gates inferred inside the units
+-------------------------------
+
+Synthesis turns every register enable that covers at least four flops into
+an ICG (the Yosys ``clockgate`` pass ahead of flop mapping), and the
+floorplan step joins each gate's SE to ``scan_en``. The first synthesis of
+the full RTL gave 104 such gates in the lane (run ``lane-gpl-2``) and 93 in
+the top's own logic. The wide groups that they stop are the deal buffer's 8
+beats, the register file and constant store, the term queue, the
+extension unit's operand and pipeline registers, the gather queues and the
+port registers.
+
+SRAM enables
+------------
+
+Every SRAM's chip enable is raised only in a cycle that reads or writes it,
+so a parked lane's SRAMs see no enable at all.
+
+=====================  ===========================================================
+SRAM                   chip enable
+=====================  ===========================================================
+trace banks            a word drained from the deal buffer into the filling bank,
+                       or an evaluator load from the bank being evaluated
+operation store        a store load, or an instruction fetch while a row runs
+challenge store        a store load, or a term's challenge read
+all four               the BIST engine, which takes each wrapper's port while it
+                       runs
+=====================  ===========================================================
+
+For the IR estimate every SRAM is nevertheless counted at its every-cycle
+figure (1.5 mW for 256x64 and 256x32, 3.0 mW for 256x128), which keeps that
+estimate on the safe side.
+
+Idle and partial load
+---------------------
+
+With no job the root gate is closed and the trunk stops, so only the
+ungated root's few registers (the root gate's enable, the reset hold
+counter and the AXI4-Lite side) toggle. With two lanes busy, the other lane
+gates stay closed, and the band stages of those lanes open only while
+either bus passes data through them.
