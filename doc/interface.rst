@@ -193,7 +193,9 @@ quotient every 2K + 2 cycles. The evaluator runs one word a cycle and may run
 up to 8 terms ahead of the multipliers. So a program of at most 2K + 2 words
 keeps that rate as long as its emissions never bunch more than 8 terms ahead
 of the multipliers. Beyond that the evaluator waits, and the row takes
-longer.
+longer. With a single active lane the row that is both the lane's own and
+its successor must wait for both banks, which costs about one cycle a row
+(35 at K = 16).
 
 Term limits. The lane accumulates each coefficient of the row sum in a
 72-bit two's-complement accumulator. A base term adds at most
