@@ -28,3 +28,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lane ports: registered at the pins on both sides, so each gets half the
+# period, with the top's clock-to-output and capture register as the hold
+# margins.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3

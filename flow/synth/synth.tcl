@@ -18,6 +18,18 @@ set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 synth -run :fine
+
+# Constants across kept modules
+# The frontend gives every instance its own module, so a port tied at the
+# instance (advance of the quotient reductions, carry_in of the adders) can be
+# pushed inside. Left at the boundary, a tied advance became a clock gate with
+# ENA held high, through which OpenSTA passes no rising edge: its registers
+# went untimed. Each round reaches one level further down.
+for {set round 0} {$round < 4} {incr round} {
+  opt_hier
+  opt -fast
+}
+
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -flatten -run coarse:fine {*}$synth_args
