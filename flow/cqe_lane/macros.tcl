@@ -24,7 +24,10 @@ if {[lsort $macros] ne [lsort $column]} {
 }
 
 # Mirrored about the y axis, so that the pins on the macros' west edge face
-# east into the logic. Tops are kept on the M4 track pitch.
+# east into the logic. Tops are kept on the M4 track pitch. Abutted macros
+# left the lowest M4 pin of one against the obstruction of the next (two
+# spacing markers in run lane-gds-1), so two rows separate them.
+set macro_gap 0.54
 set top [expr {[$core yMax] / double($dbu) - $north_channel}]
 foreach name $column {
   set inst [$block findInst $name]
@@ -33,7 +36,7 @@ foreach name $column {
   place_macro -macro_name $name -location [list [expr {[$core xMin] / double($dbu)}] $bottom] \
     -orientation MY
   $inst setPlacementStatus FIRM
-  set top $bottom
+  set top [expr {$bottom - $macro_gap}]
 }
 
 # Legality
