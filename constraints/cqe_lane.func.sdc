@@ -15,7 +15,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Port environment
 # Each port is driven by, or drives, a stage register of the top beside the lane.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # On-chip variation

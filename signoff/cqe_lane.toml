@@ -39,3 +39,12 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+# In shift the ports get half of the 5 ns scan period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
