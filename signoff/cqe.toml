@@ -25,12 +25,74 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "cqe_lane"
-lef = "build/lane/results/asap7/cqe_lane/base/cqe_lane.lef"
-gds = "build/lane/results/asap7/cqe_lane/base/6_final.gds"
-lib = { slow = "build/lane/results/asap7/cqe_lane/base/cqe_lane_slow.lib", fast = "build/lane/results/asap7/cqe_lane/base/cqe_lane_fast.lib", typical = "build/lane/results/asap7/cqe_lane/base/cqe_lane_typical.lib" }
+lef = "build/lane/views/cqe_lane.lef"
+gds = "build/lane/views/cqe_lane.gds"
+lib = { slow = "build/lane/views/cqe_lane_slow.lib", typical = "build/lane/views/cqe_lane_typical.lib", fast = "build/lane/views/cqe_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets beyond the specification's functional ones: the same budgets
+# in scan shift, the scan ports, and the drivers of clocks, resets and test
+# inputs.
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "trace_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "quot_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.850]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
