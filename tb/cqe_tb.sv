@@ -1640,6 +1640,37 @@ module cqe_tb;
 
   // back-pressure and framing
 
+  // Every word but the last three loads a pair. From word 3 on every word emits a term from the
+  // pair loaded three words before and, once there is one, the result of the word eight before.
+  // An extension term followed by four base terms keeps the term queue full, so the evaluator
+  // often stops for several cycles with a trace read and results in flight.
+  task automatic make_held_program(int groups);
+    int length = 3 + 8 * groups;
+    for (int j = 0; j < length; j++) begin
+      logic [31:0] word = 32'h0;
+      if (j + 3 < length) begin
+        word[21] = 1;
+        word[22] = 1'($urandom_range(1));
+        word[26:23] = 4'($urandom_range(15));
+        word[29:27] = 3'(j % 6);
+      end
+      if (j >= 3) begin
+        int pair = (j - 3) % 6;
+        word[3:0] = 4'(12 + j % 4);
+        word[7:4] = 4'(2 * pair);
+        word[11:8] = 4'($urandom_range(15));
+        word[15:12] = (j >= 11) ? 4'(12 + j % 4) : 4'(2 * pair + 1);
+        word[16] = 1;
+        word[18] = 1;
+        word[20:19] = ((j - 3) % 8 < 4) ? 2'd2 : 2'd1;
+      end
+      job_model::program_word[j] = word;
+    end
+    job_model::program_length = length;
+    program_base_terms = 4 * groups;
+    program_ext_terms = groups;
+  endtask
+
   task automatic test_backpressure();
     job_t        job;
     job_t        next;
@@ -1717,6 +1748,13 @@ module cqe_tb;
     prepare_stream(job);
     source_last[2] = 1;
     run_framed(job);
+
+    // term queue holding the evaluator with loads in flight
+    make_held_program(6);
+    random_constants();
+    random_challenges(30);
+    load_stores(30);
+    run_job(default_job(6, 1, lanes_present));
   endtask
 
   task automatic run_framed(job_t job);
