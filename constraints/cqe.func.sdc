@@ -21,6 +21,13 @@ set_clock_uncertainty -hold 8 [get_clocks axil_clk]
 # and axil_clk.
 set_case_analysis 0 [get_ports test_mode]
 
+# Quotient coefficients are canonical and below 2^31, so every lane drives
+# bit 31 of each coefficient from a tie cell and its timing view has no arc
+# there. We declare those pins constant, or the gather registers that still
+# carry the bits count as unconstrained endpoints.
+set_case_analysis 0 [get_pins {gen_lane*/gath_data[31] gen_lane*/gath_data[63]
+                               gen_lane*/gath_data[95] gen_lane*/gath_data[127]}]
+
 # Sign-off also holds scan_en low, so that every clock gate follows its own
 # enable and every scan flop takes its functional input. The flow leaves
 # scan_en free, so that the chains' shift paths, timed here at core_clk, get
@@ -80,9 +87,10 @@ set_false_path -hold -from [get_ports axil_rst_n]
 
 # Test ports
 # scan_clk is idle in this mode and reaches only the deselected inputs of the
-# scan clock muxes. test_mode and scan_en are static. The chains hold still,
-# so scan_in and scan_out simply keep half the period on each side.
-set_input_delay {*}$core_edge 0 [get_ports {scan_clk test_mode scan_en}]
+# scan clock muxes, so it gets no delay. test_mode and scan_en are static.
+# The chains hold still, so scan_in and scan_out simply keep half the period
+# on each side.
+set_input_delay {*}$core_edge 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 470 [get_ports {scan_out[*]}]

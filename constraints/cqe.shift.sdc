@@ -10,6 +10,13 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # the core_clk and axil_clk trees.
 set_case_analysis 1 [get_ports test_mode]
 
+# Quotient coefficients are canonical and below 2^31, so every lane drives
+# bit 31 of each coefficient from a tie cell and its timing view has no arc
+# there. We declare those pins constant, or the gather registers that still
+# carry the bits count as unconstrained endpoints.
+set_case_analysis 0 [get_pins {gen_lane*/gath_data[31] gen_lane*/gath_data[63]
+                               gen_lane*/gath_data[95] gen_lane*/gath_data[127]}]
+
 # Sign-off also holds scan_en high, so that every clock gate is open and
 # every scan flop takes its scan input. The flow leaves scan_en free, because
 # OpenSTA passes no edge through a clock gate whose SE is held at 1 and would
@@ -70,5 +77,5 @@ set_false_path -hold -from [get_ports axil_rst_n]
 
 # Mode ports and idle clocks
 # core_clk and axil_clk reach only the deselected inputs of the scan clock
-# muxes in this mode.
-set_input_delay {*}$scan_edge 0 [get_ports {core_clk axil_clk test_mode scan_en}]
+# muxes in this mode, so they get no delay.
+set_input_delay {*}$scan_edge 0 [get_ports {test_mode scan_en}]

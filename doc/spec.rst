@@ -209,10 +209,19 @@ tree and repair, at 54% utilization:
 
     lane area = (scanned cell area x 1.15 + 3,160 um2) / 0.54
 
-With 8 lanes at 12 um apart and a band of about 60 um, the die is
-8w + 7 x 12 um wide and h + 60 um tall, and h is solved for 1.6:1. The plan's
-estimate was about 17,100 um2 a lane, 59 x 290 um, and a die of about
-560 x 350 um.
+With LANES lanes 12 um apart and a band of about 60 um, the die is
+LANES x w + (LANES - 1) x 12 um wide and h + 60 um tall, and h is solved for
+1.6:1 (``flow/cqe_lane/floorplan.tcl``). The plan's estimate was about
+17,100 um2 a lane, 59 x 290 um, and a die of about 560 x 350 um with 8
+lanes. From the scanned netlist of the frozen RTL (12,337 um2 of cells, run
+``lane-final-2``) the lane is 96.3 x 338.0 um, about 32,560 um2, and with 6
+lanes the die is about 638 x 398 um. The top solves its outline again from
+the lane's abstract (``flow/cqe/outline.tcl``).
+
+The 15% allowance proved larger than the growth seen so far: cell area grew
+by 11.6% from the scanned netlist to the routed lane in run ``lane-gds-1``,
+and the utilization there is below 54% (see the run records). The next
+sizing takes the measured growth.
 
 The keep-out for the die's process monitor and thermal sensor is 40 x 40 um
 on the north edge, centred a third of the way in from the west corner. It

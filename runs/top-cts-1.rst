@@ -81,9 +81,47 @@ to the gate. ``gather_stage_request`` should come from a register (the
 stage's queue state and a registered copy of the lane's valid), so that the
 gate opens a cycle later while ``gath_valid`` is held.
 
+Routed lane's views
+-------------------
+
+The flow was then run again from synthesis on the routed lane's views. Their
+tree is shorter (253 and 431 ps at SS, 165 and 279 ps at FF) and
+``gath_valid`` leaves the lane after 505 to 530 ps at SS. The lane gates took
+their clocks from the gather gates' nets as above:
+
+=============================  ===============  ===============
+                               stand-in views   routed lane
+=============================  ===============  ===============
+into lanes, hold, SS / FF      -133.3 / -106.5  -96.8 / -118.6
+out of lanes, setup, SS / FF   -406.7 / -33.3   -310.1 / -10.7
+out of lanes, hold, SS / FF    270.7 / 167.0    205.2 / 121.5
+WNS before repair              -437.0           -478.0
+WNS after repair               -248.2           -328.4
+worst hold after repair        -147.6           -151.4
+hold buffers                   7,396            4,021
+cells after repair             55,250           50,873
+=============================  ===============  ===============
+
+Of the 4,021 hold buffers, about 1,400 end on lane pins (1,210 of them on
+``deal_data``), mostly at the far end of chains of three or four. Those are
+the R9 paths: the deal and configuration stages are still clocked ahead of
+the lanes' port registers by about 100 ps at FF. The rest are scan shift
+paths (551 chains end on SI pins) and register paths inside the top. The
+lane pins would have to run about 120 ps earlier, which needs a lane gate
+with more drive and its clock from one trunk level higher, and the gather
+gate's enable path would then also close.
+
+After repair the worst setup path is no longer at the lanes. It runs from
+``trace_tvalid`` (470 ps after the registers' mean clock) to the enable of
+a skid-buffer clock gate in ``u_trace_rx``, which the tree clocks about
+290 ps before that mean. Like the gather gate, that gate takes its enable
+from a port within the same cycle, and it cannot close while the gate sits
+at the top of its branch.
+
 Not checked
 -----------
 
 The lane gate is an ICGx2 driving an 18 fF clock pin (170 ps). Upsizing it
 to ICGx4 would move the lane pins about 60 ps earlier. Skew inside the
-top's own registers and the clock slew were not measured in these runs.
+top's own registers and the clock slew at the tree's pins were not measured
+in these runs, and flat timing across the lanes was not run.

@@ -2,614 +2,830 @@
 # Written by flow/cqe/feed_points.tcl (make top-feeds) from the bump map and the grid.
 [power]
 sources.VDD = [
-  ["M9", 39.260, 20.000],
-  ["M9", 39.260, 24.000],
-  ["M9", 39.260, 28.000],
-  ["M9", 39.260, 32.000],
-  ["M9", 29.260, 20.000],
-  ["M9", 29.260, 24.000],
-  ["M9", 29.260, 28.000],
-  ["M9", 29.260, 32.000],
-  ["M9", 139.260, 20.000],
-  ["M9", 139.260, 24.000],
-  ["M9", 139.260, 28.000],
-  ["M9", 139.260, 32.000],
-  ["M9", 129.260, 20.000],
-  ["M9", 129.260, 24.000],
-  ["M9", 129.260, 28.000],
-  ["M9", 129.260, 32.000],
-  ["M9", 239.260, 20.000],
-  ["M9", 239.260, 24.000],
-  ["M9", 239.260, 28.000],
-  ["M9", 239.260, 32.000],
-  ["M9", 229.260, 20.000],
-  ["M9", 229.260, 24.000],
-  ["M9", 229.260, 28.000],
-  ["M9", 229.260, 32.000],
-  ["M9", 339.260, 20.000],
-  ["M9", 339.260, 24.000],
-  ["M9", 339.260, 28.000],
-  ["M9", 339.260, 32.000],
-  ["M9", 329.260, 20.000],
-  ["M9", 329.260, 24.000],
-  ["M9", 329.260, 28.000],
-  ["M9", 329.260, 32.000],
-  ["M9", 439.260, 20.000],
-  ["M9", 439.260, 24.000],
-  ["M9", 439.260, 28.000],
-  ["M9", 439.260, 32.000],
-  ["M9", 429.260, 20.000],
-  ["M9", 429.260, 24.000],
-  ["M9", 429.260, 28.000],
-  ["M9", 429.260, 32.000],
-  ["M9", 539.260, 20.000],
-  ["M9", 539.260, 24.000],
-  ["M9", 539.260, 28.000],
-  ["M9", 539.260, 32.000],
-  ["M9", 529.260, 20.000],
-  ["M9", 529.260, 24.000],
-  ["M9", 529.260, 28.000],
-  ["M9", 529.260, 32.000],
-  ["M9", 89.260, 70.000],
-  ["M9", 89.260, 74.000],
-  ["M9", 89.260, 78.000],
-  ["M9", 89.260, 82.000],
-  ["M9", 79.260, 70.000],
-  ["M9", 79.260, 74.000],
-  ["M9", 79.260, 78.000],
-  ["M9", 79.260, 82.000],
-  ["M9", 189.260, 70.000],
-  ["M9", 189.260, 74.000],
-  ["M9", 189.260, 78.000],
-  ["M9", 189.260, 82.000],
-  ["M9", 179.260, 70.000],
-  ["M9", 179.260, 74.000],
-  ["M9", 179.260, 78.000],
-  ["M9", 179.260, 82.000],
-  ["M9", 289.260, 70.000],
-  ["M9", 289.260, 74.000],
-  ["M9", 289.260, 78.000],
-  ["M9", 289.260, 82.000],
-  ["M9", 279.260, 70.000],
-  ["M9", 279.260, 74.000],
-  ["M9", 279.260, 78.000],
-  ["M9", 279.260, 82.000],
-  ["M9", 389.260, 70.000],
-  ["M9", 389.260, 74.000],
-  ["M9", 389.260, 78.000],
-  ["M9", 389.260, 82.000],
-  ["M9", 379.260, 70.000],
-  ["M9", 379.260, 74.000],
-  ["M9", 379.260, 78.000],
-  ["M9", 379.260, 82.000],
-  ["M9", 489.260, 70.000],
-  ["M9", 489.260, 74.000],
-  ["M9", 489.260, 78.000],
-  ["M9", 489.260, 82.000],
-  ["M9", 479.260, 70.000],
-  ["M9", 479.260, 74.000],
-  ["M9", 479.260, 78.000],
-  ["M9", 479.260, 82.000],
-  ["M9", 39.260, 120.000],
-  ["M9", 39.260, 124.000],
-  ["M9", 39.260, 128.000],
-  ["M9", 39.260, 132.000],
-  ["M9", 29.260, 120.000],
-  ["M9", 29.260, 124.000],
-  ["M9", 29.260, 128.000],
-  ["M9", 29.260, 132.000],
-  ["M9", 139.260, 120.000],
-  ["M9", 139.260, 124.000],
-  ["M9", 139.260, 128.000],
-  ["M9", 139.260, 132.000],
-  ["M9", 129.260, 120.000],
-  ["M9", 129.260, 124.000],
-  ["M9", 129.260, 128.000],
-  ["M9", 129.260, 132.000],
-  ["M9", 239.260, 120.000],
-  ["M9", 239.260, 124.000],
-  ["M9", 239.260, 128.000],
-  ["M9", 239.260, 132.000],
-  ["M9", 229.260, 120.000],
-  ["M9", 229.260, 124.000],
-  ["M9", 229.260, 128.000],
-  ["M9", 229.260, 132.000],
-  ["M9", 339.260, 120.000],
-  ["M9", 339.260, 124.000],
-  ["M9", 339.260, 128.000],
-  ["M9", 339.260, 132.000],
-  ["M9", 329.260, 120.000],
-  ["M9", 329.260, 124.000],
-  ["M9", 329.260, 128.000],
-  ["M9", 329.260, 132.000],
-  ["M9", 439.260, 120.000],
-  ["M9", 439.260, 124.000],
-  ["M9", 439.260, 128.000],
-  ["M9", 439.260, 132.000],
-  ["M9", 429.260, 120.000],
-  ["M9", 429.260, 124.000],
-  ["M9", 429.260, 128.000],
-  ["M9", 429.260, 132.000],
-  ["M9", 539.260, 120.000],
-  ["M9", 539.260, 124.000],
-  ["M9", 539.260, 128.000],
-  ["M9", 539.260, 132.000],
-  ["M9", 529.260, 120.000],
-  ["M9", 529.260, 124.000],
-  ["M9", 529.260, 128.000],
-  ["M9", 529.260, 132.000],
-  ["M9", 89.260, 170.000],
-  ["M9", 89.260, 174.000],
-  ["M9", 89.260, 178.000],
-  ["M9", 89.260, 182.000],
-  ["M9", 79.260, 170.000],
-  ["M9", 79.260, 174.000],
-  ["M9", 79.260, 178.000],
-  ["M9", 79.260, 182.000],
-  ["M9", 189.260, 170.000],
-  ["M9", 189.260, 174.000],
-  ["M9", 189.260, 178.000],
-  ["M9", 189.260, 182.000],
-  ["M9", 179.260, 170.000],
-  ["M9", 179.260, 174.000],
-  ["M9", 179.260, 178.000],
-  ["M9", 179.260, 182.000],
-  ["M9", 289.260, 170.000],
-  ["M9", 289.260, 174.000],
-  ["M9", 289.260, 178.000],
-  ["M9", 289.260, 182.000],
-  ["M9", 279.260, 170.000],
-  ["M9", 279.260, 174.000],
-  ["M9", 279.260, 178.000],
-  ["M9", 279.260, 182.000],
-  ["M9", 389.260, 170.000],
-  ["M9", 389.260, 174.000],
-  ["M9", 389.260, 178.000],
-  ["M9", 389.260, 182.000],
-  ["M9", 379.260, 170.000],
-  ["M9", 379.260, 174.000],
-  ["M9", 379.260, 178.000],
-  ["M9", 379.260, 182.000],
-  ["M9", 489.260, 170.000],
-  ["M9", 489.260, 174.000],
-  ["M9", 489.260, 178.000],
-  ["M9", 489.260, 182.000],
-  ["M9", 479.260, 170.000],
-  ["M9", 479.260, 174.000],
-  ["M9", 479.260, 178.000],
-  ["M9", 479.260, 182.000],
-  ["M9", 39.260, 220.000],
-  ["M9", 39.260, 224.000],
-  ["M9", 39.260, 228.000],
-  ["M9", 39.260, 232.000],
-  ["M9", 29.260, 220.000],
-  ["M9", 29.260, 224.000],
-  ["M9", 29.260, 228.000],
-  ["M9", 29.260, 232.000],
-  ["M9", 139.260, 220.000],
-  ["M9", 139.260, 224.000],
-  ["M9", 139.260, 228.000],
-  ["M9", 139.260, 232.000],
-  ["M9", 129.260, 220.000],
-  ["M9", 129.260, 224.000],
-  ["M9", 129.260, 228.000],
-  ["M9", 129.260, 232.000],
-  ["M9", 239.260, 220.000],
-  ["M9", 239.260, 224.000],
-  ["M9", 239.260, 228.000],
-  ["M9", 239.260, 232.000],
-  ["M9", 229.260, 220.000],
-  ["M9", 229.260, 224.000],
-  ["M9", 229.260, 228.000],
-  ["M9", 229.260, 232.000],
-  ["M9", 339.260, 220.000],
-  ["M9", 339.260, 224.000],
-  ["M9", 339.260, 228.000],
-  ["M9", 339.260, 232.000],
-  ["M9", 329.260, 220.000],
-  ["M9", 329.260, 224.000],
-  ["M9", 329.260, 228.000],
-  ["M9", 329.260, 232.000],
-  ["M9", 439.260, 220.000],
-  ["M9", 439.260, 224.000],
-  ["M9", 439.260, 228.000],
-  ["M9", 439.260, 232.000],
-  ["M9", 429.260, 220.000],
-  ["M9", 429.260, 224.000],
-  ["M9", 429.260, 228.000],
-  ["M9", 429.260, 232.000],
-  ["M9", 539.260, 220.000],
-  ["M9", 539.260, 224.000],
-  ["M9", 539.260, 228.000],
-  ["M9", 539.260, 232.000],
-  ["M9", 529.260, 220.000],
-  ["M9", 529.260, 224.000],
-  ["M9", 529.260, 228.000],
-  ["M9", 529.260, 232.000],
-  ["M9", 89.260, 270.000],
-  ["M9", 89.260, 274.000],
-  ["M9", 89.260, 278.000],
-  ["M9", 89.260, 282.000],
-  ["M9", 79.260, 270.000],
-  ["M9", 79.260, 274.000],
-  ["M9", 79.260, 278.000],
-  ["M9", 79.260, 282.000],
-  ["M9", 189.260, 270.000],
-  ["M9", 189.260, 274.000],
-  ["M9", 189.260, 278.000],
-  ["M9", 189.260, 282.000],
-  ["M9", 179.260, 270.000],
-  ["M9", 179.260, 274.000],
-  ["M9", 179.260, 278.000],
-  ["M9", 179.260, 282.000],
-  ["M9", 289.260, 270.000],
-  ["M9", 289.260, 274.000],
-  ["M9", 289.260, 278.000],
-  ["M9", 289.260, 282.000],
-  ["M9", 279.260, 270.000],
-  ["M9", 279.260, 274.000],
-  ["M9", 279.260, 278.000],
-  ["M9", 279.260, 282.000],
-  ["M9", 389.260, 270.000],
-  ["M9", 389.260, 274.000],
-  ["M9", 389.260, 278.000],
-  ["M9", 389.260, 282.000],
-  ["M9", 379.260, 270.000],
-  ["M9", 379.260, 274.000],
-  ["M9", 379.260, 278.000],
-  ["M9", 379.260, 282.000],
-  ["M9", 489.260, 270.000],
-  ["M9", 489.260, 274.000],
-  ["M9", 489.260, 278.000],
-  ["M9", 489.260, 282.000],
-  ["M9", 479.260, 270.000],
-  ["M9", 479.260, 274.000],
-  ["M9", 479.260, 278.000],
-  ["M9", 479.260, 282.000],
-  ["M9", 39.260, 320.000],
-  ["M9", 39.260, 324.000],
-  ["M9", 39.260, 328.000],
-  ["M9", 39.260, 332.000],
-  ["M9", 29.260, 320.000],
-  ["M9", 29.260, 324.000],
-  ["M9", 29.260, 328.000],
-  ["M9", 29.260, 332.000],
-  ["M9", 139.260, 320.000],
-  ["M9", 139.260, 324.000],
-  ["M9", 139.260, 328.000],
-  ["M9", 139.260, 332.000],
-  ["M9", 129.260, 320.000],
-  ["M9", 129.260, 324.000],
-  ["M9", 129.260, 328.000],
-  ["M9", 129.260, 332.000],
-  ["M9", 239.260, 320.000],
-  ["M9", 239.260, 324.000],
-  ["M9", 239.260, 328.000],
-  ["M9", 239.260, 332.000],
-  ["M9", 229.260, 320.000],
-  ["M9", 229.260, 324.000],
-  ["M9", 229.260, 328.000],
-  ["M9", 229.260, 332.000],
-  ["M9", 339.260, 320.000],
-  ["M9", 339.260, 324.000],
-  ["M9", 339.260, 328.000],
-  ["M9", 339.260, 332.000],
-  ["M9", 329.260, 320.000],
-  ["M9", 329.260, 324.000],
-  ["M9", 329.260, 328.000],
-  ["M9", 329.260, 332.000],
-  ["M9", 439.260, 320.000],
-  ["M9", 439.260, 324.000],
-  ["M9", 439.260, 328.000],
-  ["M9", 439.260, 332.000],
-  ["M9", 429.260, 320.000],
-  ["M9", 429.260, 324.000],
-  ["M9", 429.260, 328.000],
-  ["M9", 429.260, 332.000],
-  ["M9", 539.260, 320.000],
-  ["M9", 539.260, 324.000],
-  ["M9", 539.260, 328.000],
-  ["M9", 539.260, 332.000],
-  ["M9", 529.260, 320.000],
-  ["M9", 529.260, 324.000],
-  ["M9", 529.260, 328.000],
-  ["M9", 529.260, 332.000],
+  ["M9", 26.140, 17.760],
+  ["M9", 26.140, 21.760],
+  ["M9", 26.140, 25.760],
+  ["M9", 26.140, 29.760],
+  ["M9", 16.140, 17.760],
+  ["M9", 16.140, 21.760],
+  ["M9", 16.140, 25.760],
+  ["M9", 16.140, 29.760],
+  ["M9", 126.140, 17.760],
+  ["M9", 126.140, 21.760],
+  ["M9", 126.140, 25.760],
+  ["M9", 126.140, 29.760],
+  ["M9", 116.140, 17.760],
+  ["M9", 116.140, 21.760],
+  ["M9", 116.140, 25.760],
+  ["M9", 116.140, 29.760],
+  ["M9", 226.140, 17.760],
+  ["M9", 226.140, 21.760],
+  ["M9", 226.140, 25.760],
+  ["M9", 226.140, 29.760],
+  ["M9", 216.140, 17.760],
+  ["M9", 216.140, 21.760],
+  ["M9", 216.140, 25.760],
+  ["M9", 216.140, 29.760],
+  ["M9", 326.140, 17.760],
+  ["M9", 326.140, 21.760],
+  ["M9", 326.140, 25.760],
+  ["M9", 326.140, 29.760],
+  ["M9", 316.140, 17.760],
+  ["M9", 316.140, 21.760],
+  ["M9", 316.140, 25.760],
+  ["M9", 316.140, 29.760],
+  ["M9", 426.140, 17.760],
+  ["M9", 426.140, 21.760],
+  ["M9", 426.140, 25.760],
+  ["M9", 426.140, 29.760],
+  ["M9", 416.140, 17.760],
+  ["M9", 416.140, 21.760],
+  ["M9", 416.140, 25.760],
+  ["M9", 416.140, 29.760],
+  ["M9", 526.140, 17.760],
+  ["M9", 526.140, 21.760],
+  ["M9", 526.140, 25.760],
+  ["M9", 526.140, 29.760],
+  ["M9", 516.140, 17.760],
+  ["M9", 516.140, 21.760],
+  ["M9", 516.140, 25.760],
+  ["M9", 516.140, 29.760],
+  ["M9", 626.140, 17.760],
+  ["M9", 626.140, 21.760],
+  ["M9", 626.140, 25.760],
+  ["M9", 626.140, 29.760],
+  ["M9", 616.140, 17.760],
+  ["M9", 616.140, 21.760],
+  ["M9", 616.140, 25.760],
+  ["M9", 616.140, 29.760],
+  ["M9", 76.140, 67.760],
+  ["M9", 76.140, 71.760],
+  ["M9", 76.140, 75.760],
+  ["M9", 76.140, 79.760],
+  ["M9", 66.140, 67.760],
+  ["M9", 66.140, 71.760],
+  ["M9", 66.140, 75.760],
+  ["M9", 66.140, 79.760],
+  ["M9", 176.140, 67.760],
+  ["M9", 176.140, 71.760],
+  ["M9", 176.140, 75.760],
+  ["M9", 176.140, 79.760],
+  ["M9", 166.140, 67.760],
+  ["M9", 166.140, 71.760],
+  ["M9", 166.140, 75.760],
+  ["M9", 166.140, 79.760],
+  ["M9", 276.140, 67.760],
+  ["M9", 276.140, 71.760],
+  ["M9", 276.140, 75.760],
+  ["M9", 276.140, 79.760],
+  ["M9", 266.140, 67.760],
+  ["M9", 266.140, 71.760],
+  ["M9", 266.140, 75.760],
+  ["M9", 266.140, 79.760],
+  ["M9", 376.140, 67.760],
+  ["M9", 376.140, 71.760],
+  ["M9", 376.140, 75.760],
+  ["M9", 376.140, 79.760],
+  ["M9", 366.140, 67.760],
+  ["M9", 366.140, 71.760],
+  ["M9", 366.140, 75.760],
+  ["M9", 366.140, 79.760],
+  ["M9", 476.140, 67.760],
+  ["M9", 476.140, 71.760],
+  ["M9", 476.140, 75.760],
+  ["M9", 476.140, 79.760],
+  ["M9", 466.140, 67.760],
+  ["M9", 466.140, 71.760],
+  ["M9", 466.140, 75.760],
+  ["M9", 466.140, 79.760],
+  ["M9", 576.140, 67.760],
+  ["M9", 576.140, 71.760],
+  ["M9", 576.140, 75.760],
+  ["M9", 576.140, 79.760],
+  ["M9", 566.140, 67.760],
+  ["M9", 566.140, 71.760],
+  ["M9", 566.140, 75.760],
+  ["M9", 566.140, 79.760],
+  ["M9", 26.140, 117.760],
+  ["M9", 26.140, 121.760],
+  ["M9", 26.140, 125.760],
+  ["M9", 26.140, 129.760],
+  ["M9", 16.140, 117.760],
+  ["M9", 16.140, 121.760],
+  ["M9", 16.140, 125.760],
+  ["M9", 16.140, 129.760],
+  ["M9", 126.140, 117.760],
+  ["M9", 126.140, 121.760],
+  ["M9", 126.140, 125.760],
+  ["M9", 126.140, 129.760],
+  ["M9", 116.140, 117.760],
+  ["M9", 116.140, 121.760],
+  ["M9", 116.140, 125.760],
+  ["M9", 116.140, 129.760],
+  ["M9", 226.140, 117.760],
+  ["M9", 226.140, 121.760],
+  ["M9", 226.140, 125.760],
+  ["M9", 226.140, 129.760],
+  ["M9", 216.140, 117.760],
+  ["M9", 216.140, 121.760],
+  ["M9", 216.140, 125.760],
+  ["M9", 216.140, 129.760],
+  ["M9", 326.140, 117.760],
+  ["M9", 326.140, 121.760],
+  ["M9", 326.140, 125.760],
+  ["M9", 326.140, 129.760],
+  ["M9", 316.140, 117.760],
+  ["M9", 316.140, 121.760],
+  ["M9", 316.140, 125.760],
+  ["M9", 316.140, 129.760],
+  ["M9", 426.140, 117.760],
+  ["M9", 426.140, 121.760],
+  ["M9", 426.140, 125.760],
+  ["M9", 426.140, 129.760],
+  ["M9", 416.140, 117.760],
+  ["M9", 416.140, 121.760],
+  ["M9", 416.140, 125.760],
+  ["M9", 416.140, 129.760],
+  ["M9", 526.140, 117.760],
+  ["M9", 526.140, 121.760],
+  ["M9", 526.140, 125.760],
+  ["M9", 526.140, 129.760],
+  ["M9", 516.140, 117.760],
+  ["M9", 516.140, 121.760],
+  ["M9", 516.140, 125.760],
+  ["M9", 516.140, 129.760],
+  ["M9", 626.140, 117.760],
+  ["M9", 626.140, 121.760],
+  ["M9", 626.140, 125.760],
+  ["M9", 626.140, 129.760],
+  ["M9", 616.140, 117.760],
+  ["M9", 616.140, 121.760],
+  ["M9", 616.140, 125.760],
+  ["M9", 616.140, 129.760],
+  ["M9", 76.140, 167.760],
+  ["M9", 76.140, 171.760],
+  ["M9", 76.140, 175.760],
+  ["M9", 76.140, 179.760],
+  ["M9", 66.140, 167.760],
+  ["M9", 66.140, 171.760],
+  ["M9", 66.140, 175.760],
+  ["M9", 66.140, 179.760],
+  ["M9", 176.140, 167.760],
+  ["M9", 176.140, 171.760],
+  ["M9", 176.140, 175.760],
+  ["M9", 176.140, 179.760],
+  ["M9", 166.140, 167.760],
+  ["M9", 166.140, 171.760],
+  ["M9", 166.140, 175.760],
+  ["M9", 166.140, 179.760],
+  ["M9", 276.140, 167.760],
+  ["M9", 276.140, 171.760],
+  ["M9", 276.140, 175.760],
+  ["M9", 276.140, 179.760],
+  ["M9", 266.140, 167.760],
+  ["M9", 266.140, 171.760],
+  ["M9", 266.140, 175.760],
+  ["M9", 266.140, 179.760],
+  ["M9", 376.140, 167.760],
+  ["M9", 376.140, 171.760],
+  ["M9", 376.140, 175.760],
+  ["M9", 376.140, 179.760],
+  ["M9", 366.140, 167.760],
+  ["M9", 366.140, 171.760],
+  ["M9", 366.140, 175.760],
+  ["M9", 366.140, 179.760],
+  ["M9", 476.140, 167.760],
+  ["M9", 476.140, 171.760],
+  ["M9", 476.140, 175.760],
+  ["M9", 476.140, 179.760],
+  ["M9", 466.140, 167.760],
+  ["M9", 466.140, 171.760],
+  ["M9", 466.140, 175.760],
+  ["M9", 466.140, 179.760],
+  ["M9", 576.140, 167.760],
+  ["M9", 576.140, 171.760],
+  ["M9", 576.140, 175.760],
+  ["M9", 576.140, 179.760],
+  ["M9", 566.140, 167.760],
+  ["M9", 566.140, 171.760],
+  ["M9", 566.140, 175.760],
+  ["M9", 566.140, 179.760],
+  ["M9", 26.140, 217.760],
+  ["M9", 26.140, 221.760],
+  ["M9", 26.140, 225.760],
+  ["M9", 26.140, 229.760],
+  ["M9", 16.140, 217.760],
+  ["M9", 16.140, 221.760],
+  ["M9", 16.140, 225.760],
+  ["M9", 16.140, 229.760],
+  ["M9", 126.140, 217.760],
+  ["M9", 126.140, 221.760],
+  ["M9", 126.140, 225.760],
+  ["M9", 126.140, 229.760],
+  ["M9", 116.140, 217.760],
+  ["M9", 116.140, 221.760],
+  ["M9", 116.140, 225.760],
+  ["M9", 116.140, 229.760],
+  ["M9", 226.140, 217.760],
+  ["M9", 226.140, 221.760],
+  ["M9", 226.140, 225.760],
+  ["M9", 226.140, 229.760],
+  ["M9", 216.140, 217.760],
+  ["M9", 216.140, 221.760],
+  ["M9", 216.140, 225.760],
+  ["M9", 216.140, 229.760],
+  ["M9", 326.140, 217.760],
+  ["M9", 326.140, 221.760],
+  ["M9", 326.140, 225.760],
+  ["M9", 326.140, 229.760],
+  ["M9", 316.140, 217.760],
+  ["M9", 316.140, 221.760],
+  ["M9", 316.140, 225.760],
+  ["M9", 316.140, 229.760],
+  ["M9", 426.140, 217.760],
+  ["M9", 426.140, 221.760],
+  ["M9", 426.140, 225.760],
+  ["M9", 426.140, 229.760],
+  ["M9", 416.140, 217.760],
+  ["M9", 416.140, 221.760],
+  ["M9", 416.140, 225.760],
+  ["M9", 416.140, 229.760],
+  ["M9", 526.140, 217.760],
+  ["M9", 526.140, 221.760],
+  ["M9", 526.140, 225.760],
+  ["M9", 526.140, 229.760],
+  ["M9", 516.140, 217.760],
+  ["M9", 516.140, 221.760],
+  ["M9", 516.140, 225.760],
+  ["M9", 516.140, 229.760],
+  ["M9", 626.140, 217.760],
+  ["M9", 626.140, 221.760],
+  ["M9", 626.140, 225.760],
+  ["M9", 626.140, 229.760],
+  ["M9", 616.140, 217.760],
+  ["M9", 616.140, 221.760],
+  ["M9", 616.140, 225.760],
+  ["M9", 616.140, 229.760],
+  ["M9", 76.140, 267.760],
+  ["M9", 76.140, 271.760],
+  ["M9", 76.140, 275.760],
+  ["M9", 76.140, 279.760],
+  ["M9", 66.140, 267.760],
+  ["M9", 66.140, 271.760],
+  ["M9", 66.140, 275.760],
+  ["M9", 66.140, 279.760],
+  ["M9", 176.140, 267.760],
+  ["M9", 176.140, 271.760],
+  ["M9", 176.140, 275.760],
+  ["M9", 176.140, 279.760],
+  ["M9", 166.140, 267.760],
+  ["M9", 166.140, 271.760],
+  ["M9", 166.140, 275.760],
+  ["M9", 166.140, 279.760],
+  ["M9", 276.140, 267.760],
+  ["M9", 276.140, 271.760],
+  ["M9", 276.140, 275.760],
+  ["M9", 276.140, 279.760],
+  ["M9", 266.140, 267.760],
+  ["M9", 266.140, 271.760],
+  ["M9", 266.140, 275.760],
+  ["M9", 266.140, 279.760],
+  ["M9", 376.140, 267.760],
+  ["M9", 376.140, 271.760],
+  ["M9", 376.140, 275.760],
+  ["M9", 376.140, 279.760],
+  ["M9", 366.140, 267.760],
+  ["M9", 366.140, 271.760],
+  ["M9", 366.140, 275.760],
+  ["M9", 366.140, 279.760],
+  ["M9", 476.140, 267.760],
+  ["M9", 476.140, 271.760],
+  ["M9", 476.140, 275.760],
+  ["M9", 476.140, 279.760],
+  ["M9", 466.140, 267.760],
+  ["M9", 466.140, 271.760],
+  ["M9", 466.140, 275.760],
+  ["M9", 466.140, 279.760],
+  ["M9", 576.140, 267.760],
+  ["M9", 576.140, 271.760],
+  ["M9", 576.140, 275.760],
+  ["M9", 576.140, 279.760],
+  ["M9", 566.140, 267.760],
+  ["M9", 566.140, 271.760],
+  ["M9", 566.140, 275.760],
+  ["M9", 566.140, 279.760],
+  ["M9", 26.140, 317.760],
+  ["M9", 26.140, 321.760],
+  ["M9", 26.140, 325.760],
+  ["M9", 26.140, 329.760],
+  ["M9", 16.140, 317.760],
+  ["M9", 16.140, 321.760],
+  ["M9", 16.140, 325.760],
+  ["M9", 16.140, 329.760],
+  ["M9", 126.140, 317.760],
+  ["M9", 126.140, 321.760],
+  ["M9", 126.140, 325.760],
+  ["M9", 126.140, 329.760],
+  ["M9", 116.140, 317.760],
+  ["M9", 116.140, 321.760],
+  ["M9", 116.140, 325.760],
+  ["M9", 116.140, 329.760],
+  ["M9", 226.140, 317.760],
+  ["M9", 226.140, 321.760],
+  ["M9", 226.140, 325.760],
+  ["M9", 226.140, 329.760],
+  ["M9", 216.140, 317.760],
+  ["M9", 216.140, 321.760],
+  ["M9", 216.140, 325.760],
+  ["M9", 216.140, 329.760],
+  ["M9", 326.140, 317.760],
+  ["M9", 326.140, 321.760],
+  ["M9", 326.140, 325.760],
+  ["M9", 326.140, 329.760],
+  ["M9", 316.140, 317.760],
+  ["M9", 316.140, 321.760],
+  ["M9", 316.140, 325.760],
+  ["M9", 316.140, 329.760],
+  ["M9", 426.140, 317.760],
+  ["M9", 426.140, 321.760],
+  ["M9", 426.140, 325.760],
+  ["M9", 426.140, 329.760],
+  ["M9", 416.140, 317.760],
+  ["M9", 416.140, 321.760],
+  ["M9", 416.140, 325.760],
+  ["M9", 416.140, 329.760],
+  ["M9", 526.140, 317.760],
+  ["M9", 526.140, 321.760],
+  ["M9", 526.140, 325.760],
+  ["M9", 526.140, 329.760],
+  ["M9", 516.140, 317.760],
+  ["M9", 516.140, 321.760],
+  ["M9", 516.140, 325.760],
+  ["M9", 516.140, 329.760],
+  ["M9", 626.140, 317.760],
+  ["M9", 626.140, 321.760],
+  ["M9", 626.140, 325.760],
+  ["M9", 626.140, 329.760],
+  ["M9", 616.140, 317.760],
+  ["M9", 616.140, 321.760],
+  ["M9", 616.140, 325.760],
+  ["M9", 616.140, 329.760],
+  ["M9", 76.140, 367.760],
+  ["M9", 76.140, 371.760],
+  ["M9", 76.140, 375.760],
+  ["M9", 76.140, 379.760],
+  ["M9", 66.140, 367.760],
+  ["M9", 66.140, 371.760],
+  ["M9", 66.140, 375.760],
+  ["M9", 66.140, 379.760],
+  ["M9", 176.140, 367.760],
+  ["M9", 176.140, 371.760],
+  ["M9", 176.140, 375.760],
+  ["M9", 176.140, 379.760],
+  ["M9", 166.140, 367.760],
+  ["M9", 166.140, 371.760],
+  ["M9", 166.140, 375.760],
+  ["M9", 166.140, 379.760],
+  ["M9", 276.140, 367.760],
+  ["M9", 276.140, 371.760],
+  ["M9", 276.140, 375.760],
+  ["M9", 276.140, 379.760],
+  ["M9", 266.140, 367.760],
+  ["M9", 266.140, 371.760],
+  ["M9", 266.140, 375.760],
+  ["M9", 266.140, 379.760],
+  ["M9", 376.140, 367.760],
+  ["M9", 376.140, 371.760],
+  ["M9", 376.140, 375.760],
+  ["M9", 376.140, 379.760],
+  ["M9", 366.140, 367.760],
+  ["M9", 366.140, 371.760],
+  ["M9", 366.140, 375.760],
+  ["M9", 366.140, 379.760],
+  ["M9", 476.140, 367.760],
+  ["M9", 476.140, 371.760],
+  ["M9", 476.140, 375.760],
+  ["M9", 476.140, 379.760],
+  ["M9", 466.140, 367.760],
+  ["M9", 466.140, 371.760],
+  ["M9", 466.140, 375.760],
+  ["M9", 466.140, 379.760],
+  ["M9", 576.140, 367.760],
+  ["M9", 576.140, 371.760],
+  ["M9", 576.140, 375.760],
+  ["M9", 576.140, 379.760],
+  ["M9", 566.140, 367.760],
+  ["M9", 566.140, 371.760],
+  ["M9", 566.140, 375.760],
+  ["M9", 566.140, 379.760],
 ]
 sources.VSS = [
-  ["M9", 84.260, 20.000],
-  ["M9", 84.260, 24.000],
-  ["M9", 84.260, 28.000],
-  ["M9", 84.260, 32.000],
-  ["M9", 74.260, 20.000],
-  ["M9", 74.260, 24.000],
-  ["M9", 74.260, 28.000],
-  ["M9", 74.260, 32.000],
-  ["M9", 184.260, 20.000],
-  ["M9", 184.260, 24.000],
-  ["M9", 184.260, 28.000],
-  ["M9", 184.260, 32.000],
-  ["M9", 174.260, 20.000],
-  ["M9", 174.260, 24.000],
-  ["M9", 174.260, 28.000],
-  ["M9", 174.260, 32.000],
-  ["M9", 284.260, 20.000],
-  ["M9", 284.260, 24.000],
-  ["M9", 284.260, 28.000],
-  ["M9", 284.260, 32.000],
-  ["M9", 274.260, 20.000],
-  ["M9", 274.260, 24.000],
-  ["M9", 274.260, 28.000],
-  ["M9", 274.260, 32.000],
-  ["M9", 384.260, 20.000],
-  ["M9", 384.260, 24.000],
-  ["M9", 384.260, 28.000],
-  ["M9", 384.260, 32.000],
-  ["M9", 374.260, 20.000],
-  ["M9", 374.260, 24.000],
-  ["M9", 374.260, 28.000],
-  ["M9", 374.260, 32.000],
-  ["M9", 484.260, 20.000],
-  ["M9", 484.260, 24.000],
-  ["M9", 484.260, 28.000],
-  ["M9", 484.260, 32.000],
-  ["M9", 474.260, 20.000],
-  ["M9", 474.260, 24.000],
-  ["M9", 474.260, 28.000],
-  ["M9", 474.260, 32.000],
-  ["M9", 34.260, 70.000],
-  ["M9", 34.260, 74.000],
-  ["M9", 34.260, 78.000],
-  ["M9", 34.260, 82.000],
-  ["M9", 24.260, 70.000],
-  ["M9", 24.260, 74.000],
-  ["M9", 24.260, 78.000],
-  ["M9", 24.260, 82.000],
-  ["M9", 134.260, 70.000],
-  ["M9", 134.260, 74.000],
-  ["M9", 134.260, 78.000],
-  ["M9", 134.260, 82.000],
-  ["M9", 124.260, 70.000],
-  ["M9", 124.260, 74.000],
-  ["M9", 124.260, 78.000],
-  ["M9", 124.260, 82.000],
-  ["M9", 234.260, 70.000],
-  ["M9", 234.260, 74.000],
-  ["M9", 234.260, 78.000],
-  ["M9", 234.260, 82.000],
-  ["M9", 224.260, 70.000],
-  ["M9", 224.260, 74.000],
-  ["M9", 224.260, 78.000],
-  ["M9", 224.260, 82.000],
-  ["M9", 334.260, 70.000],
-  ["M9", 334.260, 74.000],
-  ["M9", 334.260, 78.000],
-  ["M9", 334.260, 82.000],
-  ["M9", 324.260, 70.000],
-  ["M9", 324.260, 74.000],
-  ["M9", 324.260, 78.000],
-  ["M9", 324.260, 82.000],
-  ["M9", 434.260, 70.000],
-  ["M9", 434.260, 74.000],
-  ["M9", 434.260, 78.000],
-  ["M9", 434.260, 82.000],
-  ["M9", 424.260, 70.000],
-  ["M9", 424.260, 74.000],
-  ["M9", 424.260, 78.000],
-  ["M9", 424.260, 82.000],
-  ["M9", 534.260, 70.000],
-  ["M9", 534.260, 74.000],
-  ["M9", 534.260, 78.000],
-  ["M9", 534.260, 82.000],
-  ["M9", 524.260, 70.000],
-  ["M9", 524.260, 74.000],
-  ["M9", 524.260, 78.000],
-  ["M9", 524.260, 82.000],
-  ["M9", 84.260, 120.000],
-  ["M9", 84.260, 124.000],
-  ["M9", 84.260, 128.000],
-  ["M9", 84.260, 132.000],
-  ["M9", 74.260, 120.000],
-  ["M9", 74.260, 124.000],
-  ["M9", 74.260, 128.000],
-  ["M9", 74.260, 132.000],
-  ["M9", 184.260, 120.000],
-  ["M9", 184.260, 124.000],
-  ["M9", 184.260, 128.000],
-  ["M9", 184.260, 132.000],
-  ["M9", 174.260, 120.000],
-  ["M9", 174.260, 124.000],
-  ["M9", 174.260, 128.000],
-  ["M9", 174.260, 132.000],
-  ["M9", 284.260, 120.000],
-  ["M9", 284.260, 124.000],
-  ["M9", 284.260, 128.000],
-  ["M9", 284.260, 132.000],
-  ["M9", 274.260, 120.000],
-  ["M9", 274.260, 124.000],
-  ["M9", 274.260, 128.000],
-  ["M9", 274.260, 132.000],
-  ["M9", 384.260, 120.000],
-  ["M9", 384.260, 124.000],
-  ["M9", 384.260, 128.000],
-  ["M9", 384.260, 132.000],
-  ["M9", 374.260, 120.000],
-  ["M9", 374.260, 124.000],
-  ["M9", 374.260, 128.000],
-  ["M9", 374.260, 132.000],
-  ["M9", 484.260, 120.000],
-  ["M9", 484.260, 124.000],
-  ["M9", 484.260, 128.000],
-  ["M9", 484.260, 132.000],
-  ["M9", 474.260, 120.000],
-  ["M9", 474.260, 124.000],
-  ["M9", 474.260, 128.000],
-  ["M9", 474.260, 132.000],
-  ["M9", 34.260, 170.000],
-  ["M9", 34.260, 174.000],
-  ["M9", 34.260, 178.000],
-  ["M9", 34.260, 182.000],
-  ["M9", 24.260, 170.000],
-  ["M9", 24.260, 174.000],
-  ["M9", 24.260, 178.000],
-  ["M9", 24.260, 182.000],
-  ["M9", 134.260, 170.000],
-  ["M9", 134.260, 174.000],
-  ["M9", 134.260, 178.000],
-  ["M9", 134.260, 182.000],
-  ["M9", 124.260, 170.000],
-  ["M9", 124.260, 174.000],
-  ["M9", 124.260, 178.000],
-  ["M9", 124.260, 182.000],
-  ["M9", 234.260, 170.000],
-  ["M9", 234.260, 174.000],
-  ["M9", 234.260, 178.000],
-  ["M9", 234.260, 182.000],
-  ["M9", 224.260, 170.000],
-  ["M9", 224.260, 174.000],
-  ["M9", 224.260, 178.000],
-  ["M9", 224.260, 182.000],
-  ["M9", 334.260, 170.000],
-  ["M9", 334.260, 174.000],
-  ["M9", 334.260, 178.000],
-  ["M9", 334.260, 182.000],
-  ["M9", 324.260, 170.000],
-  ["M9", 324.260, 174.000],
-  ["M9", 324.260, 178.000],
-  ["M9", 324.260, 182.000],
-  ["M9", 434.260, 170.000],
-  ["M9", 434.260, 174.000],
-  ["M9", 434.260, 178.000],
-  ["M9", 434.260, 182.000],
-  ["M9", 424.260, 170.000],
-  ["M9", 424.260, 174.000],
-  ["M9", 424.260, 178.000],
-  ["M9", 424.260, 182.000],
-  ["M9", 534.260, 170.000],
-  ["M9", 534.260, 174.000],
-  ["M9", 534.260, 178.000],
-  ["M9", 534.260, 182.000],
-  ["M9", 524.260, 170.000],
-  ["M9", 524.260, 174.000],
-  ["M9", 524.260, 178.000],
-  ["M9", 524.260, 182.000],
-  ["M9", 84.260, 220.000],
-  ["M9", 84.260, 224.000],
-  ["M9", 84.260, 228.000],
-  ["M9", 84.260, 232.000],
-  ["M9", 74.260, 220.000],
-  ["M9", 74.260, 224.000],
-  ["M9", 74.260, 228.000],
-  ["M9", 74.260, 232.000],
-  ["M9", 184.260, 220.000],
-  ["M9", 184.260, 224.000],
-  ["M9", 184.260, 228.000],
-  ["M9", 184.260, 232.000],
-  ["M9", 174.260, 220.000],
-  ["M9", 174.260, 224.000],
-  ["M9", 174.260, 228.000],
-  ["M9", 174.260, 232.000],
-  ["M9", 284.260, 220.000],
-  ["M9", 284.260, 224.000],
-  ["M9", 284.260, 228.000],
-  ["M9", 284.260, 232.000],
-  ["M9", 274.260, 220.000],
-  ["M9", 274.260, 224.000],
-  ["M9", 274.260, 228.000],
-  ["M9", 274.260, 232.000],
-  ["M9", 384.260, 220.000],
-  ["M9", 384.260, 224.000],
-  ["M9", 384.260, 228.000],
-  ["M9", 384.260, 232.000],
-  ["M9", 374.260, 220.000],
-  ["M9", 374.260, 224.000],
-  ["M9", 374.260, 228.000],
-  ["M9", 374.260, 232.000],
-  ["M9", 484.260, 220.000],
-  ["M9", 484.260, 224.000],
-  ["M9", 484.260, 228.000],
-  ["M9", 484.260, 232.000],
-  ["M9", 474.260, 220.000],
-  ["M9", 474.260, 224.000],
-  ["M9", 474.260, 228.000],
-  ["M9", 474.260, 232.000],
-  ["M9", 34.260, 270.000],
-  ["M9", 34.260, 274.000],
-  ["M9", 34.260, 278.000],
-  ["M9", 34.260, 282.000],
-  ["M9", 24.260, 270.000],
-  ["M9", 24.260, 274.000],
-  ["M9", 24.260, 278.000],
-  ["M9", 24.260, 282.000],
-  ["M9", 134.260, 270.000],
-  ["M9", 134.260, 274.000],
-  ["M9", 134.260, 278.000],
-  ["M9", 134.260, 282.000],
-  ["M9", 124.260, 270.000],
-  ["M9", 124.260, 274.000],
-  ["M9", 124.260, 278.000],
-  ["M9", 124.260, 282.000],
-  ["M9", 234.260, 270.000],
-  ["M9", 234.260, 274.000],
-  ["M9", 234.260, 278.000],
-  ["M9", 234.260, 282.000],
-  ["M9", 224.260, 270.000],
-  ["M9", 224.260, 274.000],
-  ["M9", 224.260, 278.000],
-  ["M9", 224.260, 282.000],
-  ["M9", 334.260, 270.000],
-  ["M9", 334.260, 274.000],
-  ["M9", 334.260, 278.000],
-  ["M9", 334.260, 282.000],
-  ["M9", 324.260, 270.000],
-  ["M9", 324.260, 274.000],
-  ["M9", 324.260, 278.000],
-  ["M9", 324.260, 282.000],
-  ["M9", 434.260, 270.000],
-  ["M9", 434.260, 274.000],
-  ["M9", 434.260, 278.000],
-  ["M9", 434.260, 282.000],
-  ["M9", 424.260, 270.000],
-  ["M9", 424.260, 274.000],
-  ["M9", 424.260, 278.000],
-  ["M9", 424.260, 282.000],
-  ["M9", 534.260, 270.000],
-  ["M9", 534.260, 274.000],
-  ["M9", 534.260, 278.000],
-  ["M9", 534.260, 282.000],
-  ["M9", 524.260, 270.000],
-  ["M9", 524.260, 274.000],
-  ["M9", 524.260, 278.000],
-  ["M9", 524.260, 282.000],
-  ["M9", 84.260, 320.000],
-  ["M9", 84.260, 324.000],
-  ["M9", 84.260, 328.000],
-  ["M9", 84.260, 332.000],
-  ["M9", 74.260, 320.000],
-  ["M9", 74.260, 324.000],
-  ["M9", 74.260, 328.000],
-  ["M9", 74.260, 332.000],
-  ["M9", 284.260, 320.000],
-  ["M9", 284.260, 324.000],
-  ["M9", 284.260, 328.000],
-  ["M9", 284.260, 332.000],
-  ["M9", 274.260, 320.000],
-  ["M9", 274.260, 324.000],
-  ["M9", 274.260, 328.000],
-  ["M9", 274.260, 332.000],
-  ["M9", 384.260, 320.000],
-  ["M9", 384.260, 324.000],
-  ["M9", 384.260, 328.000],
-  ["M9", 384.260, 332.000],
-  ["M9", 374.260, 320.000],
-  ["M9", 374.260, 324.000],
-  ["M9", 374.260, 328.000],
-  ["M9", 374.260, 332.000],
-  ["M9", 484.260, 320.000],
-  ["M9", 484.260, 324.000],
-  ["M9", 484.260, 328.000],
-  ["M9", 484.260, 332.000],
-  ["M9", 474.260, 320.000],
-  ["M9", 474.260, 324.000],
-  ["M9", 474.260, 328.000],
-  ["M9", 474.260, 332.000],
+  ["M9", 71.140, 17.760],
+  ["M9", 71.140, 21.760],
+  ["M9", 71.140, 25.760],
+  ["M9", 71.140, 29.760],
+  ["M9", 61.140, 17.760],
+  ["M9", 61.140, 21.760],
+  ["M9", 61.140, 25.760],
+  ["M9", 61.140, 29.760],
+  ["M9", 171.140, 17.760],
+  ["M9", 171.140, 21.760],
+  ["M9", 171.140, 25.760],
+  ["M9", 171.140, 29.760],
+  ["M9", 161.140, 17.760],
+  ["M9", 161.140, 21.760],
+  ["M9", 161.140, 25.760],
+  ["M9", 161.140, 29.760],
+  ["M9", 271.140, 17.760],
+  ["M9", 271.140, 21.760],
+  ["M9", 271.140, 25.760],
+  ["M9", 271.140, 29.760],
+  ["M9", 261.140, 17.760],
+  ["M9", 261.140, 21.760],
+  ["M9", 261.140, 25.760],
+  ["M9", 261.140, 29.760],
+  ["M9", 371.140, 17.760],
+  ["M9", 371.140, 21.760],
+  ["M9", 371.140, 25.760],
+  ["M9", 371.140, 29.760],
+  ["M9", 361.140, 17.760],
+  ["M9", 361.140, 21.760],
+  ["M9", 361.140, 25.760],
+  ["M9", 361.140, 29.760],
+  ["M9", 471.140, 17.760],
+  ["M9", 471.140, 21.760],
+  ["M9", 471.140, 25.760],
+  ["M9", 471.140, 29.760],
+  ["M9", 461.140, 17.760],
+  ["M9", 461.140, 21.760],
+  ["M9", 461.140, 25.760],
+  ["M9", 461.140, 29.760],
+  ["M9", 571.140, 17.760],
+  ["M9", 571.140, 21.760],
+  ["M9", 571.140, 25.760],
+  ["M9", 571.140, 29.760],
+  ["M9", 561.140, 17.760],
+  ["M9", 561.140, 21.760],
+  ["M9", 561.140, 25.760],
+  ["M9", 561.140, 29.760],
+  ["M9", 21.140, 67.760],
+  ["M9", 21.140, 71.760],
+  ["M9", 21.140, 75.760],
+  ["M9", 21.140, 79.760],
+  ["M9", 11.140, 67.760],
+  ["M9", 11.140, 71.760],
+  ["M9", 11.140, 75.760],
+  ["M9", 11.140, 79.760],
+  ["M9", 121.140, 67.760],
+  ["M9", 121.140, 71.760],
+  ["M9", 121.140, 75.760],
+  ["M9", 121.140, 79.760],
+  ["M9", 111.140, 67.760],
+  ["M9", 111.140, 71.760],
+  ["M9", 111.140, 75.760],
+  ["M9", 111.140, 79.760],
+  ["M9", 221.140, 67.760],
+  ["M9", 221.140, 71.760],
+  ["M9", 221.140, 75.760],
+  ["M9", 221.140, 79.760],
+  ["M9", 211.140, 67.760],
+  ["M9", 211.140, 71.760],
+  ["M9", 211.140, 75.760],
+  ["M9", 211.140, 79.760],
+  ["M9", 321.140, 67.760],
+  ["M9", 321.140, 71.760],
+  ["M9", 321.140, 75.760],
+  ["M9", 321.140, 79.760],
+  ["M9", 311.140, 67.760],
+  ["M9", 311.140, 71.760],
+  ["M9", 311.140, 75.760],
+  ["M9", 311.140, 79.760],
+  ["M9", 421.140, 67.760],
+  ["M9", 421.140, 71.760],
+  ["M9", 421.140, 75.760],
+  ["M9", 421.140, 79.760],
+  ["M9", 411.140, 67.760],
+  ["M9", 411.140, 71.760],
+  ["M9", 411.140, 75.760],
+  ["M9", 411.140, 79.760],
+  ["M9", 521.140, 67.760],
+  ["M9", 521.140, 71.760],
+  ["M9", 521.140, 75.760],
+  ["M9", 521.140, 79.760],
+  ["M9", 511.140, 67.760],
+  ["M9", 511.140, 71.760],
+  ["M9", 511.140, 75.760],
+  ["M9", 511.140, 79.760],
+  ["M9", 621.140, 67.760],
+  ["M9", 621.140, 71.760],
+  ["M9", 621.140, 75.760],
+  ["M9", 621.140, 79.760],
+  ["M9", 611.140, 67.760],
+  ["M9", 611.140, 71.760],
+  ["M9", 611.140, 75.760],
+  ["M9", 611.140, 79.760],
+  ["M9", 71.140, 117.760],
+  ["M9", 71.140, 121.760],
+  ["M9", 71.140, 125.760],
+  ["M9", 71.140, 129.760],
+  ["M9", 61.140, 117.760],
+  ["M9", 61.140, 121.760],
+  ["M9", 61.140, 125.760],
+  ["M9", 61.140, 129.760],
+  ["M9", 171.140, 117.760],
+  ["M9", 171.140, 121.760],
+  ["M9", 171.140, 125.760],
+  ["M9", 171.140, 129.760],
+  ["M9", 161.140, 117.760],
+  ["M9", 161.140, 121.760],
+  ["M9", 161.140, 125.760],
+  ["M9", 161.140, 129.760],
+  ["M9", 271.140, 117.760],
+  ["M9", 271.140, 121.760],
+  ["M9", 271.140, 125.760],
+  ["M9", 271.140, 129.760],
+  ["M9", 261.140, 117.760],
+  ["M9", 261.140, 121.760],
+  ["M9", 261.140, 125.760],
+  ["M9", 261.140, 129.760],
+  ["M9", 371.140, 117.760],
+  ["M9", 371.140, 121.760],
+  ["M9", 371.140, 125.760],
+  ["M9", 371.140, 129.760],
+  ["M9", 361.140, 117.760],
+  ["M9", 361.140, 121.760],
+  ["M9", 361.140, 125.760],
+  ["M9", 361.140, 129.760],
+  ["M9", 471.140, 117.760],
+  ["M9", 471.140, 121.760],
+  ["M9", 471.140, 125.760],
+  ["M9", 471.140, 129.760],
+  ["M9", 461.140, 117.760],
+  ["M9", 461.140, 121.760],
+  ["M9", 461.140, 125.760],
+  ["M9", 461.140, 129.760],
+  ["M9", 571.140, 117.760],
+  ["M9", 571.140, 121.760],
+  ["M9", 571.140, 125.760],
+  ["M9", 571.140, 129.760],
+  ["M9", 561.140, 117.760],
+  ["M9", 561.140, 121.760],
+  ["M9", 561.140, 125.760],
+  ["M9", 561.140, 129.760],
+  ["M9", 21.140, 167.760],
+  ["M9", 21.140, 171.760],
+  ["M9", 21.140, 175.760],
+  ["M9", 21.140, 179.760],
+  ["M9", 11.140, 167.760],
+  ["M9", 11.140, 171.760],
+  ["M9", 11.140, 175.760],
+  ["M9", 11.140, 179.760],
+  ["M9", 121.140, 167.760],
+  ["M9", 121.140, 171.760],
+  ["M9", 121.140, 175.760],
+  ["M9", 121.140, 179.760],
+  ["M9", 111.140, 167.760],
+  ["M9", 111.140, 171.760],
+  ["M9", 111.140, 175.760],
+  ["M9", 111.140, 179.760],
+  ["M9", 221.140, 167.760],
+  ["M9", 221.140, 171.760],
+  ["M9", 221.140, 175.760],
+  ["M9", 221.140, 179.760],
+  ["M9", 211.140, 167.760],
+  ["M9", 211.140, 171.760],
+  ["M9", 211.140, 175.760],
+  ["M9", 211.140, 179.760],
+  ["M9", 321.140, 167.760],
+  ["M9", 321.140, 171.760],
+  ["M9", 321.140, 175.760],
+  ["M9", 321.140, 179.760],
+  ["M9", 311.140, 167.760],
+  ["M9", 311.140, 171.760],
+  ["M9", 311.140, 175.760],
+  ["M9", 311.140, 179.760],
+  ["M9", 421.140, 167.760],
+  ["M9", 421.140, 171.760],
+  ["M9", 421.140, 175.760],
+  ["M9", 421.140, 179.760],
+  ["M9", 411.140, 167.760],
+  ["M9", 411.140, 171.760],
+  ["M9", 411.140, 175.760],
+  ["M9", 411.140, 179.760],
+  ["M9", 521.140, 167.760],
+  ["M9", 521.140, 171.760],
+  ["M9", 521.140, 175.760],
+  ["M9", 521.140, 179.760],
+  ["M9", 511.140, 167.760],
+  ["M9", 511.140, 171.760],
+  ["M9", 511.140, 175.760],
+  ["M9", 511.140, 179.760],
+  ["M9", 621.140, 167.760],
+  ["M9", 621.140, 171.760],
+  ["M9", 621.140, 175.760],
+  ["M9", 621.140, 179.760],
+  ["M9", 611.140, 167.760],
+  ["M9", 611.140, 171.760],
+  ["M9", 611.140, 175.760],
+  ["M9", 611.140, 179.760],
+  ["M9", 71.140, 217.760],
+  ["M9", 71.140, 221.760],
+  ["M9", 71.140, 225.760],
+  ["M9", 71.140, 229.760],
+  ["M9", 61.140, 217.760],
+  ["M9", 61.140, 221.760],
+  ["M9", 61.140, 225.760],
+  ["M9", 61.140, 229.760],
+  ["M9", 171.140, 217.760],
+  ["M9", 171.140, 221.760],
+  ["M9", 171.140, 225.760],
+  ["M9", 171.140, 229.760],
+  ["M9", 161.140, 217.760],
+  ["M9", 161.140, 221.760],
+  ["M9", 161.140, 225.760],
+  ["M9", 161.140, 229.760],
+  ["M9", 271.140, 217.760],
+  ["M9", 271.140, 221.760],
+  ["M9", 271.140, 225.760],
+  ["M9", 271.140, 229.760],
+  ["M9", 261.140, 217.760],
+  ["M9", 261.140, 221.760],
+  ["M9", 261.140, 225.760],
+  ["M9", 261.140, 229.760],
+  ["M9", 371.140, 217.760],
+  ["M9", 371.140, 221.760],
+  ["M9", 371.140, 225.760],
+  ["M9", 371.140, 229.760],
+  ["M9", 361.140, 217.760],
+  ["M9", 361.140, 221.760],
+  ["M9", 361.140, 225.760],
+  ["M9", 361.140, 229.760],
+  ["M9", 471.140, 217.760],
+  ["M9", 471.140, 221.760],
+  ["M9", 471.140, 225.760],
+  ["M9", 471.140, 229.760],
+  ["M9", 461.140, 217.760],
+  ["M9", 461.140, 221.760],
+  ["M9", 461.140, 225.760],
+  ["M9", 461.140, 229.760],
+  ["M9", 571.140, 217.760],
+  ["M9", 571.140, 221.760],
+  ["M9", 571.140, 225.760],
+  ["M9", 571.140, 229.760],
+  ["M9", 561.140, 217.760],
+  ["M9", 561.140, 221.760],
+  ["M9", 561.140, 225.760],
+  ["M9", 561.140, 229.760],
+  ["M9", 21.140, 267.760],
+  ["M9", 21.140, 271.760],
+  ["M9", 21.140, 275.760],
+  ["M9", 21.140, 279.760],
+  ["M9", 11.140, 267.760],
+  ["M9", 11.140, 271.760],
+  ["M9", 11.140, 275.760],
+  ["M9", 11.140, 279.760],
+  ["M9", 121.140, 267.760],
+  ["M9", 121.140, 271.760],
+  ["M9", 121.140, 275.760],
+  ["M9", 121.140, 279.760],
+  ["M9", 111.140, 267.760],
+  ["M9", 111.140, 271.760],
+  ["M9", 111.140, 275.760],
+  ["M9", 111.140, 279.760],
+  ["M9", 221.140, 267.760],
+  ["M9", 221.140, 271.760],
+  ["M9", 221.140, 275.760],
+  ["M9", 221.140, 279.760],
+  ["M9", 211.140, 267.760],
+  ["M9", 211.140, 271.760],
+  ["M9", 211.140, 275.760],
+  ["M9", 211.140, 279.760],
+  ["M9", 321.140, 267.760],
+  ["M9", 321.140, 271.760],
+  ["M9", 321.140, 275.760],
+  ["M9", 321.140, 279.760],
+  ["M9", 311.140, 267.760],
+  ["M9", 311.140, 271.760],
+  ["M9", 311.140, 275.760],
+  ["M9", 311.140, 279.760],
+  ["M9", 421.140, 267.760],
+  ["M9", 421.140, 271.760],
+  ["M9", 421.140, 275.760],
+  ["M9", 421.140, 279.760],
+  ["M9", 411.140, 267.760],
+  ["M9", 411.140, 271.760],
+  ["M9", 411.140, 275.760],
+  ["M9", 411.140, 279.760],
+  ["M9", 521.140, 267.760],
+  ["M9", 521.140, 271.760],
+  ["M9", 521.140, 275.760],
+  ["M9", 521.140, 279.760],
+  ["M9", 511.140, 267.760],
+  ["M9", 511.140, 271.760],
+  ["M9", 511.140, 275.760],
+  ["M9", 511.140, 279.760],
+  ["M9", 621.140, 267.760],
+  ["M9", 621.140, 271.760],
+  ["M9", 621.140, 275.760],
+  ["M9", 621.140, 279.760],
+  ["M9", 611.140, 267.760],
+  ["M9", 611.140, 271.760],
+  ["M9", 611.140, 275.760],
+  ["M9", 611.140, 279.760],
+  ["M9", 71.140, 317.760],
+  ["M9", 71.140, 321.760],
+  ["M9", 71.140, 325.760],
+  ["M9", 71.140, 329.760],
+  ["M9", 61.140, 317.760],
+  ["M9", 61.140, 321.760],
+  ["M9", 61.140, 325.760],
+  ["M9", 61.140, 329.760],
+  ["M9", 171.140, 317.760],
+  ["M9", 171.140, 321.760],
+  ["M9", 171.140, 325.760],
+  ["M9", 171.140, 329.760],
+  ["M9", 161.140, 317.760],
+  ["M9", 161.140, 321.760],
+  ["M9", 161.140, 325.760],
+  ["M9", 161.140, 329.760],
+  ["M9", 271.140, 317.760],
+  ["M9", 271.140, 321.760],
+  ["M9", 271.140, 325.760],
+  ["M9", 271.140, 329.760],
+  ["M9", 261.140, 317.760],
+  ["M9", 261.140, 321.760],
+  ["M9", 261.140, 325.760],
+  ["M9", 261.140, 329.760],
+  ["M9", 371.140, 317.760],
+  ["M9", 371.140, 321.760],
+  ["M9", 371.140, 325.760],
+  ["M9", 371.140, 329.760],
+  ["M9", 361.140, 317.760],
+  ["M9", 361.140, 321.760],
+  ["M9", 361.140, 325.760],
+  ["M9", 361.140, 329.760],
+  ["M9", 471.140, 317.760],
+  ["M9", 471.140, 321.760],
+  ["M9", 471.140, 325.760],
+  ["M9", 471.140, 329.760],
+  ["M9", 461.140, 317.760],
+  ["M9", 461.140, 321.760],
+  ["M9", 461.140, 325.760],
+  ["M9", 461.140, 329.760],
+  ["M9", 571.140, 317.760],
+  ["M9", 571.140, 321.760],
+  ["M9", 571.140, 325.760],
+  ["M9", 571.140, 329.760],
+  ["M9", 561.140, 317.760],
+  ["M9", 561.140, 321.760],
+  ["M9", 561.140, 325.760],
+  ["M9", 561.140, 329.760],
+  ["M9", 21.140, 367.760],
+  ["M9", 21.140, 371.760],
+  ["M9", 21.140, 375.760],
+  ["M9", 21.140, 379.760],
+  ["M9", 11.140, 367.760],
+  ["M9", 11.140, 371.760],
+  ["M9", 11.140, 375.760],
+  ["M9", 11.140, 379.760],
+  ["M9", 121.140, 367.760],
+  ["M9", 121.140, 371.760],
+  ["M9", 121.140, 375.760],
+  ["M9", 121.140, 379.760],
+  ["M9", 111.140, 367.760],
+  ["M9", 111.140, 371.760],
+  ["M9", 111.140, 375.760],
+  ["M9", 111.140, 379.760],
+  ["M9", 321.140, 367.760],
+  ["M9", 321.140, 371.760],
+  ["M9", 321.140, 375.760],
+  ["M9", 321.140, 379.760],
+  ["M9", 311.140, 367.760],
+  ["M9", 311.140, 371.760],
+  ["M9", 311.140, 375.760],
+  ["M9", 311.140, 379.760],
+  ["M9", 421.140, 367.760],
+  ["M9", 421.140, 371.760],
+  ["M9", 421.140, 375.760],
+  ["M9", 421.140, 379.760],
+  ["M9", 411.140, 367.760],
+  ["M9", 411.140, 371.760],
+  ["M9", 411.140, 375.760],
+  ["M9", 411.140, 379.760],
+  ["M9", 521.140, 367.760],
+  ["M9", 521.140, 371.760],
+  ["M9", 521.140, 375.760],
+  ["M9", 521.140, 379.760],
+  ["M9", 511.140, 367.760],
+  ["M9", 511.140, 371.760],
+  ["M9", 511.140, 375.760],
+  ["M9", 511.140, 379.760],
+  ["M9", 621.140, 367.760],
+  ["M9", 621.140, 371.760],
+  ["M9", 621.140, 375.760],
+  ["M9", 621.140, 379.760],
+  ["M9", 611.140, 367.760],
+  ["M9", 611.140, 371.760],
+  ["M9", 611.140, 375.760],
+  ["M9", 611.140, 379.760],
 ]

@@ -74,17 +74,17 @@ for {set index 1} {$index < [llength $columns]} {incr index} {
 }
 
 # Keep-out
-# The global placer lets a few cells overhang the hard blockage, which the
-# legalizer then clears, so here they are counted and not yet refused.
+# place.tcl has moved off every cell that the global placer left over it.
 lassign [keepout_box] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set inside 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {$centre_x > $keepout_x1 && $centre_x < $keepout_x2 && $centre_y > $keepout_y1} {
+  if {[$box xMax] > $keepout_x1 * $dbu && [$box xMin] < $keepout_x2 * $dbu && [$box yMax] > $keepout_y1 * $dbu} {
     incr inside
   }
+}
+if {$inside} {
+  lappend failures "$inside cells over the keep-out"
 }
 
 # Supplies

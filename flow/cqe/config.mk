@@ -20,10 +20,11 @@ export CQE_COMMON_FLOW = $(COMMON_FLOW)
 export CQE_TOP_FLOW = $(TOP_FLOW)
 
 # Lane views
-LANE_VIEWS ?= $(PROJECT_DIR)/views
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
 export CQE_LANE_LEF ?= $(LANE_VIEWS)/cqe_lane.lef
 export CQE_LANE_LIB_SLOW ?= $(LANE_VIEWS)/cqe_lane_slow.lib
 export CQE_LANE_LIB_FAST ?= $(LANE_VIEWS)/cqe_lane_fast.lib
+export CQE_LANE_GDS ?= $(LANE_VIEWS)/cqe_lane.gds
 export ADDITIONAL_LEFS = $(CQE_LANE_LEF)
 
 # Libraries and corners
@@ -59,9 +60,12 @@ export CQE_LANE_CHANNEL = 12
 export CQE_EDGE_MARGIN = 3.024
 export CQE_DIE_RATIO = 1.6
 export CQE_KEEPOUT = 40
+# strip under the keep-out that placement keeps clear (rows of 0.27 um)
+export CQE_KEEPOUT_SHADOW = 8.64
 export CQE_AXIL_CHANNEL = 1
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
@@ -84,3 +88,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+
+# Scan
+# Four chains of the top's own flops, stitched by location after the first
+# placement. The lanes' chains pass through the top on their own ports.
+export CQE_SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl

@@ -22,6 +22,7 @@ set lane_pitch $::env(CQE_LANE_PITCH)
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $::dbu}]
 set margin $::env(CQE_EDGE_MARGIN)
 set lane_count 0
+set lane_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "cqe_lane"} {
     continue
@@ -32,6 +33,8 @@ foreach inst [$block getInsts] {
   set x [expr {$margin + $index * $lane_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lappend lane_spans [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}]]
   set lane_height [expr {double([[$inst getMaster] getHeight]) / $::dbu}]
   incr lane_count
 }
@@ -39,6 +42,34 @@ if {$lane_count != $::env(CQE_LANES)} {
   utl::error FLW 922 "found $lane_count lanes, expected $::env(CQE_LANES)"
 }
 set band_bottom [expr {$core_bottom + $lane_height}]
+
+# Channels and edge margins
+# The top's logic belongs in the band, and only the AXI4-Lite bus climbs a
+# channel, from the south pins to axil_regs. Rows beside the lanes are cut
+# back to that channel, so that nothing else, not even a tap, is placed in
+# the other channels or the edge margins. The AXI4-Lite channel gets a soft
+# blockage, so that the placer keeps out of it while repair can still put
+# the bus's buffers there.
+set lane_spans [lsort -real -index 0 $lane_spans]
+set axil_x1 [to_dbu [lindex $lane_spans $::env(CQE_AXIL_CHANNEL) 1]]
+set axil_x2 [to_dbu [lindex $lane_spans [expr {$::env(CQE_AXIL_CHANNEL) + 1}] 0]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [to_dbu $band_bottom]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x1 [expr {[$box xMin] + int(ceil(double($axil_x1 - [$box xMin]) / $site_width)) * $site_width}]
+  set sites [expr {($axil_x2 - $x1) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_axil $site $x1 $y $orient HORIZONTAL $sites $site_width
+}
+set axil_blockage [odb::dbBlockage_create $block $axil_x1 [to_dbu $core_bottom] $axil_x2 [to_dbu $band_bottom]]
+$axil_blockage setSoft
 
 # Keep-out for the process monitor and thermal sensor
 # It is a hard placement blockage and a routing blockage on M1 to M7. The
@@ -56,6 +87,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [to_dbu $keepout_x1] \
     [to_dbu $keepout_y1] [to_dbu $keepout_x2] [to_dbu $keepout_y2]
 }
+
 # Rows are cut back from the keep-out, so that no tap or rail lands in it.
 foreach row [$block getRows] {
   set box [$row getBBox]

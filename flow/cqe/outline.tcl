@@ -26,9 +26,11 @@ set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 set lanes $::env(CQE_LANES)
 set channel $::env(CQE_LANE_CHANNEL)
 set margin $::env(CQE_EDGE_MARGIN)
-# The lane pitch is kept on the 48 nm grid of the M5 tracks, so that every
-# copy's pins stand on the top's tracks. The channel can only shrink by that.
-set lane_pitch [expr {floor(($lane_width + $channel) / 0.048 + 1e-6) * 0.048}]
+# The lane pitch is kept on a 0.432 um grid, the least multiple of the M5
+# track pitch (0.048) and the site width (0.054). place_macro snaps a lane to
+# the sites, and only on this grid do all copies keep their pins on the top's
+# tracks and equal channels. The channel can only shrink by that.
+set lane_pitch [expr {floor(($lane_width + $channel) / 0.432 + 1e-6) * 0.432}]
 set die_width [expr {($lanes - 1) * $lane_pitch + $lane_width + 2 * $margin}]
 # Height is rounded to 2.16 um (eight rows and the M4 tracks). The lanes
 # stand on the core's south edge, 1.08 um inside the die.

@@ -1,2 +1,73 @@
 # Port buffers from buffer_ports join the grid like every other cell.
 global_connect
+
+# Cells over the keep-out
+# The global placer treats the keep-out as density, not as a wall, and leaves
+# a few dozen cells over it. Each is dropped straight down into the passage
+# below, and detailed placement then spreads them. The M7 and M9 straps end
+# at the keep-out, so the rows just under it are fed from the sides alone,
+# and the early drop analysis found its worst point there. The cells are
+# therefore dropped below that strip too (CQE_KEEPOUT_SHADOW).
+source $::env(CQE_TOP_FLOW)/bumps.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [keepout_box] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set keepout_bottom [expr {round(($keepout_y1 - $::env(CQE_KEEPOUT_SHADOW)) * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $keepout_x1 * $dbu || [$box xMin] >= $keepout_x2 * $dbu || [$box yMax] <= $keepout_bottom} {
+    continue
+  }
+  $inst setLocation [$box xMin] [expr {$keepout_bottom - [$box getDY]}]
+  incr moved
+}
+puts "Keep-out: $moved cells moved below it and its strip"
+
+# Clock taps
+# Each lane's gates and their enable registers go on the band just above the
+# lane's clock pin, so that the lane gate drives a short stub and the
+# occupancy gates start their branches beside the stages they clock. The
+# scan clock mux and the root gate go under the clock pins. Detailed
+# placement legalizes them where they are put.
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set taps {}
+set root_x 0
+set root_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cqe_lane" && [regexp {gen_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    lassign [centre_of [$inst findITerm core_clk]] x y
+    dict set taps $lane [list $x [expr {[[$inst getBBox] yMax] + round(2.0 * $dbu)}]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "core_clk"} {
+    set box [$bterm getBBox]
+    set root_x [$box xMin]
+    set root_y [expr {[$box yMin] - round(4.0 * $dbu)}]
+  }
+}
+set placed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  # Synthesis names the reset chain's stages after the lane_rst_n outputs.
+  if {[regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_[a-z]+_gate/} $name -> lane] ||
+      [regexp {^u_clock_ctrl/(lane_enable|lane_rst_n)\\?\[([0-9]+)\\?\]} $name -> register lane]} {
+    lassign [dict get $taps $lane] x y
+  } elseif {[regexp {^u_clock_ctrl/(u_root_gate|u_core_mux|u_axil_mux|root_enable)} $name]} {
+    set x $root_x
+    set y $root_y
+  } else {
+    continue
+  }
+  $inst setLocation $x $y
+  incr placed
+}
+puts "Clock: $placed gates and enable registers placed at the taps and the root"

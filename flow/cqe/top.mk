@@ -1,44 +1,180 @@
-# Top level cqe: synthesis to global placement, lanes as hardened blocks
+# Top level cqe: the lanes as hardened blocks, synthesis to hand-off views
 
 TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TOP_PROJECT := $(abspath $(TOP_DIR)/../..)
 TOP_WORK ?= $(TOP_PROJECT)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cqe/base
-TOP_LANE_LEF = $(or $(CQE_LANE_LEF),$(TOP_PROJECT)/views/cqe_lane.lef)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/cqe/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/cqe/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_VIEWS = $(TOP_WORK)/views
 FLOW_HOME ?= /opt/orfs/flow
+
+# Lane views, as the lane's own targets write them
+TOP_LANE_VIEWS ?= $(TOP_PROJECT)/build/lane/views
+TOP_LANE_LEF ?= $(TOP_LANE_VIEWS)/cqe_lane.lef
+TOP_LANE_GDS ?= $(TOP_LANE_VIEWS)/cqe_lane.gds
+TOP_LANE_LIB_SLOW ?= $(TOP_LANE_VIEWS)/cqe_lane_slow.lib
+TOP_LANE_LIB_TYPICAL ?= $(TOP_LANE_VIEWS)/cqe_lane_typical.lib
+TOP_LANE_LIB_FAST ?= $(TOP_LANE_VIEWS)/cqe_lane_fast.lib
+TOP_LANE_LIBS = $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_TYPICAL) $(TOP_LANE_LIB_FAST)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin, and RVT is read only for the port drivers.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_PROJECT)/flow/cqe/config.mk \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=4 SKIP_REPORT_METRICS=1 \
-  DONT_USE_CELLS="$(TOP_DONT_USE)" PROJECT_DIR=$(TOP_PROJECT)
+TOP_RTL = $(sort $(wildcard $(TOP_PROJECT)/rtl/common/*.sv)) $(sort $(wildcard $(TOP_PROJECT)/rtl/top/*.sv))
+TOP_SDC = $(TOP_PROJECT)/constraints/cqe.func.sdc $(TOP_PROJECT)/constraints/cqe.shift.sdc
+TOP_CONFIG = $(TOP_PROJECT)/flow/cqe/config.mk
+TOP_FINISH_CONFIG = $(TOP_PROJECT)/flow/cqe/finish.mk
+TOP_FLOW_DIR = $(TOP_PROJECT)/flow/cqe
+TOP_COMMON = $(sort $(wildcard $(TOP_PROJECT)/flow/common/*.tcl))
 
-.PHONY: top-synth top-floorplan top-gpl top-feeds top-clean
+TOP_SETTINGS = WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  PROJECT_DIR=$(TOP_PROJECT) CQE_LANE_LEF=$(TOP_LANE_LEF) CQE_LANE_GDS=$(TOP_LANE_GDS) \
+  CQE_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) CQE_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_SETTINGS)
+TOP_ORFS_FINISH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FINISH_CONFIG) $(TOP_SETTINGS)
+TOP_STAMP = $(TOP_PROJECT)/scripts/stamp
+TOP_CHECK_LOG = $(TOP_PROJECT)/scripts/check_log
 
-top-synth:
+.PHONY: top-synth top-floorplan top-gpl top-detail top-cts top-route top-gds top-views top-final \
+  top-feeds top-ir-early top-picture top-synth-early top-clean
+
+$(TOP_STAMPS)/settings: FORCE
+	@echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ -
+
+# Synthesis
+$(TOP_STAMPS)/synth: $(TOP_STAMPS)/settings FORCE
 	@test -f $(TOP_LANE_LEF) || { echo "top: no lane abstract at $(TOP_LANE_LEF)"; exit 1; }
-	$(TOP_ORFS) $(TOP_RESULTS)/1_synth.odb
+	@$(TOP_STAMP) $@ $< $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PROJECT)/flow/synth/synth.tcl \
+	  $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
 
-top-floorplan: top-synth
-	$(TOP_ORFS) $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_CHECK_LOG) $(TOP_LOGS)/1_synth.log
 
-# Global placement, then the checks that stop a run: every endpoint
-# constrained and every SDC name matched in both modes, lanes legal, and
-# every supply pin on the grid.
-top-gpl: top-synth
-	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/cqe/check_placed.tcl \
-	  RUN_LOG_NAME_STEM=3_3_check_func CQE_CHECK_MODE=func run
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/cqe/check_placed.tcl \
-	  RUN_LOG_NAME_STEM=3_3_check_shift CQE_CHECK_MODE=shift run
+# Floorplan: scan swap, outline, lanes, keep-out, pins and grid
+$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_STAMPS)/settings $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
+	  $(addprefix $(TOP_FLOW_DIR)/,outline.tcl floorplan.tcl scan.tcl bumps.tcl pdn.tcl pdn_post.tcl) $(TOP_COMMON)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(TOP_ORFS) do-floorplan
+	$(TOP_CHECK_LOG) $(TOP_LOGS)/2_1_floorplan.log
+
+# Global placement. top-gpl then runs the checks that stop CI: every
+# endpoint constrained and every SDC name matched in both modes, lanes
+# legal, the keep-out clear and every supply pin on the grid.
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_STAMPS)/settings $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(addprefix $(TOP_FLOW_DIR)/,scan_stitch.tcl place.tcl check_placed.tcl) $(TOP_COMMON)
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_CHECK_LOG) $(addprefix $(TOP_LOGS)/,3_1_place_gp_skip_io.log 3_3_place_gp.log)
+
+# Legal placement and its repair
+TOP_FINISH_INPUTS = $(TOP_STAMPS)/settings $(TOP_CONFIG) $(TOP_FINISH_CONFIG) \
+  $(addprefix $(TOP_FLOW_DIR)/,timing.tcl parasitics.tcl) $(TOP_COMMON)
+
+$(TOP_STAMPS)/detail: $(TOP_RESULTS)/3_3_place_gp.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/detail
+	$(TOP_ORFS_FINISH) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_CHECK_LOG) $(addprefix $(TOP_LOGS)/,3_4_place_resized.log 3_5_place_dp.log)
+
+# Clock tree, with the SDC read again and repair after it
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ORFS_FINISH) do-4_1_cts do-4_cts
+	$(TOP_CHECK_LOG) $(TOP_LOGS)/4_1_cts.log
+
+# Global route, detailed route and fill cells
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/route_check.tcl
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ORFS_FINISH) do-5_1_grt
+	$(TOP_CHECK_LOG) $(TOP_LOGS)/5_1_grt.log
+	$(TOP_ORFS_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, parasitics and GDS
+$(TOP_STAMPS)/gds: $(TOP_RESULTS)/5_route.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final_report.tcl \
+	  $(wildcard $(TOP_LANE_GDS))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
+	$(TOP_ORFS_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views, each timing view in a session with its corner alone
+TOP_CORNERS = slow typical fast
+
+$(TOP_STAMPS)/views: $(TOP_RESULTS)/6_final.gds FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/6_final.gds $(TOP_FLOW_DIR)/views.tcl $(TOP_LANE_LIBS)
+
+$(TOP_VIEWS)/cqe.lef: $(TOP_STAMPS)/views
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_CORNERS); do \
+	  $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(TOP_VIEWS) \
+	    CQE_LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL) run || exit 1; \
+	done
+	$(TOP_CHECK_LOG) $(foreach corner,$(TOP_CORNERS),$(TOP_LOGS)/7_views_$(corner).log)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/cqe.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/cqe.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/cqe.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS)/cqe.sdc
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-gpl: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check_func CQE_CHECK_MODE=func run
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check_shift CQE_CHECK_MODE=shift run
+top-detail: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+top-views: $(TOP_VIEWS)/cqe.lef
+
+top-final: top-gds top-views
+	@sed 's/^/  /' $(TOP_REPORTS)/figures.txt
+	@ls $(TOP_VIEWS)
 
 # Feed points for the IR check, from the bump map and the grid
 top-feeds: top-floorplan
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/cqe/feed_points.tcl \
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/feed_points.tcl \
 	  RUN_LOG_NAME_STEM=2_4_feeds CQE_FEEDS_OUT=$(TOP_PROJECT)/signoff/cqe.feeds.toml run
 
+# Static drop of the grid on the placed top, fed at the bumps, before routing
+top-ir-early: top-detail
+	$(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/ir_early.tcl RUN_LOG_NAME_STEM=3_6_ir_early \
+	  CQE_FEEDS=$(TOP_PROJECT)/signoff/cqe.feeds.toml run
+
+# Layout picture for the documents
+top-picture: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_PROJECT)/doc/figures
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(TOP_PROJECT)/doc/figures/cqe.png -rd height=700 -r $(TOP_PROJECT)/scripts/top_picture.py
+
+# Synthesis with the lane as a black box, for the constraint checks in CI
+# before any lane view exists. The netlist is
+# build/top/early/results/asap7/cqe/base/1_2_yosys.v.
+# The lane's RTL is read only for its ports, and its SRAMs' Liberty only so
+# that the frontend knows them.
+TOP_EARLY_WORK = $(TOP_WORK)/early
+TOP_EARLY_NETLIST = $(TOP_EARLY_WORK)/results/asap7/cqe/base/1_2_yosys.v
+TOP_EARLY_LIBS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+top-synth-early:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	  WORK_HOME=$(TOP_EARLY_WORK) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" PROJECT_DIR=$(TOP_PROJECT) \
+	  VERILOG_FILES="$(TOP_RTL) $(sort $(wildcard $(TOP_PROJECT)/rtl/lane/*.sv))" SYNTH_BLACKBOXES=cqe_lane \
+	  CQE_LANE_LEF= ADDITIONAL_LIBS="$(TOP_EARLY_LIBS)" do-yosys-canonicalize do-yosys
+	@echo "top: black-box netlist $(TOP_EARLY_NETLIST)"
+
 top-clean:
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS) $(TOP_VIEWS)
