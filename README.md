@@ -1,0 +1,80 @@
+# Nias-CQE
+
+The Nias-CQE is the STARK constraint and quotient evaluator of the proof
+accelerator. It takes the low-degree extension of a trace as a stream of
+256-bit rows from the NTT engine, evaluates the compiled constraint set on
+every row and its successor, folds the values with challenge powers in the
+degree-4 extension of p = 2^31 - 2^27 + 1, multiplies by the inverse
+zerofier and streams 128-bit quotients to the hash engine. It is built in
+ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
+partitions `cqe_lane`.
+
+<img src="doc/figures/lane.png" alt="Routed lane cqe_lane, run lane-gds-1" width="120">
+
+*The routed lane (run `lane-gds-1`): four SRAMs in a column on the west
+edge, ports on the north edge.*
+
+**Status: not signed off.** The table below gives each target with the best
+measured figure and the run that made it. Open items stand in
+`signoff/pending` with their figures.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +21.6 ps; top not routed yet | `lane-gds-1` |
+| hold at FF | slack at least 0 | lane -8.8 ps on three `cfg_addr` inputs | `lane-gds-1` |
+| lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 98,551 after the tree | `lane-final-2` |
+| top cells | 32,000 (16,000 planned) | 36,036 synthesized | `top-gpl-2` |
+| lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
+| lane utilization | 54% | 53.9% as sized, 47.3% placed | `lane-final-2` |
+| die aspect ratio | 1.6:1 | 1.603 (638 x 398 um) | `lane-final-2` |
+| channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
+| SLVT share | at most 25% of cells | lane 1.8% | `lane-final-2` |
+| static IR drop | lane 0.3%, top 2.1% | top 1.78% VDD, 2.40% VSS before routing (estimate) | `top-ir-early-1` |
+| idle power | at most 15% of full load | not measured yet | |
+| partial-load power | at most 40% of full load | not measured yet | |
+| coverage | 90% of lines and branches | passed | `signoff` coverage |
+| mutants | 26 of 30, and 14 of 20 in control | top 26 and 20, lane 28 and 15 | `signoff` mutants |
+
+The RTL is frozen at commit `ec1790d`. After it, an RTL change needs a
+reason from a report, a review or a failing test. The frozen lane is
+96.3 x 338.0 um, the die about 638 x 398 um (1.60:1), and the lane was sized
+for 54% utilization (run `lane-final-2`).
+
+## Building and testing
+
+The project needs the machine's tools on `PATH`: `signoff` (the sign-off
+command, which judges every level), OpenROAD-flow-scripts in `$FLOW_HOME`
+with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog 12 or later, OpenROAD and Python 3.11.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command of CI (below) |
+| `make lane-gpl`, `make top-gpl` | each level through global placement, with its checks |
+| `make lane-final`, `make top-final` | each level to GDS and hand-off views |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks |
+| `python3 model/test_cqe_model.py` | the reference model's tests |
+
+The test command is `make ci`. It runs `signoff run --only
+lock,design,bench,mutants` at both levels, the lane's flow through global
+placement with its floorplan checks, `signoff run --early` at both levels,
+and the reference model's tests. `.ci/run` calls it.
+
+Make `build/` a link to a folder outside the checkout (for example under
+`/var/cache`) before a long run. Every result is rebuilt from committed
+files.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, clocking note, integration notes |
+| `rtl/` | SystemVerilog: `top/`, `lane/`, `common/` |
+| `tb/` | the self-checking top-level testbench and its run list |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | flow settings and Tcl by level, synthesis script |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits, pending items |
+| `runs/` | the run table and a record of each run that decided something |
