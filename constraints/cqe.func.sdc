@@ -87,10 +87,12 @@ set_false_path -hold -from [get_ports axil_rst_n]
 
 # Test ports
 # scan_clk is idle in this mode and reaches only the deselected inputs of the
-# scan clock muxes, so it gets no delay. test_mode and scan_en are static.
-# The chains hold still, so scan_in and scan_out simply keep half the period
-# on each side.
+# scan clock muxes, so its budget is that of the other scan pins. test_mode
+# and scan_en are static. The chains hold still, so scan_in and scan_out
+# simply keep half the period on each side.
 set_input_delay {*}$core_edge 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -max 470 [get_ports scan_clk]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_clk]
 set_input_delay {*}$core_edge -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 470 [get_ports {scan_out[*]}]

@@ -77,5 +77,7 @@ set_false_path -hold -from [get_ports axil_rst_n]
 
 # Mode ports and idle clocks
 # core_clk and axil_clk reach only the deselected inputs of the scan clock
-# muxes in this mode, so they get no delay.
+# muxes in this mode, so their budget is that of the scan pins.
 set_input_delay {*}$scan_edge 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$scan_edge -max 2000 [get_ports {core_clk axil_clk}]
+set_input_delay {*}$scan_edge -min 0 [get_ports {core_clk axil_clk}]

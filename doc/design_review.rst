@@ -82,22 +82,24 @@ First review
      - serious
      - The lane is sized from the scanned netlist plus 15% and the outline
        is solved for 1.6:1 for each LANES.
-     - floorplan check on the placed lane; outline ratio in the floorplan
-       script's derivation
+     - ``scripts/lane_outline.py`` on the placed lane (47.3% in run
+       ``lane-final-2``, below the bar and listed as open); die ratio 1.603
    * - R9
      - Stage flops at the top clocked ahead of the lane's internal insertion
        fail hold on about 2,500 lane inputs at FF.
      - serious
      - Stages are balanced against the lane's insertion delay from its
        timing view, and lane ports get minimum delays.
-     - lane SDC minimum delays; flat timing at FF (not yet run)
+     - lane SDC minimum delays; run ``top-cts-1`` balances the taps against
+       the lanes' views; flat timing at FF not yet run
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.
      - serious
      - The IR limit is split lane 0.3%, top 2.1%, with a wide, dense M8/M9
        mesh checked against the real bump map before routing.
-     - ``signoff ir`` at both levels (not yet run)
+     - early grid run ``top-ir-early-1`` (1.78% VDD, 2.40% VSS, an
+       estimate before routing); ``signoff ir`` not yet run
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.
@@ -147,4 +149,5 @@ Second review
      - The root gate, every occupancy gate and every lane gate are held open
        through core reset plus the reset chain, and the root gate also opens
        for configuration writes and BIST.
-     - run ``resets`` (core reset in mid-job, then a full job)
+     - run ``resets``: core reset with the gather order waiting at lane 3
+       and its stage empty, then a job on 2 lanes

@@ -40,6 +40,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # inputs.
 [[timing.port]]
 name = "*_clk"
+input_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

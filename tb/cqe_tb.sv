@@ -1869,7 +1869,9 @@ module cqe_tb;
     reg_write(LOAD_LANES, 32'h3C);
     prepare_stream(job);
     start_job(job);
-    wait_quotients(40);
+
+    // 39 quotients out leaves the gather order at lane 3 with its stage empty
+    wait_quotients(39);
     fork
       begin
         axil_write(IRQ_ENABLE, 32'h3, response, 4'hF, 0, 0, 40);

@@ -159,22 +159,29 @@ module zinv_unit #(
   assign store_write = result_ready && (state == ZERO || state == PREFIX);
   assign store_address = state == ZERO && coset != '0 ? {1'b1, coset} : {1'b0, coset};
 
+  // Entry 16 would hold Z_0, which the prefix entry 0 already holds, so it
+  // has no register. Its gate's enable would be constant and leave the
+  // register unclocked for the timer.
   for (genvar entry = 0; entry < 32; entry++) begin : gen_store
-    logic        entry_clk;
-    logic [30:0] entry_value;
+    if (entry == 16) begin : gen_unused
+      assign table_store[entry] = '0;
+    end else begin : gen_entry
+      logic        entry_clk;
+      logic [30:0] entry_value;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (store_write && store_address == 5'(entry)),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store_write && store_address == 5'(entry)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge entry_clk) begin
-      entry_value <= mac_result;
+      always_ff @(posedge entry_clk) begin
+        entry_value <= mac_result;
+      end
+
+      assign table_store[entry] = entry_value;
     end
-
-    assign table_store[entry] = entry_value;
   end
 
   // table walk
