@@ -23,10 +23,12 @@ puts "Pins: $ports ports on $tracks vertical tracks"
 record_figure ports $ports
 record_figure pin_tracks $tracks
 
-# Clock at the middle of the edge, under the top's lane tap
+# Clock at the middle of the edge, under the top's lane tap. M5 takes wires
+# of 24 nm or of 120 nm and more: a 48 nm pin had no access point for the
+# top's router (run top-route-1), so the pin is as narrow as the others.
 set pitch 0.048
 set middle [expr {round($width / 2 / $pitch) * $pitch + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle [expr {[$die yMax] / double($dbu)}]] \
-  -pin_size {0.048 0.384} -force_to_die_boundary
+  -pin_size {0.024 0.384} -force_to_die_boundary
 
 set_io_pin_constraint -region top:* -pin_names [get_ports *]
