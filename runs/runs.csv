@@ -4,3 +4,9 @@ top-gpl-1,2026-12-25,top,global placement,-167.4,-10317.1,,0.099,,44244,6140.6,t
 lane-gpl-2,2026-12-25,cqe_lane,global placement (stopped),,,,,,90411,12429.1,full lane RTL; check_setup found 2116 unconstrained endpoints behind four clock gates with ENA tied high
 lane-gpl-3,2026-12-25,cqe_lane,global placement,-191.5,-577521.2,-4.1,0.0997,,79970,11679.2,opt_hier in synthesis; every miss over 5% is scan_en to SE before its tree is built; worst register path +68 ps
 lane-gds-1,2026-12-25,cqe_lane,GDS and views,21.6,0.0,-8.8,0,2,95103,13033.9,signoff timing: setup met at every corner; hold -8.8 ps at FF on three cfg_addr inputs; two M4 spacing markers at stacked macro pins
+top-gpl-2,2026-12-25,top,global placement,-325.3,-8142.9,,0.1,,37216,5753.5,six lanes on a stand-in from the lane's clock-tree database; channels closed; keep-out clear; check_setup fails only on 31 registers of zinv entry 16 (RTL)
+top-cts-1,2026-12-25,top,clock tree and repair,-248.2,-7476.6,-147.6,,,55250,,stand-in views; lane gates on the gather gates' nets; 7396 hold buffers; gather gate enable from gath_valid misses in the RTL
+top-ir-early-1,2026-12-25,top,detailed placement,,,,,,,,early static drop at the bumps' feed points: VDD 2.84% and VSS 3.92% under the keep-out; with the strip under it kept clear VDD 1.78% and VSS 2.40% (estimates)
+top-cts-2,2026-12-25,top,clock tree and repair,-328.4,-27798.8,-151.4,,,50873,7068.8,routed lane's views with the lane clock pin narrowed to 24 nm; 4021 hold buffers; worst path trace_tvalid to a skid clock-gate enable
+top-route-1,2026-12-25,top,global route (stopped),-328.4,-27798.8,-151.4,34765,,50873,7068.8,routed lane views; no convergence after 30 rounds; overflow at the keep-out passage and the AXI4-Lite channel below it; lane core_clk pin 48 nm on M5 has no access point
+top-cts-3,2026-12-25,top,clock tree (stopped),-641.0,-75852.8,-278.3,,,39237,,trial with the AXI4-Lite bus in channel 3; hold repair stopped at RSZ-0060 after 9036 buffers; lanes balanced within 84 ps of hold

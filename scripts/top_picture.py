@@ -23,8 +23,9 @@ while not layer.at_end():
         view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 width = max(1, round(height * box.width() / box.height()))
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(png, width, height)
 print(f"{png}: {width} x {height} pixels of {box.width():.1f} x {box.height():.1f} um")

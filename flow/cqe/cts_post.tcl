@@ -2,16 +2,15 @@
 source $::env(CQE_TOP_TIMING_TCL)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Lane gates onto the trunk
 # Each lane gate takes its clock from the net that feeds the gather gate at
 # the same tap, so that the lane's clock pin runs one gate behind the trunk
 # and ahead of the stages, whose branches continue below their own gates.
-# The lane's port registers sit behind the lane's tree (about 370 ps at SS),
-# and the gather gate's enable comes from the lane's gath_valid within the
-# same cycle. The deal gate's net can carry the builder's delay buffers, so
-# it is not used.
+# The lane's port registers sit behind the lane's own tree (its view gives
+# 253 to 431 ps at SS), and the gather gate's enable comes from the lane's
+# gath_valid within the same cycle. The deal gate's net can carry the
+# builder's delay buffers, so it is not used.
 foreach {name trunk} $::cqe_lane_gates {
   regexp {gen_tap\\?\[([0-9]+)\\?\]} $name -> lane
   set gather_gate ""

@@ -4,8 +4,9 @@
 # logic runs along the north edge over all of them, and its height is what is
 # left once the die is 1.6 times as wide as it is high:
 #   W = L x w + (L - 1) x c + 2 m,  H = W / 1.6,  band = H - h - 1.08
-# With the planned lane of 59.184 x 289.44 um, 12 um channels and 3.024 um
-# margins this gives a die of 563.5 x 352.1 um and a band of 61.6 um.
+# With the routed lane of 95.472 x 335.88 um, six lanes at a pitch of
+# 107.136 um (channels of 11.664 um) and 3.024 um margins this gives a die of
+# 637.2 x 397.44 um and a band of 60.48 um.
 source $::env(CQE_COMMON_FLOW)/report.tcl
 
 set lane_master ""
