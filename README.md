@@ -14,17 +14,19 @@ partitions `cqe_lane`.
 *The routed lane (run `lane-gds-1`): four SRAMs in a column on the west
 edge, ports on the north edge.*
 
-**Status: not signed off.** The table below gives each target with the best
-measured figure and the run that made it. Open items stand in
+**Status: not signed off.** The lane is routed with GDS and views, and the
+top runs through its clock tree but does not route yet. The full `signoff`
+run has not been made at either level. The table below gives each target
+with the best measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +21.6 ps; top not routed yet | `lane-gds-1` |
-| hold at FF | slack at least 0 | lane -8.8 ps on three `cfg_addr` inputs | `lane-gds-1` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +21.6 ps routed; top -328 ps after the tree, not routed | `lane-gds-1`, `top-cts-2` |
+| hold at FF | slack at least 0 | lane -8.8 ps on three `cfg_addr` inputs; top -151 ps after the tree | `lane-gds-1`, `top-cts-2` |
 | lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 98,551 after the tree | `lane-final-2` |
-| top cells | 32,000 (16,000 planned) | 36,036 synthesized | `top-gpl-2` |
+| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 50,873 after the tree | `top-gpl-2`, `top-cts-2` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.9% as sized, 47.3% placed | `lane-final-2` |
 | die aspect ratio | 1.6:1 | 1.603 (638 x 398 um) | `lane-final-2` |
@@ -36,8 +38,10 @@ measured figure and the run that made it. Open items stand in
 | coverage | 90% of lines and branches | passed | `signoff` coverage |
 | mutants | 26 of 30, and 14 of 20 in control | top 26 and 20, lane 28 and 15 | `signoff` mutants |
 
-The RTL is frozen at commit `ec1790d`. After it, an RTL change needs a
-reason from a report, a review or a failing test. The frozen lane is
+The RTL was frozen at commit `ec1790d`. After it, an RTL change needs a
+reason from a report, a review or a failing test. One change has come since
+(`831c876`): run `top-gpl-2` found a table entry of the zinv unit that was
+never written. The frozen lane is
 96.3 x 338.0 um, the die about 638 x 398 um (1.60:1), and the lane was sized
 for 54% utilization (run `lane-final-2`).
 
