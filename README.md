@@ -25,7 +25,7 @@ with the best measured figure and the run that made it. Open items stand in
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
 | core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +21.6 ps routed; top -328 ps after the tree, not routed | `lane-gds-1`, `top-cts-2` |
 | hold at FF | slack at least 0 | lane -8.8 ps on three `cfg_addr` inputs; top -151 ps after the tree | `lane-gds-1`, `top-cts-2` |
-| lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 98,551 after the tree | `lane-final-2` |
+| lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 98,961 at global route | `lane-final-2` |
 | top cells | 32,000 (16,000 planned) | 36,036 synthesized, 50,873 after the tree | `top-gpl-2`, `top-cts-2` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.9% as sized, 47.3% placed | `lane-final-2` |
