@@ -49,9 +49,23 @@ clock-gate branches. Cell area grew 9.2% from the scanned netlist (12,337 to
 13,469 um2), against the 15% that the sizing allows, so the utilization
 stays below 54% (47.3% placed). SLVT is 2.1% of cells.
 
+Routing
+-------
+
+Global routing had no overflow. Detailed routing ended after its
+optimization rounds with two markers, the same pair as in ``lane-gds-1``
+where the stacked macros abut, since this run predates the macro gap:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO ANT-0002] Found 0 net violations.
+
 Not checked
 -----------
 
-Detailed routing had reached 9 violations in its later rounds when these
-lines were written; its end, the views and a sign-off run on this database
-are not part of this record.
+The final report, GDS and views of this run were still being written when
+the session closed, so their figures and a sign-off run on this database
+are not part of this record. The flow's own static drop report in the final
+stage (7.73%) feeds the grid at its stock points, not at the lane's supply
+pins as the top does, and is not the lane's IR figure.

@@ -10,4 +10,4 @@ top-ir-early-1,2026-12-25,top,detailed placement,,,,,,,,early static drop at the
 top-cts-2,2026-12-25,top,clock tree and repair,-328.4,-27798.8,-151.4,,,50873,7068.8,routed lane's views with the lane clock pin narrowed to 24 nm; 4021 hold buffers; worst path trace_tvalid to a skid clock-gate enable
 top-route-1,2026-12-25,top,global route (stopped),-328.4,-27798.8,-151.4,34765,,50873,7068.8,routed lane views; no convergence after 30 rounds; overflow at the keep-out passage and the AXI4-Lite channel below it; lane core_clk pin 48 nm on M5 has no access point
 top-cts-3,2026-12-25,top,clock tree (stopped),-641.0,-75852.8,-278.3,,,39237,,trial with the AXI4-Lite bus in channel 3; hold repair stopped at RSZ-0060 after 9036 buffers; lanes balanced within 84 ps of hold
-lane-final-2,2026-12-25,cqe_lane,global route (detailed route running),0.0,0.0,7.5,0,,98961,13468.9,frozen RTL; sized 96.3 x 338.0 um for 6 lanes; no path over 5% after detailed placement; cell area grew 9.2% against the 15% allowed
+lane-final-2,2026-12-25,cqe_lane,detailed route,0.0,0.0,7.5,0,2,98961,13468.9,frozen RTL; sized 96.3 x 338.0 um for 6 lanes; no path over 5% after detailed placement; cell area grew 9.2% against the 15% allowed
