@@ -30,7 +30,7 @@ All gates of the top are instances of ``clock_gate`` in
      - core reset hold, or any unit not idle: the job sequencer, a pending
        START, BIST or store load, the dealer's credits and pipeline, the
        gather chain, the configuration bus, or any gate below still open
-   * - lane gate, one per lane
+   * - lane gate (``ICGx4``), one per lane
      - the lane's ``core_clk`` pin
      - the lane takes part in the job (from the job write until done), BIST
        on every lane, a configuration write to the lane (the write waits 3
@@ -38,7 +38,8 @@ All gates of the top are instances of ``clock_gate`` in
    * - deal, gather and configuration stage gates, one of each per lane
      - that lane's stage registers in the band
      - the stage holds or receives data, gather setup at job start, or core
-       reset hold
+       reset hold; the gather gate also for the cycle after every cycle in
+       which the lane gate was open
    * - inverse-zerofier gate
      - ``zinv_unit``
      - the sequencer is filling the table, or core reset hold
@@ -46,6 +47,25 @@ All gates of the top are instances of ``clock_gate`` in
 Each lane gate's enable register is clocked by the ungated trunk beside the
 gate. The root gate's enable register and the reset hold counter are on the
 ungated root.
+
+Every gate enable comes from a register. A lane's ``gath_valid`` leaves the
+lane about 500 ps after its clock pin at SS, too late to open the gather
+stage's gate in the same cycle, and the trace stream's ``trace_tvalid``
+arrives 470 ps into the cycle. We therefore keep the gather gate open for
+one cycle after each cycle of the lane's own clock, which covers the
+capture of every quotient pulse, and a two-entry queue keeps its free
+entry's gate open until a push fills it, instead of opening it on the push.
+
+Clock tree
+----------
+
+The tree builder balances the top's registers below the root gate, the
+trunk and the stage gates. The lane gates are not part of it. They take
+their clock from a separate spine of one buffer per tap, chained west and
+east from the root gate's output, so that each lane pin runs well ahead of
+the stage registers beside it. The lane's own tree puts its port registers
+some 250 to 430 ps behind the pin at SS, and without that lead every deal
+and configuration bit would miss hold into the lane (review finding R9).
 
 Core reset hold. From the assertion of ``core_rst_n`` until LANES + 16
 cycles after its synchronizer releases, every gate above is held open. The

@@ -75,10 +75,17 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan_out is sampled only in shift mode, so its functional budget is 10%.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.094]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -96,4 +103,9 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"

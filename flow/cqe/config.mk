@@ -62,7 +62,10 @@ export CQE_DIE_RATIO = 1.6
 export CQE_KEEPOUT = 40
 # strip under the keep-out that placement keeps clear (rows of 0.27 um)
 export CQE_KEEPOUT_SHADOW = 8.64
-export CQE_AXIL_CHANNEL = 1
+# The AXI4-Lite bus climbs channel 3, near the middle of the die. In
+# channel 1 it met the deal and gather buses in the passage under the
+# keep-out, where global routing did not converge (run top-route-1).
+export CQE_AXIL_CHANNEL = 3
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl

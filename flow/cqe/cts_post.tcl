@@ -3,34 +3,76 @@ source $::env(CQE_TOP_TIMING_TCL)
 
 set block [ord::get_db_block]
 
-# Lane gates onto the trunk
-# Each lane gate takes its clock from the net that feeds the gather gate at
-# the same tap, so that the lane's clock pin runs one gate behind the trunk
-# and ahead of the stages, whose branches continue below their own gates.
-# The lane's port registers sit behind the lane's own tree (its view gives
-# 253 to 431 ps at SS), and the gather gate's enable comes from the lane's
-# gath_valid within the same cycle. The deal gate's net can carry the
-# builder's delay buffers, so it is not used.
-foreach {name trunk} $::cqe_lane_gates {
-  regexp {gen_tap\\?\[([0-9]+)\\?\]} $name -> lane
-  set gather_gate ""
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] &&
-        [string match "u_clock_ctrl/gen_tap?\\\[$lane?\\\].u_gather_gate/*" [$inst getName]]} {
-      set gather_gate $inst
-    }
+# Lane spine
+# The lanes' port registers sit behind the lane's own tree (its view gives
+# about 250 to 430 ps at SS), so a lane pin must be clocked well ahead of
+# the stage registers that feed it (review finding R9). On the gather
+# gates' nets the lane pins ran about 100 ps too late for hold into the
+# lanes (run top-cts-2). The lane gates therefore take their clock from a
+# spine of their own, straight from the root gate's output: one buffer at
+# each tap, chained west and east from the root, with each lane gate on the
+# buffer at its own tap. The tree builder's balancing buffers on the trunk
+# and the stage gates then all lie behind the lane pins.
+set buffer_master [[ord::get_db] findMaster $::env(CQE_SPINE_BUFFER)]
+set root_gate ""
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_ctrl/u_root_gate/*} [$inst getName]] &&
+      [string match ICG* [[$inst getMaster] getName]]} {
+    set root_gate $inst
   }
-  if {$gather_gate eq ""} {
-    utl::error FLW 941 "no gather gate at the tap of lane $lane"
-  }
-  set net [[$gather_gate findITerm CLK] getNet]
-  [[$block findInst $name] findITerm CLK] connect $net
-  puts "Clock: $name on [$net getName] with [$gather_gate getName]"
 }
+if {$root_gate eq ""} {
+  utl::error FLW 941 "no root gate"
+}
+set root_net [[$root_gate findITerm GCLK] getNet]
+lassign [$root_gate getLocation] root_x root_y
+
+set west {}
+set east {}
+foreach {name trunk} $::cqe_lane_gates {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] x y
+  if {$x < $root_x} {
+    lappend west [list $name $x $y]
+  } else {
+    lappend east [list $name $x $y]
+  }
+}
+set west [lsort -integer -decreasing -index 1 $west]
+set east [lsort -integer -increasing -index 1 $east]
+set spine_buffers 0
+foreach side {west east} {
+  set feed $root_net
+  foreach entry [set $side] {
+    lassign $entry name x y
+    regexp {gen_tap\\?\[([0-9]+)\\?\]} $name -> lane
+    set buffer [odb::dbInst_create $block $buffer_master "lane_spine_$lane"]
+    set net [odb::dbNet_create $block "lane_spine_clk_$lane"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [[$block findInst $name] findITerm CLK] connect $net
+    $buffer setLocation [expr {$x + 2 * [$buffer_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set feed $net
+    incr spine_buffers
+    puts "Clock: $name on [$net getName] ($side spine)"
+  }
+}
+global_connect
+record_figure lane_spine_buffers $spine_buffers
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(CQE_SDC_FILE)
+
+# The flow leaves scan_en free so that the shift paths get hold repair, but
+# it switches only between shift and capture, with the 5 ns scan clock on
+# both trees; sign-off holds it constant in each mode. As in the lane, setup
+# from scan_en to core_clk gets two periods here, and hold keeps its edge.
+# The axil_clk side already has 1,882 ps.
+set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
 estimate_parasitics -placement
 
 # Lane balance

@@ -22,6 +22,8 @@ export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 # Buffers every 60 um keep the slew down along the 640 um trunk.
 export CTS_BUF_DISTANCE = 60
+# one buffer at each tap on the lane spine (cts_post.tcl)
+export CQE_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_check.tcl

@@ -43,7 +43,9 @@ export CQE_CLOCK_GATE = ICGx1_ASAP7_75t_L
 # Floorplan
 # floorplan.tcl solves DIE_AREA and CORE_AREA from the scanned netlist.
 export CQE_UTILIZATION = 54
-export CQE_GROWTH = 1.15
+# Growth from the scanned netlist to routing: 11.6% in lane-gds-1 and 9.2% in
+# lane-final-2, against the plan's first allowance of 15%.
+export CQE_GROWTH = 1.10
 export CQE_LANES = 6
 export CQE_LANE_CHANNEL = 12
 export CQE_TOP_BAND = 60

@@ -16,9 +16,11 @@ record_figure clock_gates $gates
 record_figure scan_cells [count_cells]
 
 # Outline
-# The core holds the scanned cells with 15% for the tree and repair, plus the
-# macros, at 54% utilization:
-#   A = (cells x 1.15 + macros) / 0.54
+# The core holds the scanned cells with an allowance for the tree and repair
+# (CQE_GROWTH), plus the macros, at 54% utilization:
+#   A = (cells x growth + macros) / 0.54
+# The plan's first allowance was 15%; runs lane-gds-1 and lane-final-2
+# measured 11.6% and 9.2%, so config.mk sets 10%.
 # The die puts the lanes side by side with 12 um channels under a 60 um band
 # for the top, and is 1.6 times as wide as it is high:
 #   8 w + 7 x 12 = 1.6 (h + 60),  w = A / h

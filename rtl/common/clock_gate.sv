@@ -9,7 +9,8 @@ module clock_gate #(
   output logic gated_clk
 );
 
-  // Only x2 and x4 are used: x2 at the taps, x4 at the band root.
+  // Only x2 and x4 are used: x2 for the occupancy gates, x4 at the band
+  // root and for the lane gates, which drive a lane's clock pin.
   if (DRIVE >= 4) begin : gen_x4
     ICGx4_ASAP7_75t_L u_icg (
       .CLK  (clk),

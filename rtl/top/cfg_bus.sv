@@ -174,7 +174,15 @@ module cfg_bus #(
     assign cfg_sel[lane] = select[lane];
     assign cfg_addr[lane] = addr;
     assign cfg_data[lane] = data;
-    assign stage_request[lane] = stage_valid[lane] || lane_write || east_valid;
+    // The first stage's gate opens on the wake register rather than on the
+    // issue, which the arbiter decodes within the cycle from the sequencer's
+    // state and which reached the westmost gate 254 ps late (run top-cts-4).
+    // Every issued write with a lane selected has its lanes in wake.
+    if (lane == 0) begin : gen_first
+      assign stage_request[lane] = (|wake) || lane_write || east_valid;
+    end else begin : gen_next
+      assign stage_request[lane] = stage_valid[lane] || lane_write || east_valid;
+    end
   end
 
   assign busy = request || (wake != '0) || (|stage_request);

@@ -89,11 +89,13 @@ module clock_ctrl #(
   // root gate of the band trunk
   logic             root_enable;
   logic [LANES-1:0] lane_enable;
+  logic [LANES-1:0] lane_enable_q;
   logic             tap_request;
 
   // The root stays open until every gate below it has closed, so no gate
   // is left open with its enable register stopped.
   assign tap_request = (|lane_enable)
+                     || (|lane_enable_q)
                      || (|deal_stage_request)
                      || (|gather_stage_request)
                      || (|cfg_stage_request)
@@ -145,7 +147,17 @@ module clock_ctrl #(
       lane_enable[lane] <= lane_request[lane] || reset_hold;
     end
 
-    clock_gate u_lane_gate (
+    // A lane launches gath_valid only on an edge of its own clock, so the
+    // gather stage gate stays open for the cycle after every cycle in which
+    // the lane gate was open, and the stage captures the pulse. The request
+    // from the stage itself then carries only register outputs.
+    always_ff @(posedge core_trunk_clk) begin
+      lane_enable_q[lane] <= lane_enable[lane];
+    end
+
+    // The lane gate drives the lane's clock pin (about 18 fF): an x2 gate
+    // took 170 ps there (run top-cts-1).
+    clock_gate #(.DRIVE(4)) u_lane_gate (
       .clk         (core_trunk_clk),
       .enable      (lane_enable[lane]),
       .test_enable (scan_en),
@@ -162,7 +174,7 @@ module clock_ctrl #(
 
     clock_gate u_gather_gate (
       .clk         (core_trunk_clk),
-      .enable      (gather_stage_request[lane] || reset_hold),
+      .enable      (gather_stage_request[lane] || lane_enable_q[lane] || reset_hold),
       .test_enable (scan_en),
       .gated_clk   (gather_stage_clk[lane])
     );

@@ -36,6 +36,7 @@ module gather #(
   logic [129:0] chain_item [LANES+1];
   logic         chain_pop [LANES+1];
   logic [LANES-1:0] stage_busy;
+  logic [LANES-1:0] stage_occupied;
 
   assign chain_valid[0] = 1'b0;
   assign chain_item[0] = '0;
@@ -57,6 +58,7 @@ module gather #(
       .out_item     (chain_item[lane+1]),
       .out_pop      (chain_pop[lane+1]),
       .busy         (stage_busy[lane]),
+      .occupied     (stage_occupied[lane]),
       .gath_valid   (gath_valid[lane]),
       .gath_data    (gath_data[lane]),
       .gath_ready   (gath_ready[lane])
@@ -111,9 +113,9 @@ module gather #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_request
     if (lane == LANES - 1) begin : gen_port
-      assign stage_request[lane] = stage_busy[lane] || port_valid || job_setup;
+      assign stage_request[lane] = stage_occupied[lane] || port_valid || job_setup;
     end else begin : gen_inner
-      assign stage_request[lane] = stage_busy[lane] || job_setup;
+      assign stage_request[lane] = stage_occupied[lane] || job_setup;
     end
   end
 

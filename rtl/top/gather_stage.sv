@@ -28,8 +28,9 @@ module gather_stage #(
   output logic [129:0] out_item,
   input  logic         out_pop,
 
-  // occupancy, for the stage gate
+  // occupancy: busy for the job's state, occupied for the stage gate
   output logic         busy,
+  output logic         occupied,
 
   // lane port
   input  logic         gath_valid,
@@ -193,5 +194,12 @@ module gather_stage #(
   // quotient moves, and the stage register then holds it, so occupancy
   // covers them.
   assign busy = gath_valid || own_valid || out_valid || in_valid || gath_ready;
+
+  // The stage gate takes its enable from registers only. The lane's
+  // gath_valid leaves the lane about 500 ps after its clock pin at SS, too
+  // late for a gate enable in the same cycle (run top-cts-2), so clock_ctrl
+  // keeps the gate open for a cycle after every cycle of the lane's own
+  // clock, which covers the capture of each gath_valid pulse.
+  assign occupied = own_valid || out_valid || in_valid || gath_ready;
 
 endmodule

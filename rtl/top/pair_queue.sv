@@ -1,5 +1,10 @@
 // Two-entry queue. Each entry has its own clock gate in place of a load
-// mux, which roughly halves the cells of a wide queue.
+// mux, which roughly halves the cells of a wide queue. An entry's gate is
+// open while the entry is empty and next to be written, so it takes
+// push_data on every edge until a push marks it valid. The gate enables
+// then come from registers only: in trace_rx the push follows the
+// trace_tvalid pin and in gather_stage the lane's gath_valid, both too late
+// for a gate enable in the same cycle (run top-cts-2).
 
 module pair_queue #(
   parameter int WIDTH = 128
@@ -24,7 +29,7 @@ module pair_queue #(
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 1'(entry)),
+      .enable      (write_pointer == 1'(entry) && !valid[entry]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[entry])
     );

@@ -53,12 +53,37 @@ module trace_rx (
     .full        (queue_full)
   );
 
-  // beat budget and ready
-  logic [26:0] beats_left_next;
-  logic [1:0]  fill_next;
+  // Accepted beats are counted a cycle late. trace_tvalid arrives 470 ps
+  // into the cycle, which leaves no time for a 27-bit count or a clock gate
+  // enable behind it (run top-cts-2), so only the registered accept drives
+  // the counters.
+  logic accept_q;
+  logic tlast_q;
 
-  assign beats_left_next = beats_left - {26'd0, accept};
-  assign fill_next = {1'b0, beat_valid} + {1'b0, queue_full} + {1'b0, accept} - {1'b0, pop};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accept_q <= 1'b0;
+    end else begin
+      accept_q <= accept && !job_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tlast_q <= trace_tlast;
+  end
+
+  // beat budget and ready
+  logic [26:0] beats_pending;
+  logic        pending_above_one;
+  logic        pending_above_zero;
+  logic        room_after;
+
+  assign beats_pending = beats_left - {26'd0, accept_q};
+  assign pending_above_one = beats_pending > 27'd1;
+  assign pending_above_zero = beats_pending != '0;
+
+  // The queue has room for another beat unless it ends the cycle full.
+  assign room_after = accept ? !beat_valid || pop : !queue_full || pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,8 +93,8 @@ module trace_rx (
       beats_left <= job_beats;
       ready_q <= 1'b0;
     end else begin
-      beats_left <= beats_left_next;
-      ready_q <= job_run && (beats_left_next != '0) && (fill_next != 2'd2);
+      beats_left <= beats_pending;
+      ready_q <= job_run && (accept ? pending_above_one : pending_above_zero) && room_after;
     end
   end
 
@@ -82,7 +107,7 @@ module trace_rx (
       framing_error <= 1'b0;
     end else begin
       framing_error <= 1'b0;
-      if (accept) begin
+      if (accept_q) begin
         row_beat <= row_beat + 1'b1;
         if (row_beat == 2'd3) begin
           rows_in <= rows_in + 1'b1;
@@ -92,7 +117,7 @@ module trace_rx (
         end else begin
           coset_beat <= coset_beat + 1'b1;
         end
-        framing_error <= trace_tlast != (coset_beat == coset_beats);
+        framing_error <= tlast_q != (coset_beat == coset_beats);
       end
     end
   end
