@@ -89,9 +89,12 @@ First review
        fail hold on about 2,500 lane inputs at FF.
      - serious
      - Stages are balanced against the lane's insertion delay from its
-       timing view, and lane ports get minimum delays.
-     - lane SDC minimum delays; run ``top-cts-1`` balances the taps against
-       the lanes' views; flat timing at FF not yet run
+       timing view, and lane ports get minimum delays. The lane gates take
+       their clock from a spine of their own from the root gate, so each
+       lane pin leads the stage registers beside it.
+     - lane SDC minimum delays; runs ``top-cts-1`` (taps on the trunk,
+       -119 ps of hold into the lanes at FF) and ``top-cts-5`` (spine,
+       +4.5 ps before repair); flat timing at FF not yet run
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.

@@ -11,3 +11,6 @@ top-cts-2,2026-12-25,top,clock tree and repair,-328.4,-27798.8,-151.4,,,50873,70
 top-route-1,2026-12-25,top,global route (stopped),-328.4,-27798.8,-151.4,34765,,50873,7068.8,routed lane views; no convergence after 30 rounds; overflow at the keep-out passage and the AXI4-Lite channel below it; lane core_clk pin 48 nm on M5 has no access point
 top-cts-3,2026-12-25,top,clock tree (stopped),-641.0,-75852.8,-278.3,,,39237,,trial with the AXI4-Lite bus in channel 3; hold repair stopped at RSZ-0060 after 9036 buffers; lanes balanced within 84 ps of hold
 lane-final-2,2026-12-25,cqe_lane,detailed route,0.0,0.0,7.5,0,2,98961,13468.9,frozen RTL; sized 96.3 x 338.0 um for 6 lanes; no path over 5% after detailed placement; cell area grew 9.2% against the 15% allowed
+top-cts-4,2026-12-26,top,clock tree (stopped),-254.2,-18028.2,-859.8,,,39287,,lane spine and the first gate-enable changes; first configuration stage gate enabled by the arbiter's issue; scan_en multicycle also applied to axil_clk endpoints (hold -860 ps); stopped during repair
+top-gpl-3,2026-12-26,top,global placement (failed),,,,,,,,axil_regs in an exclusive region above channel 3; GPL-0305 divergence; dropped
+top-cts-5,2026-12-26,top,global route,-48.9,-182.6,10.0,0,,42377,6438.3,gate enables from registers and the lane spine on lane-gds-1 views; global route without overflow

@@ -2,830 +2,830 @@
 # Written by flow/cqe/feed_points.tcl (make top-feeds) from the bump map and the grid.
 [power]
 sources.VDD = [
-  ["M9", 26.140, 17.760],
-  ["M9", 26.140, 21.760],
-  ["M9", 26.140, 25.760],
-  ["M9", 26.140, 29.760],
-  ["M9", 16.140, 17.760],
-  ["M9", 16.140, 21.760],
-  ["M9", 16.140, 25.760],
-  ["M9", 16.140, 29.760],
-  ["M9", 126.140, 17.760],
-  ["M9", 126.140, 21.760],
-  ["M9", 126.140, 25.760],
-  ["M9", 126.140, 29.760],
-  ["M9", 116.140, 17.760],
-  ["M9", 116.140, 21.760],
-  ["M9", 116.140, 25.760],
-  ["M9", 116.140, 29.760],
-  ["M9", 226.140, 17.760],
-  ["M9", 226.140, 21.760],
-  ["M9", 226.140, 25.760],
-  ["M9", 226.140, 29.760],
-  ["M9", 216.140, 17.760],
-  ["M9", 216.140, 21.760],
-  ["M9", 216.140, 25.760],
-  ["M9", 216.140, 29.760],
-  ["M9", 326.140, 17.760],
-  ["M9", 326.140, 21.760],
-  ["M9", 326.140, 25.760],
-  ["M9", 326.140, 29.760],
-  ["M9", 316.140, 17.760],
-  ["M9", 316.140, 21.760],
-  ["M9", 316.140, 25.760],
-  ["M9", 316.140, 29.760],
-  ["M9", 426.140, 17.760],
-  ["M9", 426.140, 21.760],
-  ["M9", 426.140, 25.760],
-  ["M9", 426.140, 29.760],
-  ["M9", 416.140, 17.760],
-  ["M9", 416.140, 21.760],
-  ["M9", 416.140, 25.760],
-  ["M9", 416.140, 29.760],
-  ["M9", 526.140, 17.760],
-  ["M9", 526.140, 21.760],
-  ["M9", 526.140, 25.760],
-  ["M9", 526.140, 29.760],
-  ["M9", 516.140, 17.760],
-  ["M9", 516.140, 21.760],
-  ["M9", 516.140, 25.760],
-  ["M9", 516.140, 29.760],
-  ["M9", 626.140, 17.760],
-  ["M9", 626.140, 21.760],
-  ["M9", 626.140, 25.760],
-  ["M9", 626.140, 29.760],
-  ["M9", 616.140, 17.760],
-  ["M9", 616.140, 21.760],
-  ["M9", 616.140, 25.760],
-  ["M9", 616.140, 29.760],
-  ["M9", 76.140, 67.760],
-  ["M9", 76.140, 71.760],
-  ["M9", 76.140, 75.760],
-  ["M9", 76.140, 79.760],
-  ["M9", 66.140, 67.760],
-  ["M9", 66.140, 71.760],
-  ["M9", 66.140, 75.760],
-  ["M9", 66.140, 79.760],
-  ["M9", 176.140, 67.760],
-  ["M9", 176.140, 71.760],
-  ["M9", 176.140, 75.760],
-  ["M9", 176.140, 79.760],
-  ["M9", 166.140, 67.760],
-  ["M9", 166.140, 71.760],
-  ["M9", 166.140, 75.760],
-  ["M9", 166.140, 79.760],
-  ["M9", 276.140, 67.760],
-  ["M9", 276.140, 71.760],
-  ["M9", 276.140, 75.760],
-  ["M9", 276.140, 79.760],
-  ["M9", 266.140, 67.760],
-  ["M9", 266.140, 71.760],
-  ["M9", 266.140, 75.760],
-  ["M9", 266.140, 79.760],
-  ["M9", 376.140, 67.760],
-  ["M9", 376.140, 71.760],
-  ["M9", 376.140, 75.760],
-  ["M9", 376.140, 79.760],
-  ["M9", 366.140, 67.760],
-  ["M9", 366.140, 71.760],
-  ["M9", 366.140, 75.760],
-  ["M9", 366.140, 79.760],
-  ["M9", 476.140, 67.760],
-  ["M9", 476.140, 71.760],
-  ["M9", 476.140, 75.760],
-  ["M9", 476.140, 79.760],
-  ["M9", 466.140, 67.760],
-  ["M9", 466.140, 71.760],
-  ["M9", 466.140, 75.760],
-  ["M9", 466.140, 79.760],
-  ["M9", 576.140, 67.760],
-  ["M9", 576.140, 71.760],
-  ["M9", 576.140, 75.760],
-  ["M9", 576.140, 79.760],
-  ["M9", 566.140, 67.760],
-  ["M9", 566.140, 71.760],
-  ["M9", 566.140, 75.760],
-  ["M9", 566.140, 79.760],
-  ["M9", 26.140, 117.760],
-  ["M9", 26.140, 121.760],
-  ["M9", 26.140, 125.760],
-  ["M9", 26.140, 129.760],
-  ["M9", 16.140, 117.760],
-  ["M9", 16.140, 121.760],
-  ["M9", 16.140, 125.760],
-  ["M9", 16.140, 129.760],
-  ["M9", 126.140, 117.760],
-  ["M9", 126.140, 121.760],
-  ["M9", 126.140, 125.760],
-  ["M9", 126.140, 129.760],
-  ["M9", 116.140, 117.760],
-  ["M9", 116.140, 121.760],
-  ["M9", 116.140, 125.760],
-  ["M9", 116.140, 129.760],
-  ["M9", 226.140, 117.760],
-  ["M9", 226.140, 121.760],
-  ["M9", 226.140, 125.760],
-  ["M9", 226.140, 129.760],
-  ["M9", 216.140, 117.760],
-  ["M9", 216.140, 121.760],
-  ["M9", 216.140, 125.760],
-  ["M9", 216.140, 129.760],
-  ["M9", 326.140, 117.760],
-  ["M9", 326.140, 121.760],
-  ["M9", 326.140, 125.760],
-  ["M9", 326.140, 129.760],
-  ["M9", 316.140, 117.760],
-  ["M9", 316.140, 121.760],
-  ["M9", 316.140, 125.760],
-  ["M9", 316.140, 129.760],
-  ["M9", 426.140, 117.760],
-  ["M9", 426.140, 121.760],
-  ["M9", 426.140, 125.760],
-  ["M9", 426.140, 129.760],
-  ["M9", 416.140, 117.760],
-  ["M9", 416.140, 121.760],
-  ["M9", 416.140, 125.760],
-  ["M9", 416.140, 129.760],
-  ["M9", 526.140, 117.760],
-  ["M9", 526.140, 121.760],
-  ["M9", 526.140, 125.760],
-  ["M9", 526.140, 129.760],
-  ["M9", 516.140, 117.760],
-  ["M9", 516.140, 121.760],
-  ["M9", 516.140, 125.760],
-  ["M9", 516.140, 129.760],
-  ["M9", 626.140, 117.760],
-  ["M9", 626.140, 121.760],
-  ["M9", 626.140, 125.760],
-  ["M9", 626.140, 129.760],
-  ["M9", 616.140, 117.760],
-  ["M9", 616.140, 121.760],
-  ["M9", 616.140, 125.760],
-  ["M9", 616.140, 129.760],
-  ["M9", 76.140, 167.760],
-  ["M9", 76.140, 171.760],
-  ["M9", 76.140, 175.760],
-  ["M9", 76.140, 179.760],
-  ["M9", 66.140, 167.760],
-  ["M9", 66.140, 171.760],
-  ["M9", 66.140, 175.760],
-  ["M9", 66.140, 179.760],
-  ["M9", 176.140, 167.760],
-  ["M9", 176.140, 171.760],
-  ["M9", 176.140, 175.760],
-  ["M9", 176.140, 179.760],
-  ["M9", 166.140, 167.760],
-  ["M9", 166.140, 171.760],
-  ["M9", 166.140, 175.760],
-  ["M9", 166.140, 179.760],
-  ["M9", 276.140, 167.760],
-  ["M9", 276.140, 171.760],
-  ["M9", 276.140, 175.760],
-  ["M9", 276.140, 179.760],
-  ["M9", 266.140, 167.760],
-  ["M9", 266.140, 171.760],
-  ["M9", 266.140, 175.760],
-  ["M9", 266.140, 179.760],
-  ["M9", 376.140, 167.760],
-  ["M9", 376.140, 171.760],
-  ["M9", 376.140, 175.760],
-  ["M9", 376.140, 179.760],
-  ["M9", 366.140, 167.760],
-  ["M9", 366.140, 171.760],
-  ["M9", 366.140, 175.760],
-  ["M9", 366.140, 179.760],
-  ["M9", 476.140, 167.760],
-  ["M9", 476.140, 171.760],
-  ["M9", 476.140, 175.760],
-  ["M9", 476.140, 179.760],
-  ["M9", 466.140, 167.760],
-  ["M9", 466.140, 171.760],
-  ["M9", 466.140, 175.760],
-  ["M9", 466.140, 179.760],
-  ["M9", 576.140, 167.760],
-  ["M9", 576.140, 171.760],
-  ["M9", 576.140, 175.760],
-  ["M9", 576.140, 179.760],
-  ["M9", 566.140, 167.760],
-  ["M9", 566.140, 171.760],
-  ["M9", 566.140, 175.760],
-  ["M9", 566.140, 179.760],
-  ["M9", 26.140, 217.760],
-  ["M9", 26.140, 221.760],
-  ["M9", 26.140, 225.760],
-  ["M9", 26.140, 229.760],
-  ["M9", 16.140, 217.760],
-  ["M9", 16.140, 221.760],
-  ["M9", 16.140, 225.760],
-  ["M9", 16.140, 229.760],
-  ["M9", 126.140, 217.760],
-  ["M9", 126.140, 221.760],
-  ["M9", 126.140, 225.760],
-  ["M9", 126.140, 229.760],
-  ["M9", 116.140, 217.760],
-  ["M9", 116.140, 221.760],
-  ["M9", 116.140, 225.760],
-  ["M9", 116.140, 229.760],
-  ["M9", 226.140, 217.760],
-  ["M9", 226.140, 221.760],
-  ["M9", 226.140, 225.760],
-  ["M9", 226.140, 229.760],
-  ["M9", 216.140, 217.760],
-  ["M9", 216.140, 221.760],
-  ["M9", 216.140, 225.760],
-  ["M9", 216.140, 229.760],
-  ["M9", 326.140, 217.760],
-  ["M9", 326.140, 221.760],
-  ["M9", 326.140, 225.760],
-  ["M9", 326.140, 229.760],
-  ["M9", 316.140, 217.760],
-  ["M9", 316.140, 221.760],
-  ["M9", 316.140, 225.760],
-  ["M9", 316.140, 229.760],
-  ["M9", 426.140, 217.760],
-  ["M9", 426.140, 221.760],
-  ["M9", 426.140, 225.760],
-  ["M9", 426.140, 229.760],
-  ["M9", 416.140, 217.760],
-  ["M9", 416.140, 221.760],
-  ["M9", 416.140, 225.760],
-  ["M9", 416.140, 229.760],
-  ["M9", 526.140, 217.760],
-  ["M9", 526.140, 221.760],
-  ["M9", 526.140, 225.760],
-  ["M9", 526.140, 229.760],
-  ["M9", 516.140, 217.760],
-  ["M9", 516.140, 221.760],
-  ["M9", 516.140, 225.760],
-  ["M9", 516.140, 229.760],
-  ["M9", 626.140, 217.760],
-  ["M9", 626.140, 221.760],
-  ["M9", 626.140, 225.760],
-  ["M9", 626.140, 229.760],
-  ["M9", 616.140, 217.760],
-  ["M9", 616.140, 221.760],
-  ["M9", 616.140, 225.760],
-  ["M9", 616.140, 229.760],
-  ["M9", 76.140, 267.760],
-  ["M9", 76.140, 271.760],
-  ["M9", 76.140, 275.760],
-  ["M9", 76.140, 279.760],
-  ["M9", 66.140, 267.760],
-  ["M9", 66.140, 271.760],
-  ["M9", 66.140, 275.760],
-  ["M9", 66.140, 279.760],
-  ["M9", 176.140, 267.760],
-  ["M9", 176.140, 271.760],
-  ["M9", 176.140, 275.760],
-  ["M9", 176.140, 279.760],
-  ["M9", 166.140, 267.760],
-  ["M9", 166.140, 271.760],
-  ["M9", 166.140, 275.760],
-  ["M9", 166.140, 279.760],
-  ["M9", 276.140, 267.760],
-  ["M9", 276.140, 271.760],
-  ["M9", 276.140, 275.760],
-  ["M9", 276.140, 279.760],
-  ["M9", 266.140, 267.760],
-  ["M9", 266.140, 271.760],
-  ["M9", 266.140, 275.760],
-  ["M9", 266.140, 279.760],
-  ["M9", 376.140, 267.760],
-  ["M9", 376.140, 271.760],
-  ["M9", 376.140, 275.760],
-  ["M9", 376.140, 279.760],
-  ["M9", 366.140, 267.760],
-  ["M9", 366.140, 271.760],
-  ["M9", 366.140, 275.760],
-  ["M9", 366.140, 279.760],
-  ["M9", 476.140, 267.760],
-  ["M9", 476.140, 271.760],
-  ["M9", 476.140, 275.760],
-  ["M9", 476.140, 279.760],
-  ["M9", 466.140, 267.760],
-  ["M9", 466.140, 271.760],
-  ["M9", 466.140, 275.760],
-  ["M9", 466.140, 279.760],
-  ["M9", 576.140, 267.760],
-  ["M9", 576.140, 271.760],
-  ["M9", 576.140, 275.760],
-  ["M9", 576.140, 279.760],
-  ["M9", 566.140, 267.760],
-  ["M9", 566.140, 271.760],
-  ["M9", 566.140, 275.760],
-  ["M9", 566.140, 279.760],
-  ["M9", 26.140, 317.760],
-  ["M9", 26.140, 321.760],
-  ["M9", 26.140, 325.760],
-  ["M9", 26.140, 329.760],
-  ["M9", 16.140, 317.760],
-  ["M9", 16.140, 321.760],
-  ["M9", 16.140, 325.760],
-  ["M9", 16.140, 329.760],
-  ["M9", 126.140, 317.760],
-  ["M9", 126.140, 321.760],
-  ["M9", 126.140, 325.760],
-  ["M9", 126.140, 329.760],
-  ["M9", 116.140, 317.760],
-  ["M9", 116.140, 321.760],
-  ["M9", 116.140, 325.760],
-  ["M9", 116.140, 329.760],
-  ["M9", 226.140, 317.760],
-  ["M9", 226.140, 321.760],
-  ["M9", 226.140, 325.760],
-  ["M9", 226.140, 329.760],
-  ["M9", 216.140, 317.760],
-  ["M9", 216.140, 321.760],
-  ["M9", 216.140, 325.760],
-  ["M9", 216.140, 329.760],
-  ["M9", 326.140, 317.760],
-  ["M9", 326.140, 321.760],
-  ["M9", 326.140, 325.760],
-  ["M9", 326.140, 329.760],
-  ["M9", 316.140, 317.760],
-  ["M9", 316.140, 321.760],
-  ["M9", 316.140, 325.760],
-  ["M9", 316.140, 329.760],
-  ["M9", 426.140, 317.760],
-  ["M9", 426.140, 321.760],
-  ["M9", 426.140, 325.760],
-  ["M9", 426.140, 329.760],
-  ["M9", 416.140, 317.760],
-  ["M9", 416.140, 321.760],
-  ["M9", 416.140, 325.760],
-  ["M9", 416.140, 329.760],
-  ["M9", 526.140, 317.760],
-  ["M9", 526.140, 321.760],
-  ["M9", 526.140, 325.760],
-  ["M9", 526.140, 329.760],
-  ["M9", 516.140, 317.760],
-  ["M9", 516.140, 321.760],
-  ["M9", 516.140, 325.760],
-  ["M9", 516.140, 329.760],
-  ["M9", 626.140, 317.760],
-  ["M9", 626.140, 321.760],
-  ["M9", 626.140, 325.760],
-  ["M9", 626.140, 329.760],
-  ["M9", 616.140, 317.760],
-  ["M9", 616.140, 321.760],
-  ["M9", 616.140, 325.760],
-  ["M9", 616.140, 329.760],
-  ["M9", 76.140, 367.760],
-  ["M9", 76.140, 371.760],
-  ["M9", 76.140, 375.760],
-  ["M9", 76.140, 379.760],
-  ["M9", 66.140, 367.760],
-  ["M9", 66.140, 371.760],
-  ["M9", 66.140, 375.760],
-  ["M9", 66.140, 379.760],
-  ["M9", 176.140, 367.760],
-  ["M9", 176.140, 371.760],
-  ["M9", 176.140, 375.760],
-  ["M9", 176.140, 379.760],
-  ["M9", 166.140, 367.760],
-  ["M9", 166.140, 371.760],
-  ["M9", 166.140, 375.760],
-  ["M9", 166.140, 379.760],
-  ["M9", 276.140, 367.760],
-  ["M9", 276.140, 371.760],
-  ["M9", 276.140, 375.760],
-  ["M9", 276.140, 379.760],
-  ["M9", 266.140, 367.760],
-  ["M9", 266.140, 371.760],
-  ["M9", 266.140, 375.760],
-  ["M9", 266.140, 379.760],
-  ["M9", 376.140, 367.760],
-  ["M9", 376.140, 371.760],
-  ["M9", 376.140, 375.760],
-  ["M9", 376.140, 379.760],
-  ["M9", 366.140, 367.760],
-  ["M9", 366.140, 371.760],
-  ["M9", 366.140, 375.760],
-  ["M9", 366.140, 379.760],
-  ["M9", 476.140, 367.760],
-  ["M9", 476.140, 371.760],
-  ["M9", 476.140, 375.760],
-  ["M9", 476.140, 379.760],
-  ["M9", 466.140, 367.760],
-  ["M9", 466.140, 371.760],
-  ["M9", 466.140, 375.760],
-  ["M9", 466.140, 379.760],
-  ["M9", 576.140, 367.760],
-  ["M9", 576.140, 371.760],
-  ["M9", 576.140, 375.760],
-  ["M9", 576.140, 379.760],
-  ["M9", 566.140, 367.760],
-  ["M9", 566.140, 371.760],
-  ["M9", 566.140, 375.760],
-  ["M9", 566.140, 379.760],
+  ["M9", 23.500, 16.640],
+  ["M9", 23.500, 20.640],
+  ["M9", 23.500, 24.640],
+  ["M9", 23.500, 28.640],
+  ["M9", 13.500, 16.640],
+  ["M9", 13.500, 20.640],
+  ["M9", 13.500, 24.640],
+  ["M9", 13.500, 28.640],
+  ["M9", 123.500, 16.640],
+  ["M9", 123.500, 20.640],
+  ["M9", 123.500, 24.640],
+  ["M9", 123.500, 28.640],
+  ["M9", 113.500, 16.640],
+  ["M9", 113.500, 20.640],
+  ["M9", 113.500, 24.640],
+  ["M9", 113.500, 28.640],
+  ["M9", 223.500, 16.640],
+  ["M9", 223.500, 20.640],
+  ["M9", 223.500, 24.640],
+  ["M9", 223.500, 28.640],
+  ["M9", 213.500, 16.640],
+  ["M9", 213.500, 20.640],
+  ["M9", 213.500, 24.640],
+  ["M9", 213.500, 28.640],
+  ["M9", 323.500, 16.640],
+  ["M9", 323.500, 20.640],
+  ["M9", 323.500, 24.640],
+  ["M9", 323.500, 28.640],
+  ["M9", 313.500, 16.640],
+  ["M9", 313.500, 20.640],
+  ["M9", 313.500, 24.640],
+  ["M9", 313.500, 28.640],
+  ["M9", 423.500, 16.640],
+  ["M9", 423.500, 20.640],
+  ["M9", 423.500, 24.640],
+  ["M9", 423.500, 28.640],
+  ["M9", 413.500, 16.640],
+  ["M9", 413.500, 20.640],
+  ["M9", 413.500, 24.640],
+  ["M9", 413.500, 28.640],
+  ["M9", 523.500, 16.640],
+  ["M9", 523.500, 20.640],
+  ["M9", 523.500, 24.640],
+  ["M9", 523.500, 28.640],
+  ["M9", 513.500, 16.640],
+  ["M9", 513.500, 20.640],
+  ["M9", 513.500, 24.640],
+  ["M9", 513.500, 28.640],
+  ["M9", 623.500, 16.640],
+  ["M9", 623.500, 20.640],
+  ["M9", 623.500, 24.640],
+  ["M9", 623.500, 28.640],
+  ["M9", 613.500, 16.640],
+  ["M9", 613.500, 20.640],
+  ["M9", 613.500, 24.640],
+  ["M9", 613.500, 28.640],
+  ["M9", 73.500, 66.640],
+  ["M9", 73.500, 70.640],
+  ["M9", 73.500, 74.640],
+  ["M9", 73.500, 78.640],
+  ["M9", 63.500, 66.640],
+  ["M9", 63.500, 70.640],
+  ["M9", 63.500, 74.640],
+  ["M9", 63.500, 78.640],
+  ["M9", 173.500, 66.640],
+  ["M9", 173.500, 70.640],
+  ["M9", 173.500, 74.640],
+  ["M9", 173.500, 78.640],
+  ["M9", 163.500, 66.640],
+  ["M9", 163.500, 70.640],
+  ["M9", 163.500, 74.640],
+  ["M9", 163.500, 78.640],
+  ["M9", 273.500, 66.640],
+  ["M9", 273.500, 70.640],
+  ["M9", 273.500, 74.640],
+  ["M9", 273.500, 78.640],
+  ["M9", 263.500, 66.640],
+  ["M9", 263.500, 70.640],
+  ["M9", 263.500, 74.640],
+  ["M9", 263.500, 78.640],
+  ["M9", 373.500, 66.640],
+  ["M9", 373.500, 70.640],
+  ["M9", 373.500, 74.640],
+  ["M9", 373.500, 78.640],
+  ["M9", 363.500, 66.640],
+  ["M9", 363.500, 70.640],
+  ["M9", 363.500, 74.640],
+  ["M9", 363.500, 78.640],
+  ["M9", 473.500, 66.640],
+  ["M9", 473.500, 70.640],
+  ["M9", 473.500, 74.640],
+  ["M9", 473.500, 78.640],
+  ["M9", 463.500, 66.640],
+  ["M9", 463.500, 70.640],
+  ["M9", 463.500, 74.640],
+  ["M9", 463.500, 78.640],
+  ["M9", 573.500, 66.640],
+  ["M9", 573.500, 70.640],
+  ["M9", 573.500, 74.640],
+  ["M9", 573.500, 78.640],
+  ["M9", 563.500, 66.640],
+  ["M9", 563.500, 70.640],
+  ["M9", 563.500, 74.640],
+  ["M9", 563.500, 78.640],
+  ["M9", 23.500, 116.640],
+  ["M9", 23.500, 120.640],
+  ["M9", 23.500, 124.640],
+  ["M9", 23.500, 128.640],
+  ["M9", 13.500, 116.640],
+  ["M9", 13.500, 120.640],
+  ["M9", 13.500, 124.640],
+  ["M9", 13.500, 128.640],
+  ["M9", 123.500, 116.640],
+  ["M9", 123.500, 120.640],
+  ["M9", 123.500, 124.640],
+  ["M9", 123.500, 128.640],
+  ["M9", 113.500, 116.640],
+  ["M9", 113.500, 120.640],
+  ["M9", 113.500, 124.640],
+  ["M9", 113.500, 128.640],
+  ["M9", 223.500, 116.640],
+  ["M9", 223.500, 120.640],
+  ["M9", 223.500, 124.640],
+  ["M9", 223.500, 128.640],
+  ["M9", 213.500, 116.640],
+  ["M9", 213.500, 120.640],
+  ["M9", 213.500, 124.640],
+  ["M9", 213.500, 128.640],
+  ["M9", 323.500, 116.640],
+  ["M9", 323.500, 120.640],
+  ["M9", 323.500, 124.640],
+  ["M9", 323.500, 128.640],
+  ["M9", 313.500, 116.640],
+  ["M9", 313.500, 120.640],
+  ["M9", 313.500, 124.640],
+  ["M9", 313.500, 128.640],
+  ["M9", 423.500, 116.640],
+  ["M9", 423.500, 120.640],
+  ["M9", 423.500, 124.640],
+  ["M9", 423.500, 128.640],
+  ["M9", 413.500, 116.640],
+  ["M9", 413.500, 120.640],
+  ["M9", 413.500, 124.640],
+  ["M9", 413.500, 128.640],
+  ["M9", 523.500, 116.640],
+  ["M9", 523.500, 120.640],
+  ["M9", 523.500, 124.640],
+  ["M9", 523.500, 128.640],
+  ["M9", 513.500, 116.640],
+  ["M9", 513.500, 120.640],
+  ["M9", 513.500, 124.640],
+  ["M9", 513.500, 128.640],
+  ["M9", 623.500, 116.640],
+  ["M9", 623.500, 120.640],
+  ["M9", 623.500, 124.640],
+  ["M9", 623.500, 128.640],
+  ["M9", 613.500, 116.640],
+  ["M9", 613.500, 120.640],
+  ["M9", 613.500, 124.640],
+  ["M9", 613.500, 128.640],
+  ["M9", 73.500, 166.640],
+  ["M9", 73.500, 170.640],
+  ["M9", 73.500, 174.640],
+  ["M9", 73.500, 178.640],
+  ["M9", 63.500, 166.640],
+  ["M9", 63.500, 170.640],
+  ["M9", 63.500, 174.640],
+  ["M9", 63.500, 178.640],
+  ["M9", 173.500, 166.640],
+  ["M9", 173.500, 170.640],
+  ["M9", 173.500, 174.640],
+  ["M9", 173.500, 178.640],
+  ["M9", 163.500, 166.640],
+  ["M9", 163.500, 170.640],
+  ["M9", 163.500, 174.640],
+  ["M9", 163.500, 178.640],
+  ["M9", 273.500, 166.640],
+  ["M9", 273.500, 170.640],
+  ["M9", 273.500, 174.640],
+  ["M9", 273.500, 178.640],
+  ["M9", 263.500, 166.640],
+  ["M9", 263.500, 170.640],
+  ["M9", 263.500, 174.640],
+  ["M9", 263.500, 178.640],
+  ["M9", 373.500, 166.640],
+  ["M9", 373.500, 170.640],
+  ["M9", 373.500, 174.640],
+  ["M9", 373.500, 178.640],
+  ["M9", 363.500, 166.640],
+  ["M9", 363.500, 170.640],
+  ["M9", 363.500, 174.640],
+  ["M9", 363.500, 178.640],
+  ["M9", 473.500, 166.640],
+  ["M9", 473.500, 170.640],
+  ["M9", 473.500, 174.640],
+  ["M9", 473.500, 178.640],
+  ["M9", 463.500, 166.640],
+  ["M9", 463.500, 170.640],
+  ["M9", 463.500, 174.640],
+  ["M9", 463.500, 178.640],
+  ["M9", 573.500, 166.640],
+  ["M9", 573.500, 170.640],
+  ["M9", 573.500, 174.640],
+  ["M9", 573.500, 178.640],
+  ["M9", 563.500, 166.640],
+  ["M9", 563.500, 170.640],
+  ["M9", 563.500, 174.640],
+  ["M9", 563.500, 178.640],
+  ["M9", 23.500, 216.640],
+  ["M9", 23.500, 220.640],
+  ["M9", 23.500, 224.640],
+  ["M9", 23.500, 228.640],
+  ["M9", 13.500, 216.640],
+  ["M9", 13.500, 220.640],
+  ["M9", 13.500, 224.640],
+  ["M9", 13.500, 228.640],
+  ["M9", 123.500, 216.640],
+  ["M9", 123.500, 220.640],
+  ["M9", 123.500, 224.640],
+  ["M9", 123.500, 228.640],
+  ["M9", 113.500, 216.640],
+  ["M9", 113.500, 220.640],
+  ["M9", 113.500, 224.640],
+  ["M9", 113.500, 228.640],
+  ["M9", 223.500, 216.640],
+  ["M9", 223.500, 220.640],
+  ["M9", 223.500, 224.640],
+  ["M9", 223.500, 228.640],
+  ["M9", 213.500, 216.640],
+  ["M9", 213.500, 220.640],
+  ["M9", 213.500, 224.640],
+  ["M9", 213.500, 228.640],
+  ["M9", 323.500, 216.640],
+  ["M9", 323.500, 220.640],
+  ["M9", 323.500, 224.640],
+  ["M9", 323.500, 228.640],
+  ["M9", 313.500, 216.640],
+  ["M9", 313.500, 220.640],
+  ["M9", 313.500, 224.640],
+  ["M9", 313.500, 228.640],
+  ["M9", 423.500, 216.640],
+  ["M9", 423.500, 220.640],
+  ["M9", 423.500, 224.640],
+  ["M9", 423.500, 228.640],
+  ["M9", 413.500, 216.640],
+  ["M9", 413.500, 220.640],
+  ["M9", 413.500, 224.640],
+  ["M9", 413.500, 228.640],
+  ["M9", 523.500, 216.640],
+  ["M9", 523.500, 220.640],
+  ["M9", 523.500, 224.640],
+  ["M9", 523.500, 228.640],
+  ["M9", 513.500, 216.640],
+  ["M9", 513.500, 220.640],
+  ["M9", 513.500, 224.640],
+  ["M9", 513.500, 228.640],
+  ["M9", 623.500, 216.640],
+  ["M9", 623.500, 220.640],
+  ["M9", 623.500, 224.640],
+  ["M9", 623.500, 228.640],
+  ["M9", 613.500, 216.640],
+  ["M9", 613.500, 220.640],
+  ["M9", 613.500, 224.640],
+  ["M9", 613.500, 228.640],
+  ["M9", 73.500, 266.640],
+  ["M9", 73.500, 270.640],
+  ["M9", 73.500, 274.640],
+  ["M9", 73.500, 278.640],
+  ["M9", 63.500, 266.640],
+  ["M9", 63.500, 270.640],
+  ["M9", 63.500, 274.640],
+  ["M9", 63.500, 278.640],
+  ["M9", 173.500, 266.640],
+  ["M9", 173.500, 270.640],
+  ["M9", 173.500, 274.640],
+  ["M9", 173.500, 278.640],
+  ["M9", 163.500, 266.640],
+  ["M9", 163.500, 270.640],
+  ["M9", 163.500, 274.640],
+  ["M9", 163.500, 278.640],
+  ["M9", 273.500, 266.640],
+  ["M9", 273.500, 270.640],
+  ["M9", 273.500, 274.640],
+  ["M9", 273.500, 278.640],
+  ["M9", 263.500, 266.640],
+  ["M9", 263.500, 270.640],
+  ["M9", 263.500, 274.640],
+  ["M9", 263.500, 278.640],
+  ["M9", 373.500, 266.640],
+  ["M9", 373.500, 270.640],
+  ["M9", 373.500, 274.640],
+  ["M9", 373.500, 278.640],
+  ["M9", 363.500, 266.640],
+  ["M9", 363.500, 270.640],
+  ["M9", 363.500, 274.640],
+  ["M9", 363.500, 278.640],
+  ["M9", 473.500, 266.640],
+  ["M9", 473.500, 270.640],
+  ["M9", 473.500, 274.640],
+  ["M9", 473.500, 278.640],
+  ["M9", 463.500, 266.640],
+  ["M9", 463.500, 270.640],
+  ["M9", 463.500, 274.640],
+  ["M9", 463.500, 278.640],
+  ["M9", 573.500, 266.640],
+  ["M9", 573.500, 270.640],
+  ["M9", 573.500, 274.640],
+  ["M9", 573.500, 278.640],
+  ["M9", 563.500, 266.640],
+  ["M9", 563.500, 270.640],
+  ["M9", 563.500, 274.640],
+  ["M9", 563.500, 278.640],
+  ["M9", 23.500, 316.640],
+  ["M9", 23.500, 320.640],
+  ["M9", 23.500, 324.640],
+  ["M9", 23.500, 328.640],
+  ["M9", 13.500, 316.640],
+  ["M9", 13.500, 320.640],
+  ["M9", 13.500, 324.640],
+  ["M9", 13.500, 328.640],
+  ["M9", 123.500, 316.640],
+  ["M9", 123.500, 320.640],
+  ["M9", 123.500, 324.640],
+  ["M9", 123.500, 328.640],
+  ["M9", 113.500, 316.640],
+  ["M9", 113.500, 320.640],
+  ["M9", 113.500, 324.640],
+  ["M9", 113.500, 328.640],
+  ["M9", 223.500, 316.640],
+  ["M9", 223.500, 320.640],
+  ["M9", 223.500, 324.640],
+  ["M9", 223.500, 328.640],
+  ["M9", 213.500, 316.640],
+  ["M9", 213.500, 320.640],
+  ["M9", 213.500, 324.640],
+  ["M9", 213.500, 328.640],
+  ["M9", 323.500, 316.640],
+  ["M9", 323.500, 320.640],
+  ["M9", 323.500, 324.640],
+  ["M9", 323.500, 328.640],
+  ["M9", 313.500, 316.640],
+  ["M9", 313.500, 320.640],
+  ["M9", 313.500, 324.640],
+  ["M9", 313.500, 328.640],
+  ["M9", 423.500, 316.640],
+  ["M9", 423.500, 320.640],
+  ["M9", 423.500, 324.640],
+  ["M9", 423.500, 328.640],
+  ["M9", 413.500, 316.640],
+  ["M9", 413.500, 320.640],
+  ["M9", 413.500, 324.640],
+  ["M9", 413.500, 328.640],
+  ["M9", 523.500, 316.640],
+  ["M9", 523.500, 320.640],
+  ["M9", 523.500, 324.640],
+  ["M9", 523.500, 328.640],
+  ["M9", 513.500, 316.640],
+  ["M9", 513.500, 320.640],
+  ["M9", 513.500, 324.640],
+  ["M9", 513.500, 328.640],
+  ["M9", 623.500, 316.640],
+  ["M9", 623.500, 320.640],
+  ["M9", 623.500, 324.640],
+  ["M9", 623.500, 328.640],
+  ["M9", 613.500, 316.640],
+  ["M9", 613.500, 320.640],
+  ["M9", 613.500, 324.640],
+  ["M9", 613.500, 328.640],
+  ["M9", 73.500, 366.640],
+  ["M9", 73.500, 370.640],
+  ["M9", 73.500, 374.640],
+  ["M9", 73.500, 378.640],
+  ["M9", 63.500, 366.640],
+  ["M9", 63.500, 370.640],
+  ["M9", 63.500, 374.640],
+  ["M9", 63.500, 378.640],
+  ["M9", 173.500, 366.640],
+  ["M9", 173.500, 370.640],
+  ["M9", 173.500, 374.640],
+  ["M9", 173.500, 378.640],
+  ["M9", 163.500, 366.640],
+  ["M9", 163.500, 370.640],
+  ["M9", 163.500, 374.640],
+  ["M9", 163.500, 378.640],
+  ["M9", 273.500, 366.640],
+  ["M9", 273.500, 370.640],
+  ["M9", 273.500, 374.640],
+  ["M9", 273.500, 378.640],
+  ["M9", 263.500, 366.640],
+  ["M9", 263.500, 370.640],
+  ["M9", 263.500, 374.640],
+  ["M9", 263.500, 378.640],
+  ["M9", 373.500, 366.640],
+  ["M9", 373.500, 370.640],
+  ["M9", 373.500, 374.640],
+  ["M9", 373.500, 378.640],
+  ["M9", 363.500, 366.640],
+  ["M9", 363.500, 370.640],
+  ["M9", 363.500, 374.640],
+  ["M9", 363.500, 378.640],
+  ["M9", 473.500, 366.640],
+  ["M9", 473.500, 370.640],
+  ["M9", 473.500, 374.640],
+  ["M9", 473.500, 378.640],
+  ["M9", 463.500, 366.640],
+  ["M9", 463.500, 370.640],
+  ["M9", 463.500, 374.640],
+  ["M9", 463.500, 378.640],
+  ["M9", 573.500, 366.640],
+  ["M9", 573.500, 370.640],
+  ["M9", 573.500, 374.640],
+  ["M9", 573.500, 378.640],
+  ["M9", 563.500, 366.640],
+  ["M9", 563.500, 370.640],
+  ["M9", 563.500, 374.640],
+  ["M9", 563.500, 378.640],
 ]
 sources.VSS = [
-  ["M9", 71.140, 17.760],
-  ["M9", 71.140, 21.760],
-  ["M9", 71.140, 25.760],
-  ["M9", 71.140, 29.760],
-  ["M9", 61.140, 17.760],
-  ["M9", 61.140, 21.760],
-  ["M9", 61.140, 25.760],
-  ["M9", 61.140, 29.760],
-  ["M9", 171.140, 17.760],
-  ["M9", 171.140, 21.760],
-  ["M9", 171.140, 25.760],
-  ["M9", 171.140, 29.760],
-  ["M9", 161.140, 17.760],
-  ["M9", 161.140, 21.760],
-  ["M9", 161.140, 25.760],
-  ["M9", 161.140, 29.760],
-  ["M9", 271.140, 17.760],
-  ["M9", 271.140, 21.760],
-  ["M9", 271.140, 25.760],
-  ["M9", 271.140, 29.760],
-  ["M9", 261.140, 17.760],
-  ["M9", 261.140, 21.760],
-  ["M9", 261.140, 25.760],
-  ["M9", 261.140, 29.760],
-  ["M9", 371.140, 17.760],
-  ["M9", 371.140, 21.760],
-  ["M9", 371.140, 25.760],
-  ["M9", 371.140, 29.760],
-  ["M9", 361.140, 17.760],
-  ["M9", 361.140, 21.760],
-  ["M9", 361.140, 25.760],
-  ["M9", 361.140, 29.760],
-  ["M9", 471.140, 17.760],
-  ["M9", 471.140, 21.760],
-  ["M9", 471.140, 25.760],
-  ["M9", 471.140, 29.760],
-  ["M9", 461.140, 17.760],
-  ["M9", 461.140, 21.760],
-  ["M9", 461.140, 25.760],
-  ["M9", 461.140, 29.760],
-  ["M9", 571.140, 17.760],
-  ["M9", 571.140, 21.760],
-  ["M9", 571.140, 25.760],
-  ["M9", 571.140, 29.760],
-  ["M9", 561.140, 17.760],
-  ["M9", 561.140, 21.760],
-  ["M9", 561.140, 25.760],
-  ["M9", 561.140, 29.760],
-  ["M9", 21.140, 67.760],
-  ["M9", 21.140, 71.760],
-  ["M9", 21.140, 75.760],
-  ["M9", 21.140, 79.760],
-  ["M9", 11.140, 67.760],
-  ["M9", 11.140, 71.760],
-  ["M9", 11.140, 75.760],
-  ["M9", 11.140, 79.760],
-  ["M9", 121.140, 67.760],
-  ["M9", 121.140, 71.760],
-  ["M9", 121.140, 75.760],
-  ["M9", 121.140, 79.760],
-  ["M9", 111.140, 67.760],
-  ["M9", 111.140, 71.760],
-  ["M9", 111.140, 75.760],
-  ["M9", 111.140, 79.760],
-  ["M9", 221.140, 67.760],
-  ["M9", 221.140, 71.760],
-  ["M9", 221.140, 75.760],
-  ["M9", 221.140, 79.760],
-  ["M9", 211.140, 67.760],
-  ["M9", 211.140, 71.760],
-  ["M9", 211.140, 75.760],
-  ["M9", 211.140, 79.760],
-  ["M9", 321.140, 67.760],
-  ["M9", 321.140, 71.760],
-  ["M9", 321.140, 75.760],
-  ["M9", 321.140, 79.760],
-  ["M9", 311.140, 67.760],
-  ["M9", 311.140, 71.760],
-  ["M9", 311.140, 75.760],
-  ["M9", 311.140, 79.760],
-  ["M9", 421.140, 67.760],
-  ["M9", 421.140, 71.760],
-  ["M9", 421.140, 75.760],
-  ["M9", 421.140, 79.760],
-  ["M9", 411.140, 67.760],
-  ["M9", 411.140, 71.760],
-  ["M9", 411.140, 75.760],
-  ["M9", 411.140, 79.760],
-  ["M9", 521.140, 67.760],
-  ["M9", 521.140, 71.760],
-  ["M9", 521.140, 75.760],
-  ["M9", 521.140, 79.760],
-  ["M9", 511.140, 67.760],
-  ["M9", 511.140, 71.760],
-  ["M9", 511.140, 75.760],
-  ["M9", 511.140, 79.760],
-  ["M9", 621.140, 67.760],
-  ["M9", 621.140, 71.760],
-  ["M9", 621.140, 75.760],
-  ["M9", 621.140, 79.760],
-  ["M9", 611.140, 67.760],
-  ["M9", 611.140, 71.760],
-  ["M9", 611.140, 75.760],
-  ["M9", 611.140, 79.760],
-  ["M9", 71.140, 117.760],
-  ["M9", 71.140, 121.760],
-  ["M9", 71.140, 125.760],
-  ["M9", 71.140, 129.760],
-  ["M9", 61.140, 117.760],
-  ["M9", 61.140, 121.760],
-  ["M9", 61.140, 125.760],
-  ["M9", 61.140, 129.760],
-  ["M9", 171.140, 117.760],
-  ["M9", 171.140, 121.760],
-  ["M9", 171.140, 125.760],
-  ["M9", 171.140, 129.760],
-  ["M9", 161.140, 117.760],
-  ["M9", 161.140, 121.760],
-  ["M9", 161.140, 125.760],
-  ["M9", 161.140, 129.760],
-  ["M9", 271.140, 117.760],
-  ["M9", 271.140, 121.760],
-  ["M9", 271.140, 125.760],
-  ["M9", 271.140, 129.760],
-  ["M9", 261.140, 117.760],
-  ["M9", 261.140, 121.760],
-  ["M9", 261.140, 125.760],
-  ["M9", 261.140, 129.760],
-  ["M9", 371.140, 117.760],
-  ["M9", 371.140, 121.760],
-  ["M9", 371.140, 125.760],
-  ["M9", 371.140, 129.760],
-  ["M9", 361.140, 117.760],
-  ["M9", 361.140, 121.760],
-  ["M9", 361.140, 125.760],
-  ["M9", 361.140, 129.760],
-  ["M9", 471.140, 117.760],
-  ["M9", 471.140, 121.760],
-  ["M9", 471.140, 125.760],
-  ["M9", 471.140, 129.760],
-  ["M9", 461.140, 117.760],
-  ["M9", 461.140, 121.760],
-  ["M9", 461.140, 125.760],
-  ["M9", 461.140, 129.760],
-  ["M9", 571.140, 117.760],
-  ["M9", 571.140, 121.760],
-  ["M9", 571.140, 125.760],
-  ["M9", 571.140, 129.760],
-  ["M9", 561.140, 117.760],
-  ["M9", 561.140, 121.760],
-  ["M9", 561.140, 125.760],
-  ["M9", 561.140, 129.760],
-  ["M9", 21.140, 167.760],
-  ["M9", 21.140, 171.760],
-  ["M9", 21.140, 175.760],
-  ["M9", 21.140, 179.760],
-  ["M9", 11.140, 167.760],
-  ["M9", 11.140, 171.760],
-  ["M9", 11.140, 175.760],
-  ["M9", 11.140, 179.760],
-  ["M9", 121.140, 167.760],
-  ["M9", 121.140, 171.760],
-  ["M9", 121.140, 175.760],
-  ["M9", 121.140, 179.760],
-  ["M9", 111.140, 167.760],
-  ["M9", 111.140, 171.760],
-  ["M9", 111.140, 175.760],
-  ["M9", 111.140, 179.760],
-  ["M9", 221.140, 167.760],
-  ["M9", 221.140, 171.760],
-  ["M9", 221.140, 175.760],
-  ["M9", 221.140, 179.760],
-  ["M9", 211.140, 167.760],
-  ["M9", 211.140, 171.760],
-  ["M9", 211.140, 175.760],
-  ["M9", 211.140, 179.760],
-  ["M9", 321.140, 167.760],
-  ["M9", 321.140, 171.760],
-  ["M9", 321.140, 175.760],
-  ["M9", 321.140, 179.760],
-  ["M9", 311.140, 167.760],
-  ["M9", 311.140, 171.760],
-  ["M9", 311.140, 175.760],
-  ["M9", 311.140, 179.760],
-  ["M9", 421.140, 167.760],
-  ["M9", 421.140, 171.760],
-  ["M9", 421.140, 175.760],
-  ["M9", 421.140, 179.760],
-  ["M9", 411.140, 167.760],
-  ["M9", 411.140, 171.760],
-  ["M9", 411.140, 175.760],
-  ["M9", 411.140, 179.760],
-  ["M9", 521.140, 167.760],
-  ["M9", 521.140, 171.760],
-  ["M9", 521.140, 175.760],
-  ["M9", 521.140, 179.760],
-  ["M9", 511.140, 167.760],
-  ["M9", 511.140, 171.760],
-  ["M9", 511.140, 175.760],
-  ["M9", 511.140, 179.760],
-  ["M9", 621.140, 167.760],
-  ["M9", 621.140, 171.760],
-  ["M9", 621.140, 175.760],
-  ["M9", 621.140, 179.760],
-  ["M9", 611.140, 167.760],
-  ["M9", 611.140, 171.760],
-  ["M9", 611.140, 175.760],
-  ["M9", 611.140, 179.760],
-  ["M9", 71.140, 217.760],
-  ["M9", 71.140, 221.760],
-  ["M9", 71.140, 225.760],
-  ["M9", 71.140, 229.760],
-  ["M9", 61.140, 217.760],
-  ["M9", 61.140, 221.760],
-  ["M9", 61.140, 225.760],
-  ["M9", 61.140, 229.760],
-  ["M9", 171.140, 217.760],
-  ["M9", 171.140, 221.760],
-  ["M9", 171.140, 225.760],
-  ["M9", 171.140, 229.760],
-  ["M9", 161.140, 217.760],
-  ["M9", 161.140, 221.760],
-  ["M9", 161.140, 225.760],
-  ["M9", 161.140, 229.760],
-  ["M9", 271.140, 217.760],
-  ["M9", 271.140, 221.760],
-  ["M9", 271.140, 225.760],
-  ["M9", 271.140, 229.760],
-  ["M9", 261.140, 217.760],
-  ["M9", 261.140, 221.760],
-  ["M9", 261.140, 225.760],
-  ["M9", 261.140, 229.760],
-  ["M9", 371.140, 217.760],
-  ["M9", 371.140, 221.760],
-  ["M9", 371.140, 225.760],
-  ["M9", 371.140, 229.760],
-  ["M9", 361.140, 217.760],
-  ["M9", 361.140, 221.760],
-  ["M9", 361.140, 225.760],
-  ["M9", 361.140, 229.760],
-  ["M9", 471.140, 217.760],
-  ["M9", 471.140, 221.760],
-  ["M9", 471.140, 225.760],
-  ["M9", 471.140, 229.760],
-  ["M9", 461.140, 217.760],
-  ["M9", 461.140, 221.760],
-  ["M9", 461.140, 225.760],
-  ["M9", 461.140, 229.760],
-  ["M9", 571.140, 217.760],
-  ["M9", 571.140, 221.760],
-  ["M9", 571.140, 225.760],
-  ["M9", 571.140, 229.760],
-  ["M9", 561.140, 217.760],
-  ["M9", 561.140, 221.760],
-  ["M9", 561.140, 225.760],
-  ["M9", 561.140, 229.760],
-  ["M9", 21.140, 267.760],
-  ["M9", 21.140, 271.760],
-  ["M9", 21.140, 275.760],
-  ["M9", 21.140, 279.760],
-  ["M9", 11.140, 267.760],
-  ["M9", 11.140, 271.760],
-  ["M9", 11.140, 275.760],
-  ["M9", 11.140, 279.760],
-  ["M9", 121.140, 267.760],
-  ["M9", 121.140, 271.760],
-  ["M9", 121.140, 275.760],
-  ["M9", 121.140, 279.760],
-  ["M9", 111.140, 267.760],
-  ["M9", 111.140, 271.760],
-  ["M9", 111.140, 275.760],
-  ["M9", 111.140, 279.760],
-  ["M9", 221.140, 267.760],
-  ["M9", 221.140, 271.760],
-  ["M9", 221.140, 275.760],
-  ["M9", 221.140, 279.760],
-  ["M9", 211.140, 267.760],
-  ["M9", 211.140, 271.760],
-  ["M9", 211.140, 275.760],
-  ["M9", 211.140, 279.760],
-  ["M9", 321.140, 267.760],
-  ["M9", 321.140, 271.760],
-  ["M9", 321.140, 275.760],
-  ["M9", 321.140, 279.760],
-  ["M9", 311.140, 267.760],
-  ["M9", 311.140, 271.760],
-  ["M9", 311.140, 275.760],
-  ["M9", 311.140, 279.760],
-  ["M9", 421.140, 267.760],
-  ["M9", 421.140, 271.760],
-  ["M9", 421.140, 275.760],
-  ["M9", 421.140, 279.760],
-  ["M9", 411.140, 267.760],
-  ["M9", 411.140, 271.760],
-  ["M9", 411.140, 275.760],
-  ["M9", 411.140, 279.760],
-  ["M9", 521.140, 267.760],
-  ["M9", 521.140, 271.760],
-  ["M9", 521.140, 275.760],
-  ["M9", 521.140, 279.760],
-  ["M9", 511.140, 267.760],
-  ["M9", 511.140, 271.760],
-  ["M9", 511.140, 275.760],
-  ["M9", 511.140, 279.760],
-  ["M9", 621.140, 267.760],
-  ["M9", 621.140, 271.760],
-  ["M9", 621.140, 275.760],
-  ["M9", 621.140, 279.760],
-  ["M9", 611.140, 267.760],
-  ["M9", 611.140, 271.760],
-  ["M9", 611.140, 275.760],
-  ["M9", 611.140, 279.760],
-  ["M9", 71.140, 317.760],
-  ["M9", 71.140, 321.760],
-  ["M9", 71.140, 325.760],
-  ["M9", 71.140, 329.760],
-  ["M9", 61.140, 317.760],
-  ["M9", 61.140, 321.760],
-  ["M9", 61.140, 325.760],
-  ["M9", 61.140, 329.760],
-  ["M9", 171.140, 317.760],
-  ["M9", 171.140, 321.760],
-  ["M9", 171.140, 325.760],
-  ["M9", 171.140, 329.760],
-  ["M9", 161.140, 317.760],
-  ["M9", 161.140, 321.760],
-  ["M9", 161.140, 325.760],
-  ["M9", 161.140, 329.760],
-  ["M9", 271.140, 317.760],
-  ["M9", 271.140, 321.760],
-  ["M9", 271.140, 325.760],
-  ["M9", 271.140, 329.760],
-  ["M9", 261.140, 317.760],
-  ["M9", 261.140, 321.760],
-  ["M9", 261.140, 325.760],
-  ["M9", 261.140, 329.760],
-  ["M9", 371.140, 317.760],
-  ["M9", 371.140, 321.760],
-  ["M9", 371.140, 325.760],
-  ["M9", 371.140, 329.760],
-  ["M9", 361.140, 317.760],
-  ["M9", 361.140, 321.760],
-  ["M9", 361.140, 325.760],
-  ["M9", 361.140, 329.760],
-  ["M9", 471.140, 317.760],
-  ["M9", 471.140, 321.760],
-  ["M9", 471.140, 325.760],
-  ["M9", 471.140, 329.760],
-  ["M9", 461.140, 317.760],
-  ["M9", 461.140, 321.760],
-  ["M9", 461.140, 325.760],
-  ["M9", 461.140, 329.760],
-  ["M9", 571.140, 317.760],
-  ["M9", 571.140, 321.760],
-  ["M9", 571.140, 325.760],
-  ["M9", 571.140, 329.760],
-  ["M9", 561.140, 317.760],
-  ["M9", 561.140, 321.760],
-  ["M9", 561.140, 325.760],
-  ["M9", 561.140, 329.760],
-  ["M9", 21.140, 367.760],
-  ["M9", 21.140, 371.760],
-  ["M9", 21.140, 375.760],
-  ["M9", 21.140, 379.760],
-  ["M9", 11.140, 367.760],
-  ["M9", 11.140, 371.760],
-  ["M9", 11.140, 375.760],
-  ["M9", 11.140, 379.760],
-  ["M9", 121.140, 367.760],
-  ["M9", 121.140, 371.760],
-  ["M9", 121.140, 375.760],
-  ["M9", 121.140, 379.760],
-  ["M9", 111.140, 367.760],
-  ["M9", 111.140, 371.760],
-  ["M9", 111.140, 375.760],
-  ["M9", 111.140, 379.760],
-  ["M9", 321.140, 367.760],
-  ["M9", 321.140, 371.760],
-  ["M9", 321.140, 375.760],
-  ["M9", 321.140, 379.760],
-  ["M9", 311.140, 367.760],
-  ["M9", 311.140, 371.760],
-  ["M9", 311.140, 375.760],
-  ["M9", 311.140, 379.760],
-  ["M9", 421.140, 367.760],
-  ["M9", 421.140, 371.760],
-  ["M9", 421.140, 375.760],
-  ["M9", 421.140, 379.760],
-  ["M9", 411.140, 367.760],
-  ["M9", 411.140, 371.760],
-  ["M9", 411.140, 375.760],
-  ["M9", 411.140, 379.760],
-  ["M9", 521.140, 367.760],
-  ["M9", 521.140, 371.760],
-  ["M9", 521.140, 375.760],
-  ["M9", 521.140, 379.760],
-  ["M9", 511.140, 367.760],
-  ["M9", 511.140, 371.760],
-  ["M9", 511.140, 375.760],
-  ["M9", 511.140, 379.760],
-  ["M9", 621.140, 367.760],
-  ["M9", 621.140, 371.760],
-  ["M9", 621.140, 375.760],
-  ["M9", 621.140, 379.760],
-  ["M9", 611.140, 367.760],
-  ["M9", 611.140, 371.760],
-  ["M9", 611.140, 375.760],
-  ["M9", 611.140, 379.760],
+  ["M9", 68.500, 16.640],
+  ["M9", 68.500, 20.640],
+  ["M9", 68.500, 24.640],
+  ["M9", 68.500, 28.640],
+  ["M9", 58.500, 16.640],
+  ["M9", 58.500, 20.640],
+  ["M9", 58.500, 24.640],
+  ["M9", 58.500, 28.640],
+  ["M9", 168.500, 16.640],
+  ["M9", 168.500, 20.640],
+  ["M9", 168.500, 24.640],
+  ["M9", 168.500, 28.640],
+  ["M9", 158.500, 16.640],
+  ["M9", 158.500, 20.640],
+  ["M9", 158.500, 24.640],
+  ["M9", 158.500, 28.640],
+  ["M9", 268.500, 16.640],
+  ["M9", 268.500, 20.640],
+  ["M9", 268.500, 24.640],
+  ["M9", 268.500, 28.640],
+  ["M9", 258.500, 16.640],
+  ["M9", 258.500, 20.640],
+  ["M9", 258.500, 24.640],
+  ["M9", 258.500, 28.640],
+  ["M9", 368.500, 16.640],
+  ["M9", 368.500, 20.640],
+  ["M9", 368.500, 24.640],
+  ["M9", 368.500, 28.640],
+  ["M9", 358.500, 16.640],
+  ["M9", 358.500, 20.640],
+  ["M9", 358.500, 24.640],
+  ["M9", 358.500, 28.640],
+  ["M9", 468.500, 16.640],
+  ["M9", 468.500, 20.640],
+  ["M9", 468.500, 24.640],
+  ["M9", 468.500, 28.640],
+  ["M9", 458.500, 16.640],
+  ["M9", 458.500, 20.640],
+  ["M9", 458.500, 24.640],
+  ["M9", 458.500, 28.640],
+  ["M9", 568.500, 16.640],
+  ["M9", 568.500, 20.640],
+  ["M9", 568.500, 24.640],
+  ["M9", 568.500, 28.640],
+  ["M9", 558.500, 16.640],
+  ["M9", 558.500, 20.640],
+  ["M9", 558.500, 24.640],
+  ["M9", 558.500, 28.640],
+  ["M9", 18.500, 66.640],
+  ["M9", 18.500, 70.640],
+  ["M9", 18.500, 74.640],
+  ["M9", 18.500, 78.640],
+  ["M9", 8.500, 66.640],
+  ["M9", 8.500, 70.640],
+  ["M9", 8.500, 74.640],
+  ["M9", 8.500, 78.640],
+  ["M9", 118.500, 66.640],
+  ["M9", 118.500, 70.640],
+  ["M9", 118.500, 74.640],
+  ["M9", 118.500, 78.640],
+  ["M9", 108.500, 66.640],
+  ["M9", 108.500, 70.640],
+  ["M9", 108.500, 74.640],
+  ["M9", 108.500, 78.640],
+  ["M9", 218.500, 66.640],
+  ["M9", 218.500, 70.640],
+  ["M9", 218.500, 74.640],
+  ["M9", 218.500, 78.640],
+  ["M9", 208.500, 66.640],
+  ["M9", 208.500, 70.640],
+  ["M9", 208.500, 74.640],
+  ["M9", 208.500, 78.640],
+  ["M9", 318.500, 66.640],
+  ["M9", 318.500, 70.640],
+  ["M9", 318.500, 74.640],
+  ["M9", 318.500, 78.640],
+  ["M9", 308.500, 66.640],
+  ["M9", 308.500, 70.640],
+  ["M9", 308.500, 74.640],
+  ["M9", 308.500, 78.640],
+  ["M9", 418.500, 66.640],
+  ["M9", 418.500, 70.640],
+  ["M9", 418.500, 74.640],
+  ["M9", 418.500, 78.640],
+  ["M9", 408.500, 66.640],
+  ["M9", 408.500, 70.640],
+  ["M9", 408.500, 74.640],
+  ["M9", 408.500, 78.640],
+  ["M9", 518.500, 66.640],
+  ["M9", 518.500, 70.640],
+  ["M9", 518.500, 74.640],
+  ["M9", 518.500, 78.640],
+  ["M9", 508.500, 66.640],
+  ["M9", 508.500, 70.640],
+  ["M9", 508.500, 74.640],
+  ["M9", 508.500, 78.640],
+  ["M9", 618.500, 66.640],
+  ["M9", 618.500, 70.640],
+  ["M9", 618.500, 74.640],
+  ["M9", 618.500, 78.640],
+  ["M9", 608.500, 66.640],
+  ["M9", 608.500, 70.640],
+  ["M9", 608.500, 74.640],
+  ["M9", 608.500, 78.640],
+  ["M9", 68.500, 116.640],
+  ["M9", 68.500, 120.640],
+  ["M9", 68.500, 124.640],
+  ["M9", 68.500, 128.640],
+  ["M9", 58.500, 116.640],
+  ["M9", 58.500, 120.640],
+  ["M9", 58.500, 124.640],
+  ["M9", 58.500, 128.640],
+  ["M9", 168.500, 116.640],
+  ["M9", 168.500, 120.640],
+  ["M9", 168.500, 124.640],
+  ["M9", 168.500, 128.640],
+  ["M9", 158.500, 116.640],
+  ["M9", 158.500, 120.640],
+  ["M9", 158.500, 124.640],
+  ["M9", 158.500, 128.640],
+  ["M9", 268.500, 116.640],
+  ["M9", 268.500, 120.640],
+  ["M9", 268.500, 124.640],
+  ["M9", 268.500, 128.640],
+  ["M9", 258.500, 116.640],
+  ["M9", 258.500, 120.640],
+  ["M9", 258.500, 124.640],
+  ["M9", 258.500, 128.640],
+  ["M9", 368.500, 116.640],
+  ["M9", 368.500, 120.640],
+  ["M9", 368.500, 124.640],
+  ["M9", 368.500, 128.640],
+  ["M9", 358.500, 116.640],
+  ["M9", 358.500, 120.640],
+  ["M9", 358.500, 124.640],
+  ["M9", 358.500, 128.640],
+  ["M9", 468.500, 116.640],
+  ["M9", 468.500, 120.640],
+  ["M9", 468.500, 124.640],
+  ["M9", 468.500, 128.640],
+  ["M9", 458.500, 116.640],
+  ["M9", 458.500, 120.640],
+  ["M9", 458.500, 124.640],
+  ["M9", 458.500, 128.640],
+  ["M9", 568.500, 116.640],
+  ["M9", 568.500, 120.640],
+  ["M9", 568.500, 124.640],
+  ["M9", 568.500, 128.640],
+  ["M9", 558.500, 116.640],
+  ["M9", 558.500, 120.640],
+  ["M9", 558.500, 124.640],
+  ["M9", 558.500, 128.640],
+  ["M9", 18.500, 166.640],
+  ["M9", 18.500, 170.640],
+  ["M9", 18.500, 174.640],
+  ["M9", 18.500, 178.640],
+  ["M9", 8.500, 166.640],
+  ["M9", 8.500, 170.640],
+  ["M9", 8.500, 174.640],
+  ["M9", 8.500, 178.640],
+  ["M9", 118.500, 166.640],
+  ["M9", 118.500, 170.640],
+  ["M9", 118.500, 174.640],
+  ["M9", 118.500, 178.640],
+  ["M9", 108.500, 166.640],
+  ["M9", 108.500, 170.640],
+  ["M9", 108.500, 174.640],
+  ["M9", 108.500, 178.640],
+  ["M9", 218.500, 166.640],
+  ["M9", 218.500, 170.640],
+  ["M9", 218.500, 174.640],
+  ["M9", 218.500, 178.640],
+  ["M9", 208.500, 166.640],
+  ["M9", 208.500, 170.640],
+  ["M9", 208.500, 174.640],
+  ["M9", 208.500, 178.640],
+  ["M9", 318.500, 166.640],
+  ["M9", 318.500, 170.640],
+  ["M9", 318.500, 174.640],
+  ["M9", 318.500, 178.640],
+  ["M9", 308.500, 166.640],
+  ["M9", 308.500, 170.640],
+  ["M9", 308.500, 174.640],
+  ["M9", 308.500, 178.640],
+  ["M9", 418.500, 166.640],
+  ["M9", 418.500, 170.640],
+  ["M9", 418.500, 174.640],
+  ["M9", 418.500, 178.640],
+  ["M9", 408.500, 166.640],
+  ["M9", 408.500, 170.640],
+  ["M9", 408.500, 174.640],
+  ["M9", 408.500, 178.640],
+  ["M9", 518.500, 166.640],
+  ["M9", 518.500, 170.640],
+  ["M9", 518.500, 174.640],
+  ["M9", 518.500, 178.640],
+  ["M9", 508.500, 166.640],
+  ["M9", 508.500, 170.640],
+  ["M9", 508.500, 174.640],
+  ["M9", 508.500, 178.640],
+  ["M9", 618.500, 166.640],
+  ["M9", 618.500, 170.640],
+  ["M9", 618.500, 174.640],
+  ["M9", 618.500, 178.640],
+  ["M9", 608.500, 166.640],
+  ["M9", 608.500, 170.640],
+  ["M9", 608.500, 174.640],
+  ["M9", 608.500, 178.640],
+  ["M9", 68.500, 216.640],
+  ["M9", 68.500, 220.640],
+  ["M9", 68.500, 224.640],
+  ["M9", 68.500, 228.640],
+  ["M9", 58.500, 216.640],
+  ["M9", 58.500, 220.640],
+  ["M9", 58.500, 224.640],
+  ["M9", 58.500, 228.640],
+  ["M9", 168.500, 216.640],
+  ["M9", 168.500, 220.640],
+  ["M9", 168.500, 224.640],
+  ["M9", 168.500, 228.640],
+  ["M9", 158.500, 216.640],
+  ["M9", 158.500, 220.640],
+  ["M9", 158.500, 224.640],
+  ["M9", 158.500, 228.640],
+  ["M9", 268.500, 216.640],
+  ["M9", 268.500, 220.640],
+  ["M9", 268.500, 224.640],
+  ["M9", 268.500, 228.640],
+  ["M9", 258.500, 216.640],
+  ["M9", 258.500, 220.640],
+  ["M9", 258.500, 224.640],
+  ["M9", 258.500, 228.640],
+  ["M9", 368.500, 216.640],
+  ["M9", 368.500, 220.640],
+  ["M9", 368.500, 224.640],
+  ["M9", 368.500, 228.640],
+  ["M9", 358.500, 216.640],
+  ["M9", 358.500, 220.640],
+  ["M9", 358.500, 224.640],
+  ["M9", 358.500, 228.640],
+  ["M9", 468.500, 216.640],
+  ["M9", 468.500, 220.640],
+  ["M9", 468.500, 224.640],
+  ["M9", 468.500, 228.640],
+  ["M9", 458.500, 216.640],
+  ["M9", 458.500, 220.640],
+  ["M9", 458.500, 224.640],
+  ["M9", 458.500, 228.640],
+  ["M9", 568.500, 216.640],
+  ["M9", 568.500, 220.640],
+  ["M9", 568.500, 224.640],
+  ["M9", 568.500, 228.640],
+  ["M9", 558.500, 216.640],
+  ["M9", 558.500, 220.640],
+  ["M9", 558.500, 224.640],
+  ["M9", 558.500, 228.640],
+  ["M9", 18.500, 266.640],
+  ["M9", 18.500, 270.640],
+  ["M9", 18.500, 274.640],
+  ["M9", 18.500, 278.640],
+  ["M9", 8.500, 266.640],
+  ["M9", 8.500, 270.640],
+  ["M9", 8.500, 274.640],
+  ["M9", 8.500, 278.640],
+  ["M9", 118.500, 266.640],
+  ["M9", 118.500, 270.640],
+  ["M9", 118.500, 274.640],
+  ["M9", 118.500, 278.640],
+  ["M9", 108.500, 266.640],
+  ["M9", 108.500, 270.640],
+  ["M9", 108.500, 274.640],
+  ["M9", 108.500, 278.640],
+  ["M9", 218.500, 266.640],
+  ["M9", 218.500, 270.640],
+  ["M9", 218.500, 274.640],
+  ["M9", 218.500, 278.640],
+  ["M9", 208.500, 266.640],
+  ["M9", 208.500, 270.640],
+  ["M9", 208.500, 274.640],
+  ["M9", 208.500, 278.640],
+  ["M9", 318.500, 266.640],
+  ["M9", 318.500, 270.640],
+  ["M9", 318.500, 274.640],
+  ["M9", 318.500, 278.640],
+  ["M9", 308.500, 266.640],
+  ["M9", 308.500, 270.640],
+  ["M9", 308.500, 274.640],
+  ["M9", 308.500, 278.640],
+  ["M9", 418.500, 266.640],
+  ["M9", 418.500, 270.640],
+  ["M9", 418.500, 274.640],
+  ["M9", 418.500, 278.640],
+  ["M9", 408.500, 266.640],
+  ["M9", 408.500, 270.640],
+  ["M9", 408.500, 274.640],
+  ["M9", 408.500, 278.640],
+  ["M9", 518.500, 266.640],
+  ["M9", 518.500, 270.640],
+  ["M9", 518.500, 274.640],
+  ["M9", 518.500, 278.640],
+  ["M9", 508.500, 266.640],
+  ["M9", 508.500, 270.640],
+  ["M9", 508.500, 274.640],
+  ["M9", 508.500, 278.640],
+  ["M9", 618.500, 266.640],
+  ["M9", 618.500, 270.640],
+  ["M9", 618.500, 274.640],
+  ["M9", 618.500, 278.640],
+  ["M9", 608.500, 266.640],
+  ["M9", 608.500, 270.640],
+  ["M9", 608.500, 274.640],
+  ["M9", 608.500, 278.640],
+  ["M9", 68.500, 316.640],
+  ["M9", 68.500, 320.640],
+  ["M9", 68.500, 324.640],
+  ["M9", 68.500, 328.640],
+  ["M9", 58.500, 316.640],
+  ["M9", 58.500, 320.640],
+  ["M9", 58.500, 324.640],
+  ["M9", 58.500, 328.640],
+  ["M9", 168.500, 316.640],
+  ["M9", 168.500, 320.640],
+  ["M9", 168.500, 324.640],
+  ["M9", 168.500, 328.640],
+  ["M9", 158.500, 316.640],
+  ["M9", 158.500, 320.640],
+  ["M9", 158.500, 324.640],
+  ["M9", 158.500, 328.640],
+  ["M9", 268.500, 316.640],
+  ["M9", 268.500, 320.640],
+  ["M9", 268.500, 324.640],
+  ["M9", 268.500, 328.640],
+  ["M9", 258.500, 316.640],
+  ["M9", 258.500, 320.640],
+  ["M9", 258.500, 324.640],
+  ["M9", 258.500, 328.640],
+  ["M9", 368.500, 316.640],
+  ["M9", 368.500, 320.640],
+  ["M9", 368.500, 324.640],
+  ["M9", 368.500, 328.640],
+  ["M9", 358.500, 316.640],
+  ["M9", 358.500, 320.640],
+  ["M9", 358.500, 324.640],
+  ["M9", 358.500, 328.640],
+  ["M9", 468.500, 316.640],
+  ["M9", 468.500, 320.640],
+  ["M9", 468.500, 324.640],
+  ["M9", 468.500, 328.640],
+  ["M9", 458.500, 316.640],
+  ["M9", 458.500, 320.640],
+  ["M9", 458.500, 324.640],
+  ["M9", 458.500, 328.640],
+  ["M9", 568.500, 316.640],
+  ["M9", 568.500, 320.640],
+  ["M9", 568.500, 324.640],
+  ["M9", 568.500, 328.640],
+  ["M9", 558.500, 316.640],
+  ["M9", 558.500, 320.640],
+  ["M9", 558.500, 324.640],
+  ["M9", 558.500, 328.640],
+  ["M9", 18.500, 366.640],
+  ["M9", 18.500, 370.640],
+  ["M9", 18.500, 374.640],
+  ["M9", 18.500, 378.640],
+  ["M9", 8.500, 366.640],
+  ["M9", 8.500, 370.640],
+  ["M9", 8.500, 374.640],
+  ["M9", 8.500, 378.640],
+  ["M9", 118.500, 366.640],
+  ["M9", 118.500, 370.640],
+  ["M9", 118.500, 374.640],
+  ["M9", 118.500, 378.640],
+  ["M9", 108.500, 366.640],
+  ["M9", 108.500, 370.640],
+  ["M9", 108.500, 374.640],
+  ["M9", 108.500, 378.640],
+  ["M9", 318.500, 366.640],
+  ["M9", 318.500, 370.640],
+  ["M9", 318.500, 374.640],
+  ["M9", 318.500, 378.640],
+  ["M9", 308.500, 366.640],
+  ["M9", 308.500, 370.640],
+  ["M9", 308.500, 374.640],
+  ["M9", 308.500, 378.640],
+  ["M9", 418.500, 366.640],
+  ["M9", 418.500, 370.640],
+  ["M9", 418.500, 374.640],
+  ["M9", 418.500, 378.640],
+  ["M9", 408.500, 366.640],
+  ["M9", 408.500, 370.640],
+  ["M9", 408.500, 374.640],
+  ["M9", 408.500, 378.640],
+  ["M9", 518.500, 366.640],
+  ["M9", 518.500, 370.640],
+  ["M9", 518.500, 374.640],
+  ["M9", 518.500, 378.640],
+  ["M9", 508.500, 366.640],
+  ["M9", 508.500, 370.640],
+  ["M9", 508.500, 374.640],
+  ["M9", 508.500, 378.640],
+  ["M9", 618.500, 366.640],
+  ["M9", 618.500, 370.640],
+  ["M9", 618.500, 374.640],
+  ["M9", 618.500, 378.640],
+  ["M9", 608.500, 366.640],
+  ["M9", 608.500, 370.640],
+  ["M9", 608.500, 374.640],
+  ["M9", 608.500, 378.640],
 ]
