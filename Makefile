@@ -187,3 +187,39 @@ FORCE:
 
 # Top level
 include flow/cqe/top.mk
+
+# Sign-off
+# Both levels are built to their views, then the signoff command runs on each
+# level and the project's checks run on the final results. Every step runs
+# even when an earlier one fails; the target fails at the end if any did.
+# Each step's log is in build/signoff/checks/.
+SIGNOFF_CHECKS = $(CURDIR)/$(BUILD)/signoff/checks
+LANE_FINAL_V = $(LANE_RESULTS)/6_final.v
+TOP_FINAL_V = $(TOP_RESULTS)/6_final.v
+
+SIGNOFF_STEPS = \
+  signoff_lane:signoff~run~signoff/cqe_lane.toml \
+  signoff_top:signoff~run~signoff/cqe.toml \
+  reset_xcheck:scripts/reset_xcheck~--netlist~$(TOP_FINAL_V)~--netlist~$(LANE_FINAL_V) \
+  scan_shift_lane:scripts/scan_shift~$(LANE_FINAL_V) \
+  scan_shift_top:scripts/scan_shift~$(TOP_FINAL_V)~$(LANE_FINAL_V) \
+  vt_share_lane:scripts/vt_share.py~$(LANE_RESULTS)/6_final.odb \
+  vt_share_top:scripts/vt_share.py~$(TOP_RESULTS)/6_final.odb \
+  outline:scripts/lane_outline.py~--lane~$(LANE_RESULTS)/6_final.odb~--top~$(TOP_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-checks
+signoff: lane-final top-final
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; command=$$(echo "$${step#*:}" | tr '~' ' '); \
+	  if $$command > $(SIGNOFF_CHECKS)/$$name.log 2>&1; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name (log $(SIGNOFF_CHECKS)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -43,8 +43,9 @@ that ends early counts as a failure.
        flop through a tie cell, and the placed lane with one scan input
        opened by ``tests/flow/floorplan_faults.tcl`` (``broken_chain``)
    * - ``lane_outline.py``
-     - Utilization of the placed lane (cells, taps and macros over the core)
-       and the die ratio of the placed top.
+     - Utilization of the routed lane (cells, taps and macros over the core,
+       fill not counted), since the sizing allows for the tree and repair,
+       and the die ratio of the top.
      - 54% +/- 2 points, 1.6:1 within 2%
      - a top database widened by ``tests/cases/lane_outline/stretch_die.tcl``
        (ratio 1.76)

@@ -14,3 +14,9 @@ lane-final-2,2026-12-25,cqe_lane,detailed route,0.0,0.0,7.5,0,2,98961,13468.9,fr
 top-cts-4,2026-12-26,top,clock tree (stopped),-254.2,-18028.2,-859.8,,,39287,,lane spine and the first gate-enable changes; first configuration stage gate enabled by the arbiter's issue; scan_en multicycle also applied to axil_clk endpoints (hold -860 ps); stopped during repair
 top-gpl-3,2026-12-26,top,global placement (failed),,,,,,,,axil_regs in an exclusive region above channel 3; GPL-0305 divergence; dropped
 top-cts-5,2026-12-26,top,global route,-48.9,-182.6,10.0,0,,42377,6438.3,gate enables from registers and the lane spine on lane-gds-1 views; global route without overflow
+lane-final-3,2026-12-26,cqe_lane,GDS and views,7.7,0.0,9.6,0,0,96512,13281.9,frozen RTL sized with 10% growth: 94.608 x 331.560 um; macro gap and 24 nm clock pin; 53.5% utilization routed; no routing marker; figures at global route
+top-cts-6,2026-12-26,top,global route,-107.8,-534.6,7.1,0,,45405,,first run on the lane-final-3 abstract (views from its clock-tree database); -36.8 ps after the tree; after global route trace_tvalid to ready_q and the lane gate enables miss
+top-cts-7,2026-12-26,top,clock tree,-213.3,-235.6,-111.7,,,43939,,trace_tvalid cone of six levels moved to the pin; split the accept register from its counters
+top-cts-8,2026-12-26,top,clock tree,-472.6,-3806.5,-101.5,,,43662,,all trace_rx control moved to the pins; took the core reset and job state across the band
+top-cts-9,2026-12-26,top,clock tree (stopped),-248.4,,,,,,,enable drivers of the tap gates moved two levels back including shared ones; reset hold fanout ended at one tap
+top-cts-10,2026-12-26,top,clock tree,-64.1,-320.4,9.8,,,45066,,ready register decoded from registers; three-level trace_tvalid cone and exclusive enable drivers moved; continued to routing on the final lane views

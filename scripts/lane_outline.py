@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed lane utilization and the top's die ratio, read from the databases."""
+"""Lane utilization and the top's die ratio, read from the databases."""
 
 import argparse
 import subprocess
@@ -77,11 +77,12 @@ def read_figures(path, expected_block):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lane", type=Path, help="placed lane database (before the clock tree)")
-    parser.add_argument("--top", type=Path, help="placed top database")
+    parser.add_argument("--lane", type=Path,
+                        help="routed lane database; the sizing allows for the tree and repair")
+    parser.add_argument("--top", type=Path, help="top database")
     options = parser.parse_args()
     if not options.lane and not options.top:
-        fail("give a placed lane database (--lane), a top database (--top) or both")
+        fail("give a lane database (--lane), a top database (--top) or both")
 
     results = []
     problems = []

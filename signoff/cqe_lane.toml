@@ -1,10 +1,14 @@
 include = "signoff/cqe_lane.limits.toml"
 design = "designs/cqe_lane.json"
 
+# The flow's build folder; -D lane=... judges another build of the lane.
+[vars]
+lane = "build/lane"
+
 [files]
-synth = "build/lane/results/asap7/cqe_lane/base/1_2_yosys.v"
-odb = "build/lane/results/asap7/cqe_lane/base/6_final.odb"
-gds = "build/lane/results/asap7/cqe_lane/base/6_final.gds"
+synth = "$lane/results/asap7/cqe_lane/base/1_2_yosys.v"
+odb = "$lane/results/asap7/cqe_lane/base/6_final.odb"
+gds = "$lane/results/asap7/cqe_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +52,11 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+# Quotient coefficients are canonical and below 2^31, so bit 31 of each of
+# the four coefficients is driven by a tie cell (doc/interface.rst, number
+# forms).
+[[allow]]
+what = "constant_output"
+names = ["gath_data[31]", "gath_data[63]", "gath_data[95]", "gath_data[127]"]
+reason = "bit 31 of each canonical quotient coefficient is always 0"

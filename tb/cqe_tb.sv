@@ -35,9 +35,15 @@ module cqe_tb;
   localparam logic [31:0] BIST_DONE = 32'h10;
   localparam logic [31:0] BIST_FAIL = 32'h20;
 
+  localparam int LANES = 6;
+
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXIL_RESET_CYCLES = 8;
   localparam int AXIL_TIMEOUT = 4000;
+
+  // March C- makes ten accesses to every word of the 256-word stores. We assume that a store
+  // takes one access a cycle, so no BIST can end sooner than this.
+  localparam longint MARCH_CYCLES = 10 * 256;
 
   // Inputs change this long after the rising edge. Clock gates and muxes put the design's
   // flops a delta behind the port clocks, and a change at the edge itself would race them.
@@ -51,8 +57,8 @@ module cqe_tb;
   logic         axil_rst_n;
   logic         test_mode;
   logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [4*LANES+3:0] scan_in;
+  logic [4*LANES+3:0] scan_out;
   logic [255:0] trace_tdata;
   logic         trace_tvalid;
   logic         trace_tlast;
@@ -1160,10 +1166,8 @@ module cqe_tb;
     reg_expect(ID, ID_VALUE, '1, "ID");
     reg_read(CONFIG, data);
     lanes_present = int'(data[3:0]);
-    if (data[31:4] != 0 || lanes_present < 6 || lanes_present > 8)
-      fail($sformatf("CONFIG reads %h", data));
-    if (lanes_present == 0)
-      lanes_present = 8;
+    if (data[31:4] != 0 || lanes_present != LANES)
+      fail($sformatf("CONFIG reads %h, expected %0d lanes", data, LANES));
     reg_expect(STATUS, 32'h0, '1, "after reset");
     reg_expect(IRQ_STATUS, 32'h0, '1, "after reset");
     if (irq)
@@ -1274,6 +1278,9 @@ module cqe_tb;
     run_job(default_job(6, 0, lanes_present - 1));
     run_job(default_job(5, 1, 3));
     run_job(default_job(7, 0, 5));
+
+    // last round of a coset full, after an earlier one
+    run_job(default_job(6, 1, 4));
   endtask
 
   // challenge powers
@@ -1437,15 +1444,24 @@ module cqe_tb;
 
   // BIST, and loads from idle
 
+  task automatic check_bist_length(longint start_cycle, string what);
+    if (core_cycle - start_cycle < MARCH_CYCLES)
+      fail($sformatf("%s ended %0d core cycles after its write, sooner than a March C- can",
+                     what, core_cycle - start_cycle));
+  endtask
+
   task automatic run_bist(string what);
     logic [31:0] status;
+    longint      start;
     reg_write(IRQ_ENABLE, 32'h4);
     reg_write(IRQ_STATUS, 32'h7);
+    start = core_cycle;
     reg_write(CTRL, 32'h2);
     reg_read(STATUS, status);
     if ((status & (BUSY | BIST_BUSY | BIST_DONE | BIST_FAIL)) != BIST_BUSY)
       fail($sformatf("%s: status %h after the BIST write", what, status));
     wait_irq(400000, what);
+    check_bist_length(start, what);
     reg_expect(STATUS, BIST_DONE, BUSY | BIST_BUSY | BIST_DONE | BIST_FAIL, what);
     reg_expect(BIST_RESULT, 32'h0, '1, what);
     reg_expect(IRQ_STATUS, 32'h4, 32'h7, what);
@@ -1460,6 +1476,7 @@ module cqe_tb;
     logic [31:0] all_lanes = (32'h1 << lanes_present) - 1;
     logic [31:0] status;
     logic [31:0] address;
+    longint      bist_start;
 
     make_program(28, 4, 2, 1, 1, 20);
     random_constants();
@@ -1486,6 +1503,7 @@ module cqe_tb;
     core_wait(400);
     reg_write(IRQ_ENABLE, 32'h4);
     reg_write(IRQ_STATUS, 32'h7);
+    bist_start = core_cycle;
     reg_write(CTRL, 32'h2);
     reg_read(STATUS, status);
     if ((status & (BUSY | BIST_BUSY | BIST_DONE | BIST_FAIL)) != BIST_BUSY)
@@ -1499,6 +1517,7 @@ module cqe_tb;
     reg_write(CTRL, 32'h1);
     reg_expect(STATUS, BIST_BUSY | DONE, BUSY | BIST_BUSY | DONE, "after START during BIST");
     wait_irq(400000, "the BIST");
+    check_bist_length(bist_start, "the BIST");
     reg_expect(STATUS, BIST_DONE, BUSY | BIST_BUSY | BIST_DONE | BIST_FAIL, "after the BIST");
     reg_expect(BIST_RESULT, 32'h0, '1, "after the BIST");
     reg_expect(IRQ_STATUS, 32'h4, 32'h7, "after the BIST");
@@ -1511,10 +1530,7 @@ module cqe_tb;
       fail("irq still high after BIST_DONE was cleared");
 
     // a second BIST clears the first one's result
-    reg_write(CTRL, 32'h2);
-    reg_expect(STATUS, BIST_BUSY, BIST_BUSY | BIST_DONE | BIST_FAIL, "at the second BIST");
-    wait_irq(400000, "the second BIST");
-    reg_expect(STATUS, BIST_DONE, BUSY | BIST_BUSY | BIST_DONE | BIST_FAIL, "after the second BIST");
+    run_bist("the second BIST");
 
     // stores again, then a job
     core_wait(400);

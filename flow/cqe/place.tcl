@@ -71,3 +71,98 @@ foreach inst [$block getInsts] {
   incr placed
 }
 puts "Clock: $placed gates and enable registers placed at the taps and the root"
+
+# Trace stream control
+# trace_tvalid arrives 470 ps into the cycle. Left to itself the placer put
+# trace_rx's ready register 330 um east, next to the sequencer, which cost
+# 150 ps of wire (run top-cts-6). The gates that the pin drives, up to three
+# levels, and the registers that they end on (ready_q, accept_q and the
+# queue's valid bits and pointers) go next to the pin. The counters behind
+# them stay where the placer put them: moving them as well took the core
+# reset and the job's state across the band (run top-cts-8).
+proc trace_cone {net depth} {
+  set cone {}
+  set frontier [list $net]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set inside [expr {[string match u_trace_rx/* [$inst getName]] ||
+                          [string match BUF* [[$inst getMaster] getName]]}]
+        if {![$iterm isInputSignal] || !$inside || [dict exists $cone [$inst getName]]} {
+          continue
+        }
+        dict set cone [$inst getName] $inst
+        if {[is_register [$inst getMaster]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cone]
+}
+
+source $::env(CQE_COMMON_FLOW)/scan.tcl
+set valid_box [[$block findBTerm trace_tvalid] getBBox]
+set cone [trace_cone [[$block findBTerm trace_tvalid] getNet] 3]
+foreach inst $cone {
+  $inst setLocation [expr {[$valid_box xMax] + round(6.0 * $dbu)}] [$valid_box yMin]
+}
+puts "Trace: [llength $cone] cells of the trace_tvalid cone moved beside its pin"
+
+# Gate enables
+# The placer left the enable logic of the outer taps' gates near the root,
+# 250 um away (run top-cts-6). Each tap gate's enable driver, and the driver
+# before it, go to the gate when they drive nothing else. Shared drivers
+# such as the reset hold's stay put: moving those too put the hold count's
+# fanout at one tap (run top-cts-9).
+proc only_loads {net allowed} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $allowed} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+set enable_cells 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clock_ctrl/gen_tap\\?\[[0-9]+\\?\]\.u_[a-z]+_gate/} [$inst getName]] ||
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set owned [list [$inst getName]]
+  set frontier [list [[$inst findITerm ENA] getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || ![only_loads $net $owned]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [is_register [$driver getMaster]] || [$driver isFixed]} {
+          continue
+        }
+        $driver setLocation $gate_x $gate_y
+        lappend owned [$driver getName]
+        incr enable_cells
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+puts "Clock: $enable_cells enable cells moved to their tap gates"

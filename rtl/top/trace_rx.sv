@@ -73,17 +73,15 @@ module trace_rx (
   end
 
   // beat budget and ready
+  // Both outcomes of the ready register are decoded from registers, so that
+  // the accept from the pins only selects between them.
   logic [26:0] beats_pending;
-  logic        pending_above_one;
-  logic        pending_above_zero;
-  logic        room_after;
+  logic        ready_after_accept;
+  logic        ready_after_idle;
 
   assign beats_pending = beats_left - {26'd0, accept_q};
-  assign pending_above_one = beats_pending > 27'd1;
-  assign pending_above_zero = beats_pending != '0;
-
-  // The queue has room for another beat unless it ends the cycle full.
-  assign room_after = accept ? !beat_valid || pop : !queue_full || pop;
+  assign ready_after_accept = job_run && beats_pending > 27'd1 && (!beat_valid || pop);
+  assign ready_after_idle = job_run && beats_pending != '0 && (!queue_full || pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -94,7 +92,7 @@ module trace_rx (
       ready_q <= 1'b0;
     end else begin
       beats_left <= beats_pending;
-      ready_q <= job_run && (accept ? pending_above_one : pending_above_zero) && room_after;
+      ready_q <= accept ? ready_after_accept : ready_after_idle;
     end
   end
 
