@@ -81,3 +81,54 @@ unknown, so the chain's output turns known exactly when the zeros reach it.
 Chains never leave their level, so no chain can be longer than the level's
 own scan flops plus those of its largest block, and a flush that has not
 ended by then marks a broken chain.
+
+``make signoff`` builds both levels to their views and then runs, in turn,
+``signoff`` on each level and these scripts on the final databases and
+netlists, with each log in ``build/signoff/checks/``.
+
+Surviving mutants
+-----------------
+
+The top's mutation draw leaves five survivors. We worked each one through
+the specification and the bench's port traces (all 12 runs, with and without
+the mutant, every quotient, handshake, AXI4-Lite response and ``irq``
+compared). None changes what the ports show, so none has a test that can
+catch it there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - survivor
+     - change
+     - why the ports do not show it
+   * - 1
+     - bit 2 of ``rows_left`` in gather stage 2 stuck at 1
+     - ``rows_left`` holds multiples of 8 and the bit only matters when
+       stage 2 ends a round of three lanes, which a power-of-two coset
+       never has. The same fault in stage 3 drops ``quot_tlast`` in a
+       four-lane job, and run ``short`` now catches that one.
+   * - 12
+     - ``own_rows_after == 8`` in lane 5 with bit 1 stuck at 0
+     - a block never reaches the 10 own rows that the mutant needs, since
+       the dealer sends exactly 8 a block
+   * - 14
+     - lane 1's deal buffer, ``own`` of entry 4 inverted
+     - the handshakes move by a cycle or two, and no quotient changes. The
+       specification fixes no cycle timing of ``trace_tready``.
+   * - 17
+     - lane 1's BIST ends after its first March element
+     - BIST_BUSY falls only when every lane has finished, and fault-free
+       memories give the same result. Run ``bist`` now checks the least
+       length of 2,560 cycles, which catches the same fault in every lane.
+   * - 26
+     - lane 2's clock gate held open
+     - a power-saving enable. The proof that would set it aside did not
+       finish, and the bench may not reach inside the design to watch a
+       lane's clock pin.
+
+With survivor 26 the top catches 25 of 30 against the bar of 26, which
+stays listed in ``signoff/pending``. A bench monitor bound to the lane's
+clock pin caught survivor 26 in run ``partial`` (parked lane 2 clocked on
+every one of 1,632 cycles), but sign-off's design check refuses a bench that
+binds into the design, so it is not in the bench.

@@ -204,24 +204,24 @@ west edge, mirrored so that their pins face east into the logic. From the
 north: trace bank 0, trace bank 1, operation store, challenge store. All lane
 ports are on the lane's north edge and registered next to their pins.
 
-Lane size. The lane is sized from the scanned netlist plus 15% for the clock
-tree and repair, at 54% utilization:
+Lane size. The lane is sized from the scanned netlist plus the growth that
+the clock tree and repair add by routing, at 54% utilization:
 
-    lane area = (scanned cell area x 1.15 + 3,160 um2) / 0.54
+    lane area = (scanned cell area x 1.10 + 3,160 um2) / 0.54
 
 With LANES lanes 12 um apart and a band of about 60 um, the die is
 LANES x w + (LANES - 1) x 12 um wide and h + 60 um tall, and h is solved for
 1.6:1 (``flow/cqe_lane/floorplan.tcl``). The plan's estimate was about
 17,100 um2 a lane, 59 x 290 um, and a die of about 560 x 350 um with 8
-lanes. From the scanned netlist of the frozen RTL (12,337 um2 of cells, run
-``lane-final-2``) the lane is 96.3 x 338.0 um, about 32,560 um2, and with 6
-lanes the die is about 638 x 398 um. The top solves its outline again from
-the lane's abstract (``flow/cqe/outline.tcl``).
+lanes. From the scanned netlist of the frozen RTL (12,337 um2 of cells) the
+lane is 94.6 x 331.6 um, about 31,370 um2, and with 6 lanes the die is
+632.0 x 395.3 um (run ``lane-final-3``). The top solves its outline again
+from the lane's abstract (``flow/cqe/outline.tcl``).
 
-The 15% allowance proved larger than the growth seen so far: cell area grew
-by 11.6% from the scanned netlist to the routed lane in run ``lane-gds-1``,
-and the utilization there is below 54% (see the run records). The next
-sizing takes the measured growth.
+The plan allowed 15% for growth. The routed lanes grew by 11.6%
+(``lane-gds-1``) and 9.2% (``lane-final-2``), which left the lane at 52.1%,
+so the sizing now takes 10%. The routed lane of ``lane-final-3`` is at
+53.5%.
 
 The keep-out for the die's process monitor and thermal sensor is 40 x 40 um
 on the north edge, centred a third of the way in from the west corner. It
@@ -232,7 +232,10 @@ remaining band.
 Pins: trace input on the west edge, quotient output on the east, AXI4-Lite
 and ``irq`` on the south (running up the channel under ``axil_regs`` on M5
 and M7), clocks, resets and test pins on the north edge east of the
-keep-out.
+keep-out. The AXI4-Lite bus takes the channel between lanes 3 and 4, near
+the middle of the die. In the channel below the keep-out it met the deal and
+gather buses in the passage, and global routing did not converge
+(``top-route-1``).
 
 Layers: lanes route M1 to M6. The top routes signals on M1 to M7, and M7
 over the lanes carries only the top's signals and its power stitching. M8
