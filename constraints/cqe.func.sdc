@@ -88,16 +88,15 @@ set_false_path -hold -from [get_ports axil_rst_n]
 # Test ports
 # scan_clk is idle in this mode and reaches only the deselected inputs of the
 # scan clock muxes, so its budget is that of the other scan pins. test_mode
-# and scan_en are static, and scan_in keeps half the period.
+# and scan_en are static.
 set_input_delay {*}$core_edge 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -max 470 [get_ports scan_clk]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_clk]
-set_input_delay {*}$core_edge -max 470 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 
-# In this mode each scan_out carries the last flop of its chain, which
-# captures functional data but is sampled only by the tester in shift mode.
-# The outputs of the lanes' chains cross the band from as far as lane 0, so
-# they get 10% of the period outside the block instead of half.
+# The tester drives scan_in and samples scan_out only in shift mode. Here the
+# chains' ends still reach flops and pins as far as lane 0, 400 um across the
+# band, so both get 10% of the period outside the block instead of half.
+set_input_delay {*}$core_edge -max 94 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 94 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

@@ -41,3 +41,11 @@ listed with their reason. The design failure came from a bench monitor that
 was being tried in the working tree during this run and is not committed.
 The routing check was killed when the machine ran out of memory, and is
 repeated on its own (``lane-signoff-2``).
+
+Repeat of three checks
+----------------------
+
+``lane-signoff-2`` ran ``design``, ``structure`` and ``routing`` again on the
+same database with the committed bench and configuration. All three passed:
+no routing marker and no open or short, and the four constant outputs are
+listed.

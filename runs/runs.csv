@@ -20,3 +20,5 @@ top-cts-7,2026-12-26,top,clock tree,-213.3,-235.6,-111.7,,,43939,,trace_tvalid c
 top-cts-8,2026-12-26,top,clock tree,-472.6,-3806.5,-101.5,,,43662,,all trace_rx control moved to the pins; took the core reset and job state across the band
 top-cts-9,2026-12-26,top,clock tree (stopped),-248.4,,,,,,,enable drivers of the tap gates moved two levels back including shared ones; reset hold fanout ended at one tap
 top-cts-10,2026-12-26,top,clock tree,-64.1,-320.4,9.8,,,45066,,ready register decoded from registers; three-level trace_tvalid cone and exclusive enable drivers moved; continued to routing on the final lane views
+lane-signoff-1,2026-12-26,cqe_lane,sign-off,35.1,,-1.1,,,,13282,21 checks pass; ir 0.35% against 0.3%; slew at FF on 14 pins; hold -1.1 ps on 3 endpoints; routing check killed for memory
+lane-signoff-2,2026-12-26,cqe_lane,sign-off (design structure routing),,,,,0,,,design structure and routing pass on the committed bench and configuration

@@ -1,6 +1,11 @@
 include = ["signoff/cqe.limits.toml", "signoff/cqe.feeds.toml"]
 design = "designs/cqe.json"
 
+# axil_clk is core_clk divided by two outside the block, with its rising
+# edges on every other core_clk edge at our pins, and the SDC times the two
+# together (doc/integration.rst).
+related_clocks = [["core_clk", "axil_clk"]]
+
 [files]
 synth = "build/top/results/asap7/cqe/base/1_2_yosys.v"
 odb = "build/top/results/asap7/cqe/base/6_final.odb"
@@ -74,14 +79,15 @@ output_ns = [0.0, 0.850]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# The tester uses scan_in and scan_out only in shift mode, so their
+# functional budget is 10%.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.094]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# scan_out is sampled only in shift mode, so its functional budget is 10%.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
