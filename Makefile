@@ -205,7 +205,8 @@ SIGNOFF_STEPS = \
   scan_shift_top:scripts/scan_shift~$(TOP_FINAL_V)~$(LANE_FINAL_V) \
   vt_share_lane:scripts/vt_share.py~$(LANE_RESULTS)/6_final.odb \
   vt_share_top:scripts/vt_share.py~$(TOP_RESULTS)/6_final.odb \
-  outline:scripts/lane_outline.py~--lane~$(LANE_RESULTS)/6_final.odb~--top~$(TOP_RESULTS)/6_final.odb
+  outline:scripts/lane_outline.py~--lane~$(LANE_RESULTS)/6_final.odb~--top~$(TOP_RESULTS)/6_final.odb \
+  flat_timing:scripts/flat_timing~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_RESULTS)/6_final.spef
 
 .PHONY: signoff signoff-checks
 signoff: lane-final top-final

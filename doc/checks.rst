@@ -49,6 +49,19 @@ that ends early counts as a failure.
      - 54% +/- 2 points, 1.6:1 within 2%
      - a top database widened by ``tests/cases/lane_outline/stretch_die.tcl``
        (ratio 1.76)
+   * - ``flat_timing``
+     - The top's final netlist with each lane copy replaced by the lane's
+       final netlist, every copy with its own SPEF, timed in OpenSTA in both
+       modes at SS and FF (one session each, SDC as sign-off reads it).
+       Lane registers do not count towards the ports' mean clock arrival,
+       since the lanes are macros at the top. The SRAMs keep the lane's 10%
+       derate. In shift mode the script reads copies of the kit's
+       sequential libraries without the ICGs' ``when`` condition on SE,
+       because OpenSTA passes no edge through a gate whose SE is held at 1.
+     - no negative setup or hold slack, no unconstrained endpoint, at most
+       10 unannotated nets
+     - ``tests/cases/flat_timing/tight_clock.sdc`` (60% uncertainty), a
+       lane SPEF given as the top's, and another build's lane SPEF
 
 The channels between lanes (12 um at most) are checked by
 ``flow/cqe/check_placed.tcl`` in the top flow, and the chain structure,

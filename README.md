@@ -14,36 +14,41 @@ partitions `cqe_lane`.
 *The routed lane (run `lane-gds-1`): four SRAMs in a column on the west
 edge, ports on the north edge.*
 
-**Status: not signed off.** The lane is routed with GDS and views, and the
-top runs through its clock tree but does not route yet. The full `signoff`
-run has not been made at either level. The table below gives each target
-with the best measured figure and the run that made it. Open items stand in
-`signoff/pending` with their figures.
+**Status: not signed off.** The lane is routed with GDS and views
+(`lane-final-3`) and has had a whole `signoff` run (`lane-signoff-1`): 21
+checks pass, and its IR share, one slew limit at FF and 2 ps of hold stay
+open. The top is placed and its clock tree built on the lane's abstract,
+and it routes globally without overflow (`top-cts-10`), with setup misses
+of up to 150 ps on clock-gate enables of the outer taps. The table gives
+each target with the best measured figure and the run that made it. Open
+items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +21.6 ps routed; top -328 ps after the tree, not routed | `lane-gds-1`, `top-cts-2` |
-| hold at FF | slack at least 0 | lane -8.8 ps on three `cfg_addr` inputs; top -151 ps after the tree | `lane-gds-1`, `top-cts-2` |
-| lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 98,961 at global route | `lane-final-2` |
-| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 50,873 after the tree | `top-gpl-2`, `top-cts-2` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps signed off; top -36.8 ps after the tree, -148.5 ps at global route | `lane-signoff-1`, `top-cts-6`, `top-cts-10` |
+| hold at SS and FF | slack at least 0 | lane -1.1 ps at FF on 3 endpoints; top +1.3 ps at global route | `lane-signoff-1`, `top-cts-10` |
+| lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
+| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 48,518 at global route | `top-gpl-2`, `top-cts-10` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
-| lane utilization | 54% | 53.9% as sized, 47.3% placed | `lane-final-2` |
-| die aspect ratio | 1.6:1 | 1.603 (638 x 398 um) | `lane-final-2` |
+| lane utilization | 54% | 53.5% routed | `lane-final-3` |
+| die aspect ratio | 1.6:1 | 1.599 (632.0 x 395.3 um) | `top-cts-10` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8% | `lane-final-2` |
-| static IR drop | lane 0.3%, top 2.1% | top 1.78% VDD, 2.40% VSS before routing (estimate) | `top-ir-early-1` |
+| SLVT share | at most 25% of cells | lane 1.8% | `lane-final-3` |
+| static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.78% VDD, 2.40% VSS before routing (estimate) | `lane-signoff-1`, `top-ir-early-1` |
+| lane power on the workload | | 41.6 mW (typical) | `lane-signoff-1` |
 | idle power | at most 15% of full load | not measured yet | |
 | partial-load power | at most 40% of full load | not measured yet | |
-| coverage | 90% of lines and branches | passed | `signoff` coverage |
-| mutants | 26 of 30, and 14 of 20 in control | top 26 and 20, lane 28 and 15 | `signoff` mutants |
+| coverage | 90% of lines and branches | passed at both levels | `signoff` coverage |
+| mutants | 26 of 30, and 14 of 20 in control | top 25 and 20 (one power-only survivor, pending); lane passed | `signoff` mutants |
 
 The RTL was frozen at commit `ec1790d`. After it, an RTL change needs a
-reason from a report, a review or a failing test. One change has come since
-(`831c876`): run `top-gpl-2` found a table entry of the zinv unit that was
-never written. The frozen lane is
-96.3 x 338.0 um, the die about 638 x 398 um (1.60:1), and the lane was sized
-for 54% utilization (run `lane-final-2`).
+reason from a report, a review or a failing test. The changes since then
+are in the top only: a zinv table entry that was never written (`831c876`,
+run `top-gpl-2`), and clock-gate enables and stream controls taken from
+registers, with x4 lane gates (`e5d34d4` and `1074af8`, runs `top-cts-2` to
+`top-cts-10`). The lane is 94.6 x 331.6 um, the die 632.0 x 395.3 um
+(1.60:1), and the routed lane is at 53.5% utilization (run `lane-final-3`).
 
 ## Building and testing
 
@@ -64,8 +69,8 @@ The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through global
 placement with its floorplan checks, `signoff run --early` at both levels,
 the reference model's tests and the four-state reset simulation, and
-closes with a line such as `6 passed, 0 failed`. It took 16 minutes on 15
-cores from a clean clone. `.ci/run` calls it.
+closes with a line such as `6 passed, 0 failed`. It took 24 minutes on 15
+cores from a clean clone, beside a routing run. `.ci/run` calls it.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. Every result is rebuilt from committed
