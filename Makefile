@@ -206,7 +206,8 @@ SIGNOFF_STEPS = \
   vt_share_lane:scripts/vt_share.py~$(LANE_RESULTS)/6_final.odb \
   vt_share_top:scripts/vt_share.py~$(TOP_RESULTS)/6_final.odb \
   outline:scripts/lane_outline.py~--lane~$(LANE_RESULTS)/6_final.odb~--top~$(TOP_RESULTS)/6_final.odb \
-  flat_timing:scripts/flat_timing~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_RESULTS)/6_final.spef
+  flat_timing:scripts/flat_timing~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_RESULTS)/6_final.spef \
+  power_ratio:python3~scripts/power_ratio.py
 
 .PHONY: signoff signoff-checks
 signoff: lane-final top-final

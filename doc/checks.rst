@@ -62,6 +62,17 @@ that ends early counts as a failure.
        10 unannotated nets
      - ``tests/cases/flat_timing/tight_clock.sdc`` (60% uncertainty), a
        lane SPEF given as the top's, and another build's lane SPEF
+   * - ``power_ratio.py``
+     - Standard-cell power of the whole block (SRAMs left out) in the
+       bench's ``workload``, ``partial`` and ``idle`` windows, from a
+       zero-delay simulation of the final netlists with every cell's logic
+       taken from the TT Liberty, and OpenSTA's ``report_power`` with the
+       SPEF of each level. Each test runs twice and must pass and print the
+       same windows both times, and at least 90% of pins must carry
+       activity.
+     - idle at most 15% and partial load at most 40% of full load
+     - ``tests/cases/power_ratio/running_clocks.py``, which makes every
+       clock net run through the idle window (idle 66%)
 
 The channels between lanes (12 um at most) are checked by
 ``flow/cqe/check_placed.tcl`` in the top flow, and the chain structure,

@@ -22,3 +22,5 @@ top-cts-9,2026-12-26,top,clock tree (stopped),-248.4,,,,,,,enable drivers of the
 top-cts-10,2026-12-26,top,clock tree,-64.1,-320.4,9.8,,,45066,,ready register decoded from registers; three-level trace_tvalid cone and exclusive enable drivers moved; continued to routing on the final lane views
 lane-signoff-1,2026-12-26,cqe_lane,sign-off,35.1,,-1.1,,,,13282,21 checks pass; ir 0.35% against 0.3%; slew at FF on 14 pins; hold -1.1 ps on 3 endpoints; routing check killed for memory
 lane-signoff-2,2026-12-26,cqe_lane,sign-off (design structure routing),,,,,0,,,design structure and routing pass on the committed bench and configuration
+flat-timing-1,2026-12-26,top with lanes,flat timing (top at global route),-144.9,-669.7,-20.5,,,,,top of top-cts-10 with wires from global routing and six routed lanes of lane-final-3; hold into the lanes +107.2 ps at SS and +30.7 ps at FF
+power-ratio-1,2026-12-26,top with lanes,power ratios (top after the tree),,,,,,,,idle 0.9% and partial 34.3% of 211.9 mW standard-cell power at TT; top wires estimated from placement
