@@ -37,8 +37,9 @@ items stand in `signoff/pending` with their figures.
 | SLVT share | at most 25% of cells | lane 1.8% | `lane-final-3` |
 | static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.78% VDD, 2.40% VSS before routing (estimate) | `lane-signoff-1`, `top-ir-early-1` |
 | lane power on the workload | | 41.6 mW (typical) | `lane-signoff-1` |
-| idle power | at most 15% of full load | not measured yet | |
-| partial-load power | at most 40% of full load | not measured yet | |
+| idle power | at most 15% of full load | 0.9% of 211.9 mW (top wires estimated) | `power-ratio-1` |
+| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy; top wires estimated) | `power-ratio-1` |
+| flat timing, func SS | slack at least 0 | setup -144.9 ps, hold -6.1 ps; hold into the lanes +107.2 ps (SS), +30.7 ps (FF) | `flat-timing-1` |
 | coverage | 90% of lines and branches | passed at both levels | `signoff` coverage |
 | mutants | 26 of 30, and 14 of 20 in control | top 25 and 20 (one power-only survivor, pending); lane passed | `signoff` mutants |
 
