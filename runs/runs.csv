@@ -24,3 +24,4 @@ lane-signoff-1,2026-12-26,cqe_lane,sign-off,35.1,,-1.1,,,,13282,21 checks pass; 
 lane-signoff-2,2026-12-26,cqe_lane,sign-off (design structure routing),,,,,0,,,design structure and routing pass on the committed bench and configuration
 flat-timing-1,2026-12-26,top with lanes,flat timing (top at global route),-144.9,-669.7,-20.5,,,,,top of top-cts-10 with wires from global routing and six routed lanes of lane-final-3; hold into the lanes +107.2 ps at SS and +30.7 ps at FF
 power-ratio-1,2026-12-26,top with lanes,power ratios (top after the tree),,,,,,,,idle 0.9% and partial 34.3% of 211.9 mW standard-cell power at TT; top wires estimated from placement
+top-route-2,2026-12-26,top,GDS and views,-135.0,,-14.3,0,0,48518,,top-cts-10 routed on the lane-final-3 views; detailed routing converged to no marker in 2 h 17 min; sign-off timing parts: setup at the outer taps' gate enables; slew at the axil_clk mux

@@ -115,3 +115,25 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_en"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# Responses are only OKAY (0) or SLVERR (2), and no register has a bit 31
+# (doc/interface.rst, register map), so these outputs are tied.
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rdata[31]"]
+reason = "bit 0 of OKAY and SLVERR is 0, and no register uses bit 31"
+
+# Both resets are asserted asynchronously and released through their own
+# synchronizers in clock_ctrl (three stages for the core, two for
+# AXI4-Lite, and the core reset's copy in the AXI4-Lite domain).
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_ctrl.u_core_axil_sync.chain", "u_clock_ctrl.u_core_sync.chain"]
+reason = "core reset, released by the core and AXI4-Lite synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_clock_ctrl.u_axil_sync.chain"]
+reason = "AXI4-Lite reset, released by its synchronizer"

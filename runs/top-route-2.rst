@@ -1,0 +1,52 @@
+top-route-2: the top routed on the frozen lane, to GDS and views
+=================================================================
+
+The placement and tree of ``top-cts-10`` were taken through global route,
+detailed route, fill, the final report and the GDS with the routed lane's
+views of ``lane-final-3`` (the lane's LEF was unchanged from the clock-tree
+database the top started on). The stages were run by the flow's own make
+targets in the run's folder, with 4 threads, while ``make`` now builds the
+same from committed files.
+
+Detailed routing took 2 hours 17 minutes and converged to no marker:
+
+.. code-block:: text
+
+   0th pass   13,664 violations
+   1st         1,659
+   2nd         1,009
+   3rd            18
+   4th            10
+   5th             0
+
+The GDS merges the six lane copies, and the hand-off views (LEF, Liberty at
+SS, TT and FF each from a session of its own, netlist, SPEF, SDC) were
+written. ``doc/figures/cqe.png`` is drawn from this GDS. SLVT is 1.1% of the
+top's cells.
+
+First sign-off checks (top-signoff-1)
+--------------------------------------
+
+Parts of ``signoff run signoff/cqe.toml`` were run on this database, each
+with an output folder of its own: the timing group, and size, structure,
+crossings, placement, macros, grid and routing. Lock, function, equiv,
+rtl, gatesim, power, ir, drc and lvs were not run on the routed top.
+
+.. code-block:: text
+
+   PASS  size, placement, macros, grid, parasitics, corners, structure, crossings
+   OPEN  slack   setup/func/SS: -134.97 ps, u_clock_ctrl/lane_enable[5] to gen_tap[5].u_lane_gate ENA;
+                 9 of 17667 endpoints miss, by 533 ps in all
+                 hold/func/FF: -10.2 ps, u_trace_rx/rows_in[0] to rows_in[1]; 18 endpoints
+                 hold/shift/SS: -14.3 ps, u_axil_regs/coset_shift[22] to u_job_seq/job_coset_shift[22]; 49 endpoints
+   FAIL  electrical  slew/func/SS: 94 pins over; worst u_clock_ctrl/u_axil_mux/u_mux/B2 0.7116 ns (at most 0.32)
+
+Structure and crossings passed once the tied AXI4-Lite response and data
+bits and the two reset synchronizers were listed with their reasons.
+
+The setup misses are the clock-gate enables of the outer taps, as at global
+route. The worst slew is at the inputs of the ``axil_clk`` scan clock mux;
+its cause (the wire from the pin or the buffers that the flow put on it) was
+not looked into in this run. The hold misses are a few register pairs that the
+flow's hold margin of 10 ps at its estimates did not cover after extraction.
+All three are for an ECO on this database, which was not made in this run.

@@ -9,32 +9,34 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/lane.png" alt="Routed lane cqe_lane, run lane-gds-1" width="120">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-route-2" width="420">
 
-*The routed lane (run `lane-gds-1`): four SRAMs in a column on the west
-edge, ports on the north edge.*
+*The routed block (run `top-route-2`): six lanes, each with its four SRAMs
+in a column on the west edge, under the band of the top's logic along the
+north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: not signed off.** The lane is routed with GDS and views
-(`lane-final-3`) and has had a whole `signoff` run (`lane-signoff-1`): 21
+**Status: not signed off.** Both levels are routed to GDS with hand-off
+views, without a routing marker: the lane in `lane-final-3`, the top in
+`top-route-2`. The lane has had a whole `signoff` run (`lane-signoff-1`): 21
 checks pass, and its IR share, one slew limit at FF and 2 ps of hold stay
-open. The top is placed and its clock tree built on the lane's abstract,
-and it routes globally without overflow (`top-cts-10`), with setup misses
-of up to 150 ps on clock-gate enables of the outer taps. The table gives
+open. The top's timing, layout and logic checks have run in parts
+(`top-route-2`): setup misses by up to 135 ps on clock-gate enables of the
+outer taps, and one clock mux input is over the slew limit. The table gives
 each target with the best measured figure and the run that made it. Open
 items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps signed off; top -36.8 ps after the tree, -148.5 ps at global route | `lane-signoff-1`, `top-cts-6`, `top-cts-10` |
-| hold at SS and FF | slack at least 0 | lane -1.1 ps at FF on 3 endpoints; top +1.3 ps at global route | `lane-signoff-1`, `top-cts-10` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -36.8 ps after the tree, -135.0 ps routed | `lane-signoff-1`, `top-cts-6`, `top-route-2` |
+| hold at SS and FF | slack at least 0 | lane -1.1 ps at FF on 3 endpoints; top -10.2 ps at FF, -14.3 ps in shift | `lane-signoff-1`, `top-route-2` |
 | lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
 | top cells | 32,000 (16,000 planned) | 36,036 synthesized, 48,518 at global route | `top-gpl-2`, `top-cts-10` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-final-3` |
-| die aspect ratio | 1.6:1 | 1.599 (632.0 x 395.3 um) | `top-cts-10` |
+| die aspect ratio | 1.6:1 | 1.599 (632.0 x 395.3 um) | `top-route-2` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8% | `lane-final-3` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.1% | `lane-final-3`, `top-route-2` |
 | static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.78% VDD, 2.40% VSS before routing (estimate) | `lane-signoff-1`, `top-ir-early-1` |
 | lane power on the workload | | 41.6 mW (typical) | `lane-signoff-1` |
 | idle power | at most 15% of full load | 0.9% of 211.9 mW (top wires estimated) | `power-ratio-1` |
