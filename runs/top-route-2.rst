@@ -40,6 +40,9 @@ rtl, gatesim, power, ir, drc and lvs were not run on the routed top.
                  hold/func/FF: -10.2 ps, u_trace_rx/rows_in[0] to rows_in[1]; 18 endpoints
                  hold/shift/SS: -14.3 ps, u_axil_regs/coset_shift[22] to u_job_seq/job_coset_shift[22]; 49 endpoints
    FAIL  electrical  slew/func/SS: 94 pins over; worst u_clock_ctrl/u_axil_mux/u_mux/B2 0.7116 ns (at most 0.32)
+   FAIL  clocks  port_skew/func/SS/core_clk: 62.1 ps (at most 47.1), u_gather/quot_tdata[45]; 130 of 679 port registers over
+                 slew/func/TT: 179.9 ps (at most 60), u_cfg_bus/gen_stage[2].addr[5] CLK; 134 of 7966 pins over
+   PASS  routing, exceptions, constrained, sdc
 
 Structure and crossings passed once the tied AXI4-Lite response and data
 bits and the two reset synchronizers were listed with their reasons.
@@ -49,4 +52,8 @@ route. The worst slew is at the inputs of the ``axil_clk`` scan clock mux;
 its cause (the wire from the pin or the buffers that the flow put on it) was
 not looked into in this run. The hold misses are a few register pairs that the
 flow's hold margin of 10 ps at its estimates did not cover after extraction.
-All three are for an ECO on this database, which was not made in this run.
+The clock check finds the quotient port registers spread by 62 ps around
+their mean arrival, and 134 stage-register clock pins with a slew of up to
+180 ps at TT, where the kit allows 60: the stage gates' branches need more
+buffers. All of these are for an ECO or a new tree on this database, which
+was not made in this run. The routing check found no marker, open or short.
