@@ -21,7 +21,8 @@ views, without a routing marker: the lane in `lane-final-3`, the top in
 checks pass, and its IR share, one slew limit at FF and 2 ps of hold stay
 open. The top's timing, layout and logic checks have run in parts
 (`top-route-2`): setup misses by up to 135 ps on clock-gate enables of the
-outer taps, and one clock mux input is over the slew limit. The table gives
+outer taps, and the clock check finds port-register skew and clock-pin
+slew over their limits; routing, structure and crossings pass. The table gives
 each target with the best measured figure and the run that made it. Open
 items stand in `signoff/pending` with their figures.
 
