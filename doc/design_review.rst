@@ -95,7 +95,8 @@ First review
        lane pin leads the stage registers beside it.
      - lane SDC minimum delays; runs ``top-cts-1`` (taps on the trunk,
        -119 ps of hold into the lanes at FF) and ``top-cts-5`` (spine,
-       +4.5 ps before repair); flat timing at FF not yet run
+       +4.5 ps before repair); flat timing ``flat-timing-1``: +107.2 ps at
+       SS and +30.7 ps at FF, top wires from global routing
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.
@@ -103,7 +104,9 @@ First review
      - The IR limit is split lane 0.3%, top 2.1%, with a wide, dense M8/M9
        mesh checked against the real bump map before routing.
      - early grid run ``top-ir-early-1`` (1.78% VDD, 2.40% VSS, an
-       estimate before routing); ``signoff ir`` not yet run
+       estimate before routing); ``signoff ir`` on the lane
+       (``lane-signoff-1``): 0.35% against its 0.3% share, open; not yet
+       run on the routed top
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.
