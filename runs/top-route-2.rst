@@ -30,7 +30,9 @@ First sign-off checks (top-signoff-1)
 Parts of ``signoff run signoff/cqe.toml`` were run on this database, each
 with an output folder of its own: the timing group, and size, structure,
 crossings, placement, macros, grid and routing. Lock, function, equiv,
-rtl, gatesim, power, ir, drc and lvs were not run on the routed top.
+rtl, gatesim, power and ir were not run on the routed top. LVS passed
+(the GDS's metal and vias traced to every cell pin; the kit has no LVS
+deck), and DRC was still running when this record was written.
 
 .. code-block:: text
 
@@ -42,7 +44,7 @@ rtl, gatesim, power, ir, drc and lvs were not run on the routed top.
    FAIL  electrical  slew/func/SS: 94 pins over; worst u_clock_ctrl/u_axil_mux/u_mux/B2 0.7116 ns (at most 0.32)
    FAIL  clocks  port_skew/func/SS/core_clk: 62.1 ps (at most 47.1), u_gather/quot_tdata[45]; 130 of 679 port registers over
                  slew/func/TT: 179.9 ps (at most 60), u_cfg_bus/gen_stage[2].addr[5] CLK; 134 of 7966 pins over
-   PASS  routing, exceptions, constrained, sdc
+   PASS  routing, exceptions, constrained, sdc, lvs
 
 Structure and crossings passed once the tied AXI4-Lite response and data
 bits and the two reset synchronizers were listed with their reasons.
