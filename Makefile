@@ -144,29 +144,35 @@ $(LANE_STAMPS)/gds: $(LANE_RESULTS)/5_route.odb FORCE
 $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/gds
 	$(ORFS_LANE_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Hand-off views, each timing view in a session with its corner alone
+# Vt-swap ECO of the routed lane
+include flow/cqe_lane/eco.mk
+
+# Hand-off views of the ECO's database, each timing view in a session with
+# its corner alone
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_CORNERS = slow typical fast
+LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
 
-$(LANE_STAMPS)/views: $(LANE_RESULTS)/6_final.gds FORCE
-	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_RESULTS)/6_final.gds flow/cqe_lane/views.tcl
+$(LANE_STAMPS)/views: $(LANE_FINAL_RESULTS)/6_final.gds $(LANE_ECO_REPORTS)/eco_timing.txt FORCE
+	@scripts/stamp $@ $(LANE_FINISH_INPUTS) $(LANE_FINAL_RESULTS)/6_final.gds flow/cqe_lane/views.tcl
 
 $(LANE_VIEWS)/cqe_lane.lef: $(LANE_STAMPS)/views
 	mkdir -p $(LANE_VIEWS)
 	for corner in $(LANE_CORNERS); do \
-	  $(ORFS_LANE_FINISH) RUN_SCRIPT=$(CURDIR)/flow/cqe_lane/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(LANE_VIEWS) run || exit 1; \
+	  $(ORFS_LANE_FINISH) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/cqe_lane/views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(LANE_VIEWS) run || exit 1; \
 	done
-	scripts/check_log $(foreach corner,$(LANE_CORNERS),$(LANE_LOGS)/7_views_$(corner).log)
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/cqe_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/cqe_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/cqe_lane.spef
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/cqe_lane.sdc
+	scripts/check_log $(foreach corner,$(LANE_CORNERS),$(LANE_ECO_LOGS)/7_views_$(corner).log)
+	cp $(LANE_FINAL_RESULTS)/6_final.gds $(LANE_VIEWS)/cqe_lane.gds
+	cp $(LANE_FINAL_RESULTS)/6_final.v $(LANE_VIEWS)/cqe_lane.v
+	cp $(LANE_FINAL_RESULTS)/6_final.spef $(LANE_VIEWS)/cqe_lane.spef
+	cp $(LANE_FINAL_RESULTS)/6_final.sdc $(LANE_VIEWS)/cqe_lane.sdc
 
 lane-detail: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
-lane-gds: $(LANE_RESULTS)/6_final.gds
+lane-route-gds: $(LANE_RESULTS)/6_final.gds
+lane-gds: $(LANE_FINAL_RESULTS)/6_final.gds
 lane-views: $(LANE_VIEWS)/cqe_lane.lef
 
 lane-final: lane-gds lane-views
@@ -174,7 +180,7 @@ lane-final: lane-gds lane-views
 	@ls $(LANE_VIEWS)
 
 # Layout picture for the documents
-lane-picture: $(LANE_RESULTS)/6_final.gds
+lane-picture: $(LANE_FINAL_RESULTS)/6_final.gds
 	mkdir -p doc/figures
 	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd png=doc/figures/lane.png -rd height=900 -r scripts/lane_picture.py
@@ -194,8 +200,8 @@ include flow/cqe/top.mk
 # even when an earlier one fails; the target fails at the end if any did.
 # Each step's log is in build/signoff/checks/.
 SIGNOFF_CHECKS = $(CURDIR)/$(BUILD)/signoff/checks
-LANE_FINAL_V = $(LANE_RESULTS)/6_final.v
-TOP_FINAL_V = $(TOP_RESULTS)/6_final.v
+LANE_FINAL_V = $(LANE_FINAL_RESULTS)/6_final.v
+TOP_FINAL_V = $(TOP_FINAL_RESULTS)/6_final.v
 
 SIGNOFF_STEPS = \
   signoff_lane:signoff~run~signoff/cqe_lane.toml \
@@ -203,11 +209,11 @@ SIGNOFF_STEPS = \
   reset_xcheck:scripts/reset_xcheck~--netlist~$(TOP_FINAL_V)~--netlist~$(LANE_FINAL_V) \
   scan_shift_lane:scripts/scan_shift~$(LANE_FINAL_V) \
   scan_shift_top:scripts/scan_shift~$(TOP_FINAL_V)~$(LANE_FINAL_V) \
-  vt_share_lane:scripts/vt_share.py~$(LANE_RESULTS)/6_final.odb \
-  vt_share_top:scripts/vt_share.py~$(TOP_RESULTS)/6_final.odb \
-  outline:scripts/lane_outline.py~--lane~$(LANE_RESULTS)/6_final.odb~--top~$(TOP_RESULTS)/6_final.odb \
-  flat_timing:scripts/flat_timing~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_RESULTS)/6_final.spef \
-  power_ratio:python3~scripts/power_ratio.py
+  vt_share_lane:scripts/vt_share.py~$(LANE_FINAL_RESULTS)/6_final.odb \
+  vt_share_top:scripts/vt_share.py~$(TOP_FINAL_RESULTS)/6_final.odb \
+  outline:scripts/lane_outline.py~--lane~$(LANE_FINAL_RESULTS)/6_final.odb~--top~$(TOP_FINAL_RESULTS)/6_final.odb \
+  flat_timing:scripts/flat_timing~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef \
+  power_ratio:python3~scripts/power_ratio.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef
 
 .PHONY: signoff signoff-checks
 signoff: lane-final top-final

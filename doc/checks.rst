@@ -34,10 +34,11 @@ that ends early counts as a failure.
      - 25% per level
      - ``tests/cases/vt_share/slvt_heavy.v`` (67%)
    * - ``scan_shift``
-     - Icarus shift simulation of a level's netlist in ``shift`` mode. A
-       flush of zeros finds each chain's length and polarity, a random
-       pattern must then come out unchanged, and the chains together must
-       hold every scan flop.
+     - Shift simulation of a level's netlist in ``shift`` mode, in
+       Verilator (Icarus with ``--simulator icarus``). A flush of zeros
+       gives each chain's polarity, a single 1 shifted in gives its length,
+       a random pattern must then come out unchanged, and the chains
+       together must hold every scan flop.
      - every chain intact
      - ``tests/cases/scan_shift/broken_link.v``, whose second chain skips a
        flop through a tie cell, and the placed lane with one scan input
@@ -100,11 +101,16 @@ only the names differ for a logic simulation.
 ``sim/models/`` unless it is given netlists. ``scan_shift`` holds
 ``test_mode`` and ``scan_en`` high, drives ``scan_clk`` at 5 ns (the lane's
 ``core_clk`` where the level has no ``scan_clk``), and holds the resets
-inactive and every other input low. The flush relies on every flop starting
-unknown, so the chain's output turns known exactly when the zeros reach it.
-Chains never leave their level, so no chain can be longer than the level's
-own scan flops plus those of its largest block, and a flush that has not
-ended by then marks a broken chain.
+inactive and every other input low. Chains never leave their level, so no
+chain can be longer than the level's own scan flops plus those of its
+largest block, and a chain whose marker has not come out by then is broken.
+In Verilator the kit's flop and latch primitives race, and a chain then
+seems to skip a flop, so ``asap7_models.py`` replaces those primitives with
+small modules that use nonblocking assignments. Verilator has no unknown
+value, which is why the length comes from the marker and not from the
+flush. The top with its six lanes takes about six minutes (340 s to
+compile, 13 s to run, 7.4 GB), where Icarus had not finished in 40 minutes.
+CI runs the broken-chain case and expects its failure on chain 1.
 
 ``make signoff`` builds both levels to their views and then runs, in turn,
 ``signoff`` on each level and these scripts on the final databases and

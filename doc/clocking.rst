@@ -48,7 +48,12 @@ Each lane gate's enable register is clocked by the ungated trunk beside the
 gate. The root gate's enable register and the reset hold counter are on the
 ungated root.
 
-Every gate enable comes from a register. A lane's ``gath_valid`` leaves the
+Every gate enable comes from registers, with one exception: the gather
+gates also open while the sequencer sets up a job, and that term is a decode
+of the sequencer's state. At the outer taps it reaches the gate about 95 ps
+too late at SS (run ``top-eco-1``), because the gate samples it some 430 ps
+before the sequencer's registers launch it. Registering the decode is the
+fix, and it needs a new synthesis of the top. A lane's ``gath_valid`` leaves the
 lane about 500 ps after its clock pin at SS, too late to open the gather
 stage's gate in the same cycle, and the trace stream's ``trace_tvalid``
 arrives 470 ps into the cycle. We therefore keep the gather gate open for
@@ -66,6 +71,19 @@ east from the root gate's output, so that each lane pin runs well ahead of
 the stage registers beside it. The lane's own tree puts its port registers
 some 250 to 430 ps behind the pin at SS, and without that lead every deal
 and configuration bit would miss hold into the lane (review finding R9).
+
+An ECO round on the routed top (``flow/cqe/eco.tcl``) finishes the tree.
+Each lane gate gets an enable inverter of its own beside it, since the
+flow had placed the one inverter for the gate, the root enable and the
+gather delay register up to 100 um away. The inputs of both scan clock
+muxes get a repeater every 40 um, because the AXI4-Lite mux stands in
+channel 3, 200 um from the pins, and its inputs saw 0.71 ns of slew at SS.
+Five buffers after that mux then give its tree back the latency that the
+slow inputs had lent it, since the transfers with ``core_clk`` were closed
+against it. Leaf nets that reach stage registers far apart get a buffer
+for each group of far pins, and the quotient port registers get delay
+buffers on their clock until they lie within 25 ps of the port registers'
+mean arrival, which sign-off bounds at 5% of the period.
 
 Core reset hold. From the assertion of ``core_rst_n`` until LANES + 16
 cycles after its synchronizer releases, every gate above is held open. The

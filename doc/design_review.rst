@@ -96,7 +96,9 @@ First review
      - lane SDC minimum delays; runs ``top-cts-1`` (taps on the trunk,
        -119 ps of hold into the lanes at FF) and ``top-cts-5`` (spine,
        +4.5 ps before repair); flat timing ``flat-timing-1``: +107.2 ps at
-       SS and +30.7 ps at FF, top wires from global routing
+       SS and +30.7 ps at FF, top wires from global routing; on the routed
+       top after its first ECO round ``flat-timing-2``: +101.3 ps at SS and
+       +25.7 ps at FF
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.
@@ -105,8 +107,9 @@ First review
        mesh checked against the real bump map before routing.
      - early grid run ``top-ir-early-1`` (1.78% VDD, 2.40% VSS, an
        estimate before routing); ``signoff ir`` on the lane
-       (``lane-signoff-1``): 0.35% against its 0.3% share, open; not yet
-       run on the routed top
+       (``lane-signoff-1``, ``lane-signoff-3``): 0.35% against its 0.3%
+       share, open; on the routed top (``top-signoff-1``): 1.72% on VSS and
+       0.60% on VDD against its 2.1% share, passed
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

@@ -25,3 +25,9 @@ lane-signoff-2,2026-12-26,cqe_lane,sign-off (design structure routing),,,,,0,,,d
 flat-timing-1,2026-12-26,top with lanes,flat timing (top at global route),-144.9,-669.7,-20.5,,,,,top of top-cts-10 with wires from global routing and six routed lanes of lane-final-3; hold into the lanes +107.2 ps at SS and +30.7 ps at FF
 power-ratio-1,2026-12-26,top with lanes,power ratios (top after the tree),,,,,,,,idle 0.9% and partial 34.3% of 211.9 mW standard-cell power at TT; top wires estimated from placement
 top-route-2,2026-12-26,top,GDS and views,-135.0,,-14.3,0,0,48518,,top-cts-10 routed on the lane-final-3 views; detailed routing converged to no marker in 2 h 17 min; sign-off timing parts: setup at the outer taps' gate enables; slew at the axil_clk mux
+top-signoff-1,2026-12-26,top,sign-off (all but drc),-135.0,,-14.3,,0,48518,6889.1,20 checks pass incl. ir 1.72% and power 13.5 mW; rtl fails on the recoded AXI4-Lite state machine; levels fails on the lane
+lane-eco-1,2026-12-26,cqe_lane,ECO (Vt swaps),35.1,,4.3,,0,96512,13281.9,ten clock cells to SLVT fix hold at FF; slew 327.7 ps on 12 pins stays
+lane-signoff-3,2026-12-26,cqe_lane,sign-off,35.1,,4.3,,0,96512,13281.9,25 checks pass; ir 0.35% and FF slew on 12 pins open; recorded
+top-eco-1,2026-12-26,top,ECO round 1 routed,-89.4,,-6.9,0,0,50730,,gate enable inverters; scan mux repeaters; leaf and port buffers; 2018 hold buffers; every net rerouted after DRT-1231
+flat-timing-2,2026-12-26,top with lanes,flat timing (routed),-89.4,-506.2,-6.9,,,,,top-eco-1 with lane-eco-1; hold into the lanes +101.3 ps at SS and +25.7 ps at FF; out of the lanes -3.4 ps at FF
+scan-shift-top-1,2026-12-26,top with lanes,scan shift,,,,,,,,28 chains and 73725 flops intact in Verilator; 340 s compile and 13 s run

@@ -16,9 +16,9 @@ cqe_lane,core_area_um2,30980.5
 cqe_lane,die_area_um2,31368.2
 cqe_lane,excepted_endpoints,0
 cqe_lane,exceptions,2
-cqe_lane,hold_slack_ns,-0.001085
+cqe_lane,hold_slack_ns,0.0043
 cqe_lane,period_ns,0.941
-cqe_lane,power_mw,41.6349
+cqe_lane,power_mw,41.642
 cqe_lane,setup_slack_ns,0.035075
 cqe_lane,synth_cells,85664
 cqe_lane,timed_endpoints,43876

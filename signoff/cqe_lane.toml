@@ -7,8 +7,8 @@ lane = "build/lane"
 
 [files]
 synth = "$lane/results/asap7/cqe_lane/base/1_2_yosys.v"
-odb = "$lane/results/asap7/cqe_lane/base/6_final.odb"
-gds = "$lane/results/asap7/cqe_lane/base/6_final.gds"
+odb = "$lane/results/asap7/cqe_lane/eco/6_final.odb"
+gds = "$lane/results/asap7/cqe_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"

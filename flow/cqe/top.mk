@@ -38,7 +38,7 @@ TOP_ORFS_FINISH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(T
 TOP_STAMP = $(TOP_PROJECT)/scripts/stamp
 TOP_CHECK_LOG = $(TOP_PROJECT)/scripts/check_log
 
-.PHONY: top-synth top-floorplan top-gpl top-detail top-cts top-route top-gds top-views top-final \
+.PHONY: top-eco-timing top-route-gds top-synth top-floorplan top-gpl top-detail top-cts top-route top-gds top-views top-final \
   top-feeds top-ir-early top-picture top-synth-early top-clean
 
 $(TOP_STAMPS)/settings: FORCE
@@ -110,24 +110,81 @@ $(TOP_STAMPS)/gds: $(TOP_RESULTS)/5_route.odb FORCE
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 	$(TOP_ORFS_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# ECO rounds on the routed top
+# Each round is a flow variant of its own: its repair session reads the
+# previous 6_final with its extraction, makes the round's edits and repairs
+# slew, setup and hold, its route session writes 6_1_fill.odb, and the
+# flow's do-6_report and do-gds make the round's 6_final files from it.
+# Round eco1 mends the clock tree (lane gate enables, scan clock muxes,
+# clock pin slew, port register skew) and reroutes every signal net, since
+# the router stopped on DRT-1231 when only the changed nets were rerouted
+# (run top-eco-1). Round eco2 delays the port registers that reach their
+# pins through gates, buffers the test and clock inputs that were still
+# slow, and repairs the setup and hold that the new wires moved; it reroutes
+# the changed nets, and every net if the router stops on DRT-1231.
+TOP_ECO_ROUNDS = eco1 eco2
+TOP_ECO_EDITS_eco1 = clocks
+TOP_ECO_EDITS_eco2 = ports slew
+TOP_ECO_REROUTE_eco1 = all
+TOP_ECO_REROUTE_eco2 = changed
+TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
+TOP_ECO_INPUT_eco2 = $(TOP_WORK)/results/asap7/cqe/eco1
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/eco2
+TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/eco2
+TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
+  CQE_ECO_CONSTRAINTS=$(TOP_PROJECT)/constraints CQE_ECO_ROUTE_THREADS=8
+
+define top_eco_round
+$(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.gds FORCE
+	@$$(TOP_STAMP) $$@ $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
+	  $(TOP_ECO_INPUT_$(1))/6_final.spef $$(TOP_SDC) $$(TOP_FLOW_DIR)/eco.tcl
+
+$(TOP_WORK)/results/asap7/cqe/$(1)/6_final.gds: $(TOP_STAMPS)/$(1)
+	rm -f $(TOP_WORK)/results/asap7/cqe/$(1)/*
+	$$(TOP_ECO_RUN) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=5_eco_repair CQE_ECO_STEP=repair \
+	  CQE_ECO_MODE=func CQE_ECO_EDITS="$(TOP_ECO_EDITS_$(1))" CQE_ECO_INPUT=$(TOP_ECO_INPUT_$(1))/6_final run
+	$$(TOP_CHECK_LOG) $(TOP_WORK)/logs/asap7/cqe/$(1)/5_eco_repair.log
+	$$(TOP_ECO_RUN) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=5_eco_route CQE_ECO_STEP=route \
+	  CQE_ECO_REROUTE=$(TOP_ECO_REROUTE_$(1)) CQE_ECO_INPUT=$(TOP_WORK)/results/asap7/cqe/$(1)/5_eco \
+	  CQE_ECO_INPUT_SDC=$(TOP_ECO_INPUT_$(1))/6_final.sdc run \
+	|| { grep -q DRT-1231 $(TOP_WORK)/logs/asap7/cqe/$(1)/5_eco_route.log && \
+	     $$(TOP_ECO_RUN) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=5_eco_route CQE_ECO_STEP=route \
+	       CQE_ECO_REROUTE=all CQE_ECO_INPUT=$(TOP_WORK)/results/asap7/cqe/$(1)/5_eco \
+	       CQE_ECO_INPUT_SDC=$(TOP_ECO_INPUT_$(1))/6_final.sdc run; }
+	cp $(TOP_ECO_INPUT_$(1))/6_final.sdc $(TOP_WORK)/results/asap7/cqe/$(1)/5_route.sdc
+	$$(TOP_ORFS_FINISH) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+endef
+$(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
+
+# Timing of each round's result in each mode at each corner, a session each
+top-eco-timing: $(TOP_FINAL_RESULTS)/6_final.gds
+	for design in base $(TOP_ECO_ROUNDS); do \
+	  for mode in func shift; do for corner in slow fast; do \
+	    $(TOP_ECO_RUN) FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=8_time_$${design}_$${mode}_$${corner} \
+	      CQE_ECO_STEP=time CQE_ECO_DESIGN=$(TOP_WORK)/results/asap7/cqe/$${design}/6_final \
+	      CQE_ECO_LABEL=$${design} CQE_ECO_MODE=$${mode} CQE_ECO_CORNER=$${corner} run || exit 1; \
+	  done; done; \
+	done
+	grep -h "^base \|^eco[12] " $(TOP_FINAL_LOGS)/8_time_*.log
+
 # Hand-off views, each timing view in a session with its corner alone
 TOP_CORNERS = slow typical fast
 
-$(TOP_STAMPS)/views: $(TOP_RESULTS)/6_final.gds FORCE
-	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/6_final.gds $(TOP_FLOW_DIR)/views.tcl $(TOP_LANE_LIBS)
+$(TOP_STAMPS)/views: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FLOW_DIR)/views.tcl $(TOP_LANE_LIBS)
 
 $(TOP_VIEWS)/cqe.lef: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_CORNERS); do \
-	  $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(TOP_ORFS_FINISH) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(TOP_VIEWS) \
 	    CQE_LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL) run || exit 1; \
 	done
-	$(TOP_CHECK_LOG) $(foreach corner,$(TOP_CORNERS),$(TOP_LOGS)/7_views_$(corner).log)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/cqe.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/cqe.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/cqe.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS)/cqe.sdc
+	$(TOP_CHECK_LOG) $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL_LOGS)/7_views_$(corner).log)
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS)/cqe.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/cqe.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS)/cqe.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_VIEWS)/cqe.sdc
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -137,7 +194,8 @@ top-gpl: $(TOP_RESULTS)/3_3_place_gp.odb
 top-detail: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-gds: $(TOP_RESULTS)/6_final.gds
+top-route-gds: $(TOP_RESULTS)/6_final.gds
+top-gds: $(TOP_FINAL_RESULTS)/6_final.gds
 top-views: $(TOP_VIEWS)/cqe.lef
 
 top-final: top-gds top-views
@@ -155,7 +213,7 @@ top-ir-early: top-detail
 	  CQE_FEEDS=$(TOP_PROJECT)/signoff/cqe.feeds.toml run
 
 # Layout picture for the documents
-top-picture: $(TOP_RESULTS)/6_final.gds
+top-picture: $(TOP_FINAL_RESULTS)/6_final.gds
 	mkdir -p $(TOP_PROJECT)/doc/figures
 	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd png=$(TOP_PROJECT)/doc/figures/cqe.png -rd height=700 -r $(TOP_PROJECT)/scripts/top_picture.py

@@ -1,0 +1,647 @@
+# cqe top: ECO rounds on the routed database
+#
+# Each round runs three kinds of session, chosen by CQE_ECO_STEP: a repair on
+# the extracted input, which writes 5_eco.odb with the changed nets globally
+# routed and their wires removed; a detailed route with fill, which writes
+# 6_1_fill.odb for the flow's do-6_report and do-gds; and a timing session of
+# one mode at one corner. CQE_ECO_EDITS names the round's own edits, made
+# ahead of the repair: clocks (the tree), ports (port registers behind
+# gates) and slew (test and clock inputs).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(CQE_COMMON_FLOW)/report.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set step $::env(CQE_ECO_STEP)
+set libraries {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
+set constraints $::env(CQE_ECO_CONSTRAINTS)
+set ::clock_tree_built 1
+
+proc eco_note {text} {
+  puts "ECO: $text"
+}
+
+# Timing of one database in one mode at one corner
+if {$step eq "time"} {
+  set design $::env(CQE_ECO_DESIGN)
+  set mode $::env(CQE_ECO_MODE)
+  set corner $::env(CQE_ECO_CORNER)
+  foreach library $::env([dict get $libraries $corner]) {
+    read_liberty $library
+  }
+  set ::env(SIGNOFF_MODE) 1
+  read_db $design.odb
+  read_spef $design.spef
+  read_sdc $constraints/cqe.$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set failing_setup [llength [find_timing_paths -path_delay max -slack_max -0.0001 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  set failing_hold [llength [find_timing_paths -path_delay min -slack_max -0.0001 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  set label $::env(CQE_ECO_LABEL)
+  set report $::env(REPORTS_DIR)/eco_time_${label}_${mode}_$corner.rpt
+  report_checks -path_delay max -group_path_count 20 -format end > $report
+  report_checks -path_delay min -group_path_count 20 -format end >> $report
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -violators >> $report
+  record_figure eco_${label}_${mode}_${corner}_setup_ps [format %.1f $setup]
+  record_figure eco_${label}_${mode}_${corner}_hold_ps [format %.1f $hold]
+  puts [format "%s %s %s: setup %.1f ps on %d endpoints below 0, hold %.1f ps on %d" \
+    $label $mode $corner $setup $failing_setup $hold $failing_hold]
+  exit
+}
+
+read_db $::env(CQE_ECO_INPUT).odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set output $::env(RESULTS_DIR)
+
+# Detailed route of the changed nets and fill
+if {$step eq "route"} {
+  # With only the changed nets' wires removed, the router stopped 15 minutes
+  # into its first pass on DRT-1231 (no access point on a scan enable pin of
+  # an untouched register, run top-eco-1). Every signal wire is removed and
+  # the route starts again from the guides.
+  if {[env_var_equals CQE_ECO_REROUTE all]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  file delete $drc_report
+  set_thread_count $::env(CQE_ECO_ROUTE_THREADS)
+  log_cmd detailed_route -output_drc $drc_report \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  eco_note "routing DRC markers after the ECO route: $markers"
+  record_figure eco_drc_markers $markers
+  if {$markers > 0} {
+    utl::error FLW 972 "the ECO route left $markers DRC markers"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 973 "the ECO left unrouted nets"
+  }
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $output/6_1_fill.odb
+  file copy -force $::env(CQE_ECO_INPUT_SDC) $output/6_1_fill.sdc
+  exit
+}
+
+# Repair session
+set mode $::env(CQE_ECO_MODE)
+define_corners slow fast
+dict for {corner variable} $libraries {
+  foreach library $::env($variable) {
+    read_liberty -corner $corner $library
+  }
+}
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $::env(CQE_ECO_INPUT).spef
+}
+read_sdc $constraints/cqe.$mode.sdc
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+# scan_en stays free, as in the flow, so that the chains' shift paths get
+# hold repair at core_clk, with the flow's two cycles for its setup.
+set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# In shift, scan_clk reaches the two trees through their own muxes, and the
+# transfers between them lost up to 25 ps of hold against func in run
+# top-route-2. The repair keeps 30 ps more hold on them here, so that one
+# round serves both modes.
+set_clock_uncertainty -hold 38 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc timing_line {when} {
+  foreach corner {slow fast} {
+    eco_note [format "%s, %s: setup %.1f ps, hold %.1f ps" $when $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+timing_line before
+
+# Cells and connections as routed
+remove_fillers
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_signature {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_nets [$net getName] [net_signature $net]
+  }
+}
+
+log_cmd global_route -start_incremental
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc location_of {pin} {
+  if {[$pin is_top_level_port]} {
+    set bterm [sta::sta_to_db_port [$pin port]]
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[sta::sta_to_db_inst [$pin instance]] getLocation]
+}
+# Location of the cell or input port that drives the pin's net
+proc driver_location {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  utl::error FLW 982 "no driver for [get_full_name $pin]"
+}
+
+# Mean clock arrival at the registers of one clock, at the slow corner
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] ||
+        [get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Port registers
+# A port register reaches its pin through buffers and inverters, or with
+# through set to logic, through up to three cells of any kind.
+proc is_register {inst} {
+  return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"
+                && [$inst findITerm GCLK] eq "NULL"}]
+}
+proc is_passing {inst through} {
+  set master [[$inst getMaster] getName]
+  if {$through eq "repeaters"} {
+    return [regexp {^(BUF|INV|HB)} $master]
+  }
+  return [expr {![[$inst getMaster] isBlock] && ![is_register $inst] && ![string match ICG* $master]}]
+}
+proc registers_behind {net through depth} {
+  set found {}
+  if {$depth > ($through eq "logic" ? 2 : 8)} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {[is_passing $inst $through]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set found [concat $found [registers_behind [$input getNet] $through [expr {$depth + 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc registers_ahead {net through depth} {
+  set found {}
+  if {$depth > ($through eq "logic" ? 2 : 8)} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
+      lappend found $inst
+    } elseif {![is_register $inst] && [is_passing $inst $through]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [concat $found [registers_ahead [$output getNet] $through [expr {$depth + 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc port_registers {through} {
+  set registers {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set registers [concat $registers [registers_behind $net $through 0]]
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+      set registers [concat $registers [registers_ahead $net $through 0]]
+    }
+  }
+  set pins {}
+  foreach inst [lsort -unique $registers] {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {[llength $pin] != 1} {
+      utl::error FLW 983 "no clock pin found for [$inst getName]"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Port registers more than 25 ps ahead of the port registers' mean arrival
+# take a delay buffer on their clock, a group per leaf net, for up to six
+# rounds
+proc balance_ports {through} {
+  set delay_buffer BUFx4f_ASAP7_75t_SL
+  set ports [port_registers $through]
+  eco_note "[llength $ports] port registers, reached through $through"
+  set skew_buffers 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set arrivals {}
+    foreach pin $ports {
+      if {[get_name [get_property $pin clocks]] ne "core_clk"} {
+        continue
+      }
+      dict set arrivals $pin [get_property $pin arrival_max_rise]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early {}
+    dict for {pin arrival} $arrivals {
+      if {$arrival < $mean - 25.0} {
+        dict lappend early [get_full_name [$pin net]] $pin
+      }
+    }
+    eco_note [format "port skew round %d: mean %.1f ps, %d registers over 25 ps early" \
+      $round $mean [llength [concat {*}[dict values $early]]]]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net pins} $early {
+      set sx 0.0
+      set sy 0.0
+      foreach pin $pins {
+        lassign [location_of $pin] x y
+        set sx [expr {$sx + [um $x]}]
+        set sy [expr {$sy + [um $y]}]
+      }
+      set n [llength $pins]
+      set name [eco_name skew]
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
+        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
+      incr skew_buffers
+    }
+  }
+  eco_note "$skew_buffers delay buffers on port registers' clocks"
+}
+
+set eco_count 0
+proc eco_name {kind} {
+  incr ::eco_count
+  return "eco_${kind}_$::eco_count"
+}
+
+# Repeaters every step_um on the way from a pin's driver: along the pin's
+# column to the driver's row, then along that row, clear of the lanes
+proc repeat_to {pin master step_um} {
+  lassign [driver_location $pin] dx dy
+  lassign [location_of $pin] lx ly
+  set rise [expr {abs($dy - $ly) / double($::dbu)}]
+  set run [expr {abs($dx - $lx) / double($::dbu)}]
+  set count [expr {int(ceil(($rise + $run) / $step_um)) - 1}]
+  set target $pin
+  for {set k 1} {$k <= $count} {incr k} {
+    set s [expr {$k * ($rise + $run) / ($count + 1)}]
+    if {$s <= $rise} {
+      set x [um $lx]
+      set y [expr {[um $ly] + ($dy > $ly ? $s : -$s)}]
+    } else {
+      set x [expr {[um $lx] + ($dx > $lx ? $s - $rise : $rise - $s)}]
+      set y [um $dy]
+    }
+    set name [eco_name repeater]
+    insert_buffer -buffer_cell $master -load_pins [list $target] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set target [get_pins $name/A]
+  }
+  return [expr {max($count, 0)}]
+}
+
+set edits $::env(CQE_ECO_EDITS)
+if {"clocks" in $edits} {
+
+  set axil_before [mean_arrival axil_clk]
+
+  # 1. Lane gate enables
+  # The enable register stands beside its tap gate, but its inverted output
+  # also feeds the root enable and the gather gate's delay register, and the
+  # flow put the one inverter for all three between them, up to 100 um from
+  # the gate (run top-route-2: -135 ps at SS on the outer taps, where the
+  # gate samples the enable about 450 ps before the register's own edge).
+  # Each gate gets an inverter of its own beside it.
+  set inverter [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_lane_gate/} [$inst getName] -> lane] ||
+        ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set register [$block findInst "u_clock_ctrl/lane_enable\\\[$lane\\\]\$_DFF_P_"]
+    if {$register eq "NULL"} {
+      utl::error FLW 980 "no enable register for lane $lane"
+    }
+    set qn [[$register findITerm QN] getNet]
+    set ena [$inst findITerm ENA]
+    set name "eco_lane_enable_inv_$lane"
+    set new [odb::dbInst_create $block $inverter $name]
+    set net [odb::dbNet_create $block "eco_lane_enable_$lane"]
+    $ena disconnect
+    [$new findITerm A] connect $qn
+    [$new findITerm Y] connect $net
+    $ena connect $net
+    lassign [$inst getLocation] x y
+    $new setLocation [expr {$x - [$inverter getWidth]}] $y
+    $new setPlacementStatus PLACED
+    incr gates
+  }
+  eco_note "$gates lane gates on an enable inverter of their own"
+  if {$gates == 0} {
+    utl::error FLW 981 "no lane gate found"
+  }
+  global_connect
+
+  # 2. Scan clock muxes
+  # The AXI4-Lite clock mux stands at the AXI4-Lite logic in channel 3, some
+  # 200 um from the clock and test pins, and its inputs came in at up to
+  # 0.71 ns at SS (run top-route-2). Every input of both muxes and their
+  # select inverters gets a repeater every 40 um on the way from its driver.
+  set repeater BUFx12f_ASAP7_75t_SL
+  set step_um 40.0
+  set repeaters 0
+  foreach cell {u_clock_ctrl/u_axil_mux/u_mux u_clock_ctrl/u_axil_mux/u_select_inv
+                u_clock_ctrl/u_core_mux/u_mux u_clock_ctrl/u_core_mux/u_select_inv} {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction==input"] {
+      incr repeaters [repeat_to $pin $repeater $step_um]
+    }
+  }
+  eco_note "$repeaters repeaters at the scan clock muxes"
+
+  # The slow mux inputs had made the AXI4-Lite tree about 100 ps later, and
+  # the transfers with core_clk were closed with it. Buffers after the mux
+  # restore its mean arrival, so that no transfer moves.
+  set axil_arrival [mean_arrival axil_clk]
+  set axil_delays 0
+  set mux [$block findInst u_clock_ctrl/u_axil_mux/u_mux]
+  lassign [$mux getLocation] mux_x mux_y
+  while {$axil_arrival < $axil_before - 5.0 && $axil_delays < 12} {
+    set loads {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set name [eco_name axil_delay]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+      -location [list [um $mux_x] [um $mux_y]] -buffer_name $name -net_name ${name}_net
+    incr axil_delays
+    set axil_arrival [mean_arrival axil_clk]
+  }
+  eco_note [format "axil_clk mean arrival %.1f ps before, %.1f ps after the repeaters and %d delay buffers" \
+    $axil_before $axil_arrival $axil_delays]
+
+  # 3. Clock pin slew
+  # Some leaf nets of the stage gates' trees reach registers up to 140 um
+  # apart, along the bus stages between the taps, and their far pins saw
+  # 180 ps at TT against 60 (run top-route-2). Every clock pin over 50 ps at
+  # the slow corner is grouped with its neighbours on the same net, and each
+  # group gets a buffer at its centre.
+  set leaf_buffer BUFx6f_ASAP7_75t_SL
+  set limit_ps 50.0
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    if {$slew > $limit_ps} {
+      dict lappend over [get_full_name [$pin net]] $pin
+    }
+  }
+  set leaf_buffers 0
+  dict for {net pins} $over {
+    set located [lsort -real -index 1 [lmap pin $pins {
+      lassign [location_of $pin] x y
+      list $pin [um $x] [um $y]
+    }]]
+    set groups {}
+    set group {}
+    foreach entry $located {
+      if {[llength $group] > 0 &&
+          ([lindex $entry 1] - [lindex $group 0 1] > 24.0 || [llength $group] >= 10)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach entry $group {
+        set sx [expr {$sx + [lindex $entry 1]}]
+        set sy [expr {$sy + [lindex $entry 2]}]
+      }
+      set n [llength $group]
+      set name [eco_name leaf]
+      insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
+      incr leaf_buffers
+    }
+  }
+  eco_note "[dict size $over] clock nets over $limit_ps ps at a pin, $leaf_buffers leaf buffers"
+
+  # 4. Port register skew
+  # Sign-off bounds the spread of the port registers' clock arrival about
+  # their mean. The quotient output registers were clocked 62 ps early at SS
+  # against 47 allowed (run top-route-2). Port registers more than 25 ps
+  # early take a delay buffer on their clock.
+  balance_ports repeaters
+  timing_line "after the clock edits"
+  set edits_report $::env(REPORTS_DIR)/5_eco_edits.rpt
+  report_checks -path_delay max -group_path_count 20 -format end > $edits_report
+  report_checks -path_delay min -group_path_count 40 -format end >> $edits_report
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $edits_report
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $edits_report
+
+}
+
+if {"ports" in $edits} {
+
+  # 5. Port registers behind gates
+  # Sign-off also counts registers that reach a port through gates, and
+  # u_gather/port_last, which drives quot_tlast through an AND gate, was 61 ps
+  # early at SS after the first round (run top-eco-1).
+  balance_ports logic
+  timing_line "after the port edits"
+}
+
+if {"slew" in $edits} {
+
+  # 6. Slew at test and clock inputs
+  # repair_design leaves clock nets and case-analysis inputs alone, and after
+  # the first round the scan clock's and test_mode's nets from their pins
+  # still came in at up to 0.57 ns at SS (run top-eco-1). A port that drives
+  # such a net gets a strong buffer at its pin, and a weaker buffer that
+  # drives one is sized up in place.
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set ported {}
+  set upsized {}
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set bterm ""
+    foreach candidate [$net getBTerms] {
+      if {[$candidate getIoType] eq "INPUT"} {
+        set bterm $candidate
+      }
+    }
+    if {$bterm ne ""} {
+      set port [$bterm getName]
+      if {$port ni $ported} {
+        lappend ported $port
+        set box [$bterm getBBox]
+        set loads [lmap iterm [$net getITerms] {
+          get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        set name [eco_name port]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads \
+          -location [list [um [$box xMin]] [um [expr {[$box yMin] - 2 * [$strong getHeight]}]]] \
+          -buffer_name $name -net_name ${name}_net
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^BUFx([0-9]+)f?_} [[$driver getMaster] getName] -> drive]
+          && $drive < 12 && [$driver getName] ni $upsized} {
+        lappend upsized [$driver getName]
+        replace_cell [get_cells [$driver getName]] BUFx12f_ASAP7_75t_SL
+      }
+    }
+  }
+  eco_note "ports buffered at the pin: [llength $ported] ($ported); buffers sized up: [llength $upsized]"
+  timing_line "after the slew edits"
+}
+
+# 7. Slew, setup and hold
+if {$mode eq "func"} {
+  log_cmd repair_design -slew_margin 10 -verbose
+  log_cmd repair_timing -setup -setup_margin 10 -verbose
+}
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+timing_line after
+set repair_report $::env(REPORTS_DIR)/5_eco_${mode}_repair.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $repair_report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $repair_report
+
+# Legalize the new, moved and resized cells alone
+# A Vt swap keeps the footprint and counts as unchanged.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $routed_cells $name]} {
+    lappend changed $inst
+  } elseif {[regsub {_S?L$} [lindex [dict get $routed_cells $name] 0] {}] ne [regsub {_S?L$} $master {}] ||
+             [lindex [dict get $routed_cells $name] 1] ne [$inst getLocation]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+dict for {name entry} $routed_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    eco_note "removed by repair: $name"
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_note "[llength $changed] new or resized cells"
+record_figure eco_${mode}_cells [llength $changed]
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_${mode}_congestion.rpt
+
+# Wires of the changed nets
+# A net whose pins changed, or whose cells were resized or moved, loses its
+# wire and is routed again from its new guide; the rest keep theirs.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set dirty [expr {![dict exists $routed_nets [$net getName]] ||
+                   [dict get $routed_nets [$net getName]] ne [net_signature $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set before [dict get $routed_cells [$inst getName]]
+      if {[lindex $before 1] ne [$inst getLocation] ||
+          [regsub {_S?L$} [lindex $before 0] {}] ne [regsub {_S?L$} [[$inst getMaster] getName] {}]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+eco_note "$rerouted nets lose their wires"
+record_figure eco_${mode}_rerouted_nets $rerouted
+write_db $output/5_eco.odb

@@ -16,33 +16,38 @@ in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
 **Status: not signed off.** Both levels are routed to GDS with hand-off
-views, without a routing marker: the lane in `lane-final-3`, the top in
-`top-route-2`. The lane has had a whole `signoff` run (`lane-signoff-1`): 21
-checks pass, and its IR share, one slew limit at FF and 2 ps of hold stay
-open. The top's timing, layout and logic checks have run in parts
-(`top-route-2`): setup misses by up to 135 ps on clock-gate enables of the
-outer taps, and the clock check finds port-register skew and clock-pin
-slew over their limits; routing, structure and crossings pass. The table gives
-each target with the best measured figure and the run that made it. Open
-items stand in `signoff/pending` with their figures.
+views and no routing marker, and both have had a whole `signoff` run. The
+lane (`lane-final-3` with the Vt swaps of `lane-eco-1`, run
+`lane-signoff-3`) passes 25 checks, and its IR share and one FF slew limit
+stay open. The top took two ECO rounds on its routed database
+(`top-eco-1`, `top-eco-2`) for the clock tree, the scan clock muxes, port
+register skew, slew and hold. After the first round its whole run
+(`top-signoff-2`) passes every check but these: setup misses by 89 ps on
+long AXI4-Lite input paths and on the gather gates of the outer taps, hold
+by 7 ps on a few paths at FF, twelve pins exceed the slew limit, one port
+register is 61 ps early, the RTL comparison fails on a state machine that
+synthesis recoded, the mutation bar misses by one and the lane's run is not
+a pass. The table gives each target with the best measured figure and the
+run that made it. Open items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -36.8 ps after the tree, -135.0 ps routed | `lane-signoff-1`, `top-cts-6`, `top-route-2` |
-| hold at SS and FF | slack at least 0 | lane -1.1 ps at FF on 3 endpoints; top -10.2 ps at FF, -14.3 ps in shift | `lane-signoff-1`, `top-route-2` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -89.4 ps routed after the first ECO round (-135.0 ps before) | `lane-signoff-3`, `top-signoff-2`, `top-route-2` |
+| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top -6.9 ps at FF on 9 endpoints (43 in shift) | `lane-signoff-3`, `top-signoff-2` |
 | lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
-| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 48,518 at global route | `top-gpl-2`, `top-cts-10` |
+| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 50,730 after the first ECO round | `top-gpl-2`, `top-eco-1` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-final-3` |
 | die aspect ratio | 1.6:1 | 1.599 (632.0 x 395.3 um) | `top-route-2` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.1% | `lane-final-3`, `top-route-2` |
-| static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.78% VDD, 2.40% VSS before routing (estimate) | `lane-signoff-1`, `top-ir-early-1` |
-| lane power on the workload | | 41.6 mW (typical) | `lane-signoff-1` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-1` |
+| static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.72% VSS, 0.60% VDD | `lane-signoff-3`, `top-signoff-1` |
+| power on the workload (typical) | | lane 41.6 mW, top's own logic 13.5 mW | `lane-signoff-3`, `top-signoff-1` |
 | idle power | at most 15% of full load | 0.9% of 211.9 mW (top wires estimated) | `power-ratio-1` |
 | partial-load power | at most 40% of full load | 34.3% (two of six lanes busy; top wires estimated) | `power-ratio-1` |
-| flat timing, func SS | slack at least 0 | setup -144.9 ps, hold -6.1 ps; hold into the lanes +107.2 ps (SS), +30.7 ps (FF) | `flat-timing-1` |
+| flat timing | slack at least 0 | func SS setup -89.4 ps; FF hold -6.9 ps; hold into the lanes +101.3 ps (SS), +25.7 ps (FF) | `flat-timing-2` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' (73,725 flops) | `scan-shift-top-1` |
 | coverage | 90% of lines and branches | passed at both levels | `signoff` coverage |
 | mutants | 26 of 30, and 14 of 20 in control | top 25 and 20 (one power-only survivor, pending); lane passed | `signoff` mutants |
 
@@ -72,8 +77,9 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through global
 placement with its floorplan checks, `signoff run --early` at both levels,
-the reference model's tests and the four-state reset simulation, and
-closes with a line such as `6 passed, 0 failed`. It took 24 minutes on 15
+the reference model's tests, the four-state reset simulation and the scan
+shift bench on its broken-chain case, which must fail on that chain, and
+closes with a line such as `7 passed, 0 failed`. It took 24 minutes on 15
 cores from a clean clone, beside a routing run. `.ci/run` calls it.
 
 Make `build/` a link to a folder outside the checkout (for example under
