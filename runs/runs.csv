@@ -31,3 +31,7 @@ lane-signoff-3,2026-12-26,cqe_lane,sign-off,35.1,,4.3,,0,96512,13281.9,25 checks
 top-eco-1,2026-12-26,top,ECO round 1 routed,-89.4,,-6.9,0,0,50730,,gate enable inverters; scan mux repeaters; leaf and port buffers; 2018 hold buffers; every net rerouted after DRT-1231
 flat-timing-2,2026-12-26,top with lanes,flat timing (routed),-89.4,-506.2,-6.9,,,,,top-eco-1 with lane-eco-1; hold into the lanes +101.3 ps at SS and +25.7 ps at FF; out of the lanes -3.4 ps at FF
 scan-shift-top-1,2026-12-26,top with lanes,scan shift,,,,,,,,28 chains and 73725 flops intact in Verilator; 340 s compile and 13 s run
+top-signoff-2,2026-12-26,top,sign-off,-89.4,,-6.9,,0,50730,,22 checks pass incl. drc and lvs on top-eco-1; clock pin slew passes; recorded
+top-eco-2,2026-12-26,top,ECO round 2 routed,-91.1,,0,0,0,51017,,port_last delayed; test_mode buffered at its pin; 265 hold buffers; hold passes; first route pass as long as a full route
+top-signoff-3,2026-12-26,top,sign-off (timing layout power),-91.1,,0,,0,51017,,setup misses on 3 endpoints; clocks pass; slew over on 7 pins; recorded for its checks
+flat-timing-3,2026-12-26,top with lanes,flat timing (routed),-91.1,-217.6,-2.6,,,,,top-eco-2 with lane-eco-1; hold into the lanes +102.2 ps at SS and +26.4 ps at FF; out of the lanes -2.6 ps at FF

@@ -9,9 +9,9 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-route-2" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-2" width="420">
 
-*The routed block (run `top-route-2`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-2`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
@@ -21,35 +21,37 @@ lane (`lane-final-3` with the Vt swaps of `lane-eco-1`, run
 `lane-signoff-3`) passes 25 checks, and its IR share and one FF slew limit
 stay open. The top took two ECO rounds on its routed database
 (`top-eco-1`, `top-eco-2`) for the clock tree, the scan clock muxes, port
-register skew, slew and hold. After the first round its whole run
-(`top-signoff-2`) passes every check but these: setup misses by 89 ps on
-long AXI4-Lite input paths and on the gather gates of the outer taps, hold
-by 7 ps on a few paths at FF, twelve pins exceed the slew limit, one port
-register is 61 ps early, the RTL comparison fails on a state machine that
-synthesis recoded, the mutation bar misses by one and the lane's run is not
-a pass. The table gives each target with the best measured figure and the
-run that made it. Open items stand in `signoff/pending` with their figures.
+register skew, slew and hold. Its whole run after the first round
+(`top-signoff-2`) and the timing, layout and power parts after the second
+(`top-signoff-3`) pass every check but these: setup misses by 91 ps on
+three paths (the gather gates of the outer taps, whose enable decodes the
+sequencer's state, and one long AXI4-Lite input), seven pins exceed the
+slew limit, the RTL comparison fails on a state machine that synthesis
+recoded, the mutation bar misses by one, and the lane's own run is not a
+pass. The table gives each target with the best measured figure and the run
+that made it. Open items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -89.4 ps routed after the first ECO round (-135.0 ps before) | `lane-signoff-3`, `top-signoff-2`, `top-route-2` |
-| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top -6.9 ps at FF on 9 endpoints (43 in shift) | `lane-signoff-3`, `top-signoff-2` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -91.1 ps on 3 endpoints after two ECO rounds (-135.0 ps on 9 before) | `lane-signoff-3`, `top-signoff-3`, `top-route-2` |
+| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top passes in both modes | `lane-signoff-3`, `top-signoff-3` |
 | lane cells | 58,000 (29,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
-| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 50,730 after the first ECO round | `top-gpl-2`, `top-eco-1` |
+| top cells | 32,000 (16,000 planned) | 36,036 synthesized, 51,017 after the ECO rounds | `top-gpl-2`, `top-eco-2` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-final-3` |
 | die aspect ratio | 1.6:1 | 1.599 (632.0 x 395.3 um) | `top-route-2` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-1` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-2` |
 | static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.72% VSS, 0.60% VDD | `lane-signoff-3`, `top-signoff-1` |
 | power on the workload (typical) | | lane 41.6 mW, top's own logic 13.5 mW | `lane-signoff-3`, `top-signoff-1` |
 | idle power | at most 15% of full load | 0.9% of 211.9 mW (top wires estimated) | `power-ratio-1` |
 | partial-load power | at most 40% of full load | 34.3% (two of six lanes busy; top wires estimated) | `power-ratio-1` |
-| flat timing | slack at least 0 | func SS setup -89.4 ps; FF hold -6.9 ps; hold into the lanes +101.3 ps (SS), +25.7 ps (FF) | `flat-timing-2` |
+| flat timing | slack at least 0 | func SS setup -91.1 ps; FF hold -2.6 ps; hold into the lanes +102.2 ps (SS), +26.4 ps (FF) | `flat-timing-3` |
 | scan chains | every chain intact | lane 4, top 28 with the lanes' (73,725 flops) | `scan-shift-top-1` |
 | coverage | 90% of lines and branches | passed at both levels | `signoff` coverage |
-| mutants | 26 of 30, and 14 of 20 in control | top 25 and 20 (one power-only survivor, pending); lane passed | `signoff` mutants |
+| mutants | 26 of 30, and 14 of 20 in control | top 25 and 20 (one power-only survivor, pending); lane passed | `top-signoff-2`, `lane-signoff-3` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | passes at both levels | `top-signoff-3`, `lane-signoff-3` |
 
 The RTL was frozen at commit `ec1790d`. After it, an RTL change needs a
 reason from a report, a review or a failing test. The changes since then
