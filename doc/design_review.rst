@@ -108,8 +108,9 @@ First review
      - early grid run ``top-ir-early-1`` (1.78% VDD, 2.40% VSS, an
        estimate before routing); ``signoff ir`` on the lane
        (``lane-signoff-1``, ``lane-signoff-3``): 0.35% against its 0.3%
-       share, open; on the routed top (``top-signoff-1``): 1.72% on VSS and
-       0.60% on VDD against its 2.1% share, passed
+       share, open; on the routed top: 1.72% on VSS and 0.60% on VDD with the
+       top's own power (``top-signoff-1``), 1.73% and 1.07% with the lanes'
+       power as well (``top-signoff-3``), against its 2.1% share, passed
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

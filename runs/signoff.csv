@@ -11,16 +11,16 @@ cqe,bench_partial_lane_cycles_per_row,34
 cqe,bench_partial_start_ns,1859.89
 cqe,bench_workload_end_ns,3960.2
 cqe,bench_workload_start_ns,1912.58
-cqe,cell_area_um2,7060.09
+cqe,cell_area_um2,7082.67
 cqe,core_area_um2,247609
 cqe,die_area_um2,249823
 cqe,excepted_endpoints,28
 cqe,exceptions,14
-cqe,hold_slack_ns,-0.006921
+cqe,hold_slack_ns,0.006107
 cqe,max_delays_ns,2.823
 cqe,period_ns,0.941
-cqe,power_mw,13.7463
-cqe,setup_slack_ns,-0.089375
+cqe,power_mw,263.639
+cqe,setup_slack_ns,-0.09113
 cqe,synth_cells,35820
 cqe,timed_endpoints,35744
 cqe,wire_length_um,593180

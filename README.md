@@ -43,8 +43,8 @@ that made it. Open items stand in `signoff/pending` with their figures.
 | die aspect ratio | 1.6:1 | 1.599 (632.0 x 395.3 um) | `top-route-2` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
 | SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-2` |
-| static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.72% VSS, 0.60% VDD | `lane-signoff-3`, `top-signoff-1` |
-| power on the workload (typical) | | lane 41.6 mW, top's own logic 13.5 mW | `lane-signoff-3`, `top-signoff-1` |
+| static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-signoff-3`, `top-signoff-3` |
+| power on the workload (typical) | | 263.6 mW in all: six lanes at 41.6 mW and the top's own 13.6 mW | `top-signoff-3`, `lane-signoff-3` |
 | idle power | at most 15% of full load | 0.9% of 211.9 mW (top wires estimated) | `power-ratio-1` |
 | partial-load power | at most 40% of full load | 34.3% (two of six lanes busy; top wires estimated) | `power-ratio-1` |
 | flat timing | slack at least 0 | func SS setup -91.1 ps; FF hold -2.6 ps; hold into the lanes +102.2 ps (SS), +26.4 ps (FF) | `flat-timing-3` |
