@@ -28,7 +28,9 @@ three paths (the gather gates of the outer taps, whose enable decodes the
 sequencer's state, and one long AXI4-Lite input), seven pins exceed the
 slew limit, the RTL comparison fails on a state machine that synthesis
 recoded, the mutation bar misses by one, and the lane's own run is not a
-pass. The table gives each target with the best measured figure and the run
+pass. The top's views were written, but their log check stops `make
+top-views` on two cloned nets whose names OpenSTA cannot find in the SPEF
+(row `top_views`). The table gives each target with the best measured figure and the run
 that made it. Open items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run |
@@ -45,8 +47,8 @@ that made it. Open items stand in `signoff/pending` with their figures.
 | SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-2` |
 | static IR drop | lane 0.3%, top 2.1% | lane 0.35% VSS, 0.33% VDD; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-signoff-3`, `top-signoff-3` |
 | power on the workload (typical) | | 263.6 mW in all: six lanes at 41.6 mW and the top's own 13.6 mW | `top-signoff-3`, `lane-signoff-3` |
-| idle power | at most 15% of full load | 0.9% of 211.9 mW (top wires estimated) | `power-ratio-1` |
-| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy; top wires estimated) | `power-ratio-1` |
+| idle power | at most 15% of full load | 0.9% of 213.0 mW | `power-ratio-2` |
+| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-ratio-2` |
 | flat timing | slack at least 0 | func SS setup -91.1 ps; FF hold -2.6 ps; hold into the lanes +102.2 ps (SS), +26.4 ps (FF) | `flat-timing-3` |
 | scan chains | every chain intact | lane 4, top 28 with the lanes' (73,725 flops) | `scan-shift-top-1` |
 | coverage | 90% of lines and branches | passed at both levels | `signoff` coverage |
@@ -72,7 +74,8 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 |---|---|
 | `make ci` | the test command of CI (below) |
 | `make lane-gpl`, `make top-gpl` | each level through global placement, with its checks |
-| `make lane-final`, `make top-final` | each level to GDS and hand-off views |
+| `make lane-final`, `make top-final` | each level to GDS and hand-off views, through the lane's Vt-swap ECO (`make lane-eco`) and the top's two ECO rounds on its routed database |
+| `make top-eco-timing` | the top's routed database and each ECO round's result timed in both modes at SS and FF, a session each |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks |
 | `python3 model/test_cqe_model.py` | the reference model's tests |
 
