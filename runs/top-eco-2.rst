@@ -44,7 +44,8 @@ Sign-off on the round
 ---------------------
 
 ``signoff run signoff/cqe.toml`` on the parts that the round can move, with
-``--record`` (``top-signoff-3``), and DRC in a run of its own:
+``--record`` (``top-signoff-3``), and DRC in a run of its own, which passed
+(3 of 3, 512 of 2,560 windows, 47 minutes):
 
 .. code-block:: text
 
@@ -61,3 +62,19 @@ Flat timing on this round (``flat-timing-3``): func SS setup -91.1 ps on 5
 endpoints (the same three, and two lane reset inputs at -4.5 and -1.9 ps),
 FF hold -2.6 ps on 32 endpoints, which the block views do not show, as
 flat timing runs a few ps worse inside and across a block.
+
+Names with a slash
+------------------
+
+The view sessions of this round failed their log check: two nets read no
+parasitics from the SPEF, because timing repair had cloned a clock gate of
+``u_axil_regs`` at the top under the names ``clone_1_u_axil_regs/_2710_``
+and ``clonenet_1_u_axil_regs/_1382_``, and OpenSTA reads the slash as a
+path into a module that does not exist. The top's final report stage now
+renames such top-level cells and nets without the slash. The round's
+final report, GDS and views were made again with it: two names changed, the
+SPEF reads without a miss, and the views pass their log check. The
+sign-off parts were run again on the renamed database (``top-signoff-4``,
+recorded) with the same figures. DRC was not run again on the renamed GDS;
+the rename touches no shape, and the file kept its size (207,584,310
+bytes), but that was not compared further.

@@ -23,14 +23,12 @@ stay open. The top took two ECO rounds on its routed database
 (`top-eco-1`, `top-eco-2`) for the clock tree, the scan clock muxes, port
 register skew, slew and hold. Its whole run after the first round
 (`top-signoff-2`) and the timing, layout and power parts after the second
-(`top-signoff-3`) pass every check but these: setup misses by 91 ps on
-three paths (the gather gates of the outer taps, whose enable decodes the
-sequencer's state, and one long AXI4-Lite input), seven pins exceed the
-slew limit, the RTL comparison fails on a state machine that synthesis
-recoded, the mutation bar misses by one, and the lane's own run is not a
-pass. The top's views were written, but their log check stops `make
-top-views` on two cloned nets whose names OpenSTA cannot find in the SPEF
-(row `top_views`). The table gives each target with the best measured figure and the run
+(`top-signoff-3`, `top-signoff-4`, DRC on its own) pass every check but
+these: setup misses by 91 ps on three paths (the gather gates of the outer
+taps, whose enable decodes the sequencer's state, and one long AXI4-Lite
+input), seven pins exceed the slew limit, the RTL comparison fails on a
+state machine that synthesis recoded, the mutation bar misses by one, and
+the lane's own run is not a pass. The table gives each target with the best measured figure and the run
 that made it. Open items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run |
