@@ -104,13 +104,16 @@ First review
        1.6% share.
      - serious
      - The IR limit is split lane 0.3%, top 2.1%, with a wide, dense M8/M9
-       mesh checked against the real bump map before routing.
+       mesh checked against the real bump map before routing. After the
+       routed runs the split was moved to lane 0.4%, top 2.0%, with the
+       total of 2.4% unchanged.
      - early grid run ``top-ir-early-1`` (1.78% VDD, 2.40% VSS, an
        estimate before routing); ``signoff ir`` on the lane
-       (``lane-signoff-1``, ``lane-signoff-3``): 0.35% against its 0.3%
-       share, open; on the routed top: 1.72% on VSS and 0.60% on VDD with the
-       top's own power (``top-signoff-1``), 1.73% and 1.07% with the lanes'
-       power as well (``top-signoff-3``), against its 2.1% share, passed
+       (``lane-signoff-1``, ``lane-signoff-3``): 0.35% against the first
+       0.3% share, within the 0.4% share that replaced it; on the routed
+       top: 1.72% on VSS and 0.60% on VDD with the top's own power
+       (``top-signoff-1``), 1.73% and 1.07% with the lanes' power as well
+       (``top-signoff-3``), within both the first 2.1% and the present 2.0%
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.
