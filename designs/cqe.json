@@ -31,6 +31,7 @@
     "rtl/lane/sram_program.sv",
     "rtl/lane/sram_trace.sv",
     "rtl/top/axil_regs.sv",
+    "rtl/top/axil_slice.sv",
     "rtl/top/cfg_bus.sv",
     "rtl/top/clock_ctrl.sv",
     "rtl/top/cqe.sv",

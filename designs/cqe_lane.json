@@ -48,6 +48,7 @@
       "rtl/common/clock_mux.sv",
       "rtl/common/reset_sync.sv",
       "rtl/top/axil_regs.sv",
+      "rtl/top/axil_slice.sv",
       "rtl/top/cfg_bus.sv",
       "rtl/top/clock_ctrl.sv",
       "rtl/top/cqe.sv",

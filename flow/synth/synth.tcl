@@ -16,8 +16,17 @@ set abc_mapping_args [list -script $abc_script {*}$mapping_libs {*}$lib_dont_use
 # Coarse synthesis, keeping every module
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+# The fsm pass recoded the top's AXI4-Lite write state from two bits to
+# four and folded axil_bresp into it, so the netlist's registers no longer
+# matched the RTL's (run top-signoff-1). The top keeps every state encoding.
+set coarse_args {}
+if {[env_var_equals CQE_SYNTH_KEEP_FSM 1]} {
+  lappend coarse_args -nofsm
+  lappend synth_args -nofsm
+}
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
-synth -run :fine
+synth -run :fine {*}$coarse_args
 
 # Constants across kept modules
 # The frontend gives every instance its own module, so a port tied at the

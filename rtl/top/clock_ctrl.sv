@@ -21,6 +21,7 @@ module clock_ctrl #(
   input  logic [LANES-1:0] deal_stage_request,
   input  logic [LANES-1:0] gather_stage_request,
   input  logic [LANES-1:0] cfg_stage_request,
+  input  logic             job_setup,
   input  logic             zinv_request,
 
   // core clocks
@@ -89,13 +90,13 @@ module clock_ctrl #(
   // root gate of the band trunk
   logic             root_enable;
   logic [LANES-1:0] lane_enable;
-  logic [LANES-1:0] lane_enable_q;
+  logic [LANES-1:0] gather_open;
   logic             tap_request;
 
   // The root stays open until every gate below it has closed, so no gate
   // is left open with its enable register stopped.
   assign tap_request = (|lane_enable)
-                     || (|lane_enable_q)
+                     || (|gather_open)
                      || (|deal_stage_request)
                      || (|gather_stage_request)
                      || (|cfg_stage_request)
@@ -151,8 +152,12 @@ module clock_ctrl #(
     // gather stage gate stays open for the cycle after every cycle in which
     // the lane gate was open, and the stage captures the pulse. The request
     // from the stage itself then carries only register outputs.
+    // The stages are also clocked while a job is set up. The sequencer's
+    // setup flag is registered here beside the gate as well: decoded from
+    // its state and sent across the band, it reached the outer taps' gates
+    // about 90 ps late at SS (run top-signoff-3).
     always_ff @(posedge core_trunk_clk) begin
-      lane_enable_q[lane] <= lane_enable[lane];
+      gather_open[lane] <= lane_enable[lane] || job_setup;
     end
 
     // The lane gate drives the lane's clock pin (about 18 fF): an x2 gate
@@ -174,7 +179,7 @@ module clock_ctrl #(
 
     clock_gate u_gather_gate (
       .clk         (core_trunk_clk),
-      .enable      (gather_stage_request[lane] || lane_enable_q[lane] || reset_hold),
+      .enable      (gather_stage_request[lane] || gather_open[lane] || reset_hold),
       .test_enable (scan_en),
       .gated_clk   (gather_stage_clk[lane])
     );

@@ -173,6 +173,7 @@ module cqe #(
     .deal_stage_request   (deal_stage_request),
     .gather_stage_request (gather_stage_request),
     .cfg_stage_request    (cfg_stage_request),
+    .job_setup            (job_setup),
     .zinv_request         (zinv_active),
     .core_trunk_clk       (core_trunk_clk),
     .lane_clk             (lane_clk),
@@ -190,24 +191,74 @@ module cqe #(
     .core_rst_axil_n      (core_rst_axil_n)
   );
 
+  // AXI4-Lite request slices at the south pins
+  // The register file sits in the band, about 390 um from the pins, and
+  // decodes a request in the cycle that it takes it. With the 850 ps input
+  // budget that left a few ps on the read address and missed on
+  // axil_awvalid (run top-signoff-3), so each request channel is registered
+  // at the pins first.
+  logic [11:0] slice_awaddr;
+  logic        slice_awvalid;
+  logic        slice_awready;
+  logic [31:0] slice_wdata;
+  logic [3:0]  slice_wstrb;
+  logic        slice_wvalid;
+  logic        slice_wready;
+  logic [11:0] slice_araddr;
+  logic        slice_arvalid;
+  logic        slice_arready;
+
+  axil_slice #(.WIDTH(12)) u_aw_slice (
+    .clk             (axil_root_clk),
+    .reset           (axil_reset),
+    .in_valid        (axil_awvalid),
+    .in_data         (axil_awaddr),
+    .in_ready        (axil_awready),
+    .out_valid       (slice_awvalid),
+    .out_data        (slice_awaddr),
+    .out_ready       (slice_awready)
+  );
+
+  axil_slice #(.WIDTH(36)) u_w_slice (
+    .clk             (axil_root_clk),
+    .reset           (axil_reset),
+    .in_valid        (axil_wvalid),
+    .in_data         ({axil_wstrb, axil_wdata}),
+    .in_ready        (axil_wready),
+    .out_valid       (slice_wvalid),
+    .out_data        ({slice_wstrb, slice_wdata}),
+    .out_ready       (slice_wready)
+  );
+
+  axil_slice #(.WIDTH(12)) u_ar_slice (
+    .clk             (axil_root_clk),
+    .reset           (axil_reset),
+    .in_valid        (axil_arvalid),
+    .in_data         (axil_araddr),
+    .in_ready        (axil_arready),
+    .out_valid       (slice_arvalid),
+    .out_data        (slice_araddr),
+    .out_ready       (slice_arready)
+  );
+
   axil_regs #(.LANES(LANES)) u_axil_regs (
     .clk             (axil_root_clk),
     .reset           (axil_reset),
     .rst_sync_n      (axil_rst_sync_n),
     .core_rst_sync_n (core_rst_axil_n),
-    .axil_awaddr     (axil_awaddr),
-    .axil_awvalid    (axil_awvalid),
-    .axil_awready    (axil_awready),
-    .axil_wdata      (axil_wdata),
-    .axil_wstrb      (axil_wstrb),
-    .axil_wvalid     (axil_wvalid),
-    .axil_wready     (axil_wready),
+    .axil_awaddr     (slice_awaddr),
+    .axil_awvalid    (slice_awvalid),
+    .axil_awready    (slice_awready),
+    .axil_wdata      (slice_wdata),
+    .axil_wstrb      (slice_wstrb),
+    .axil_wvalid     (slice_wvalid),
+    .axil_wready     (slice_wready),
     .axil_bresp      (axil_bresp),
     .axil_bvalid     (axil_bvalid),
     .axil_bready     (axil_bready),
-    .axil_araddr     (axil_araddr),
-    .axil_arvalid    (axil_arvalid),
-    .axil_arready    (axil_arready),
+    .axil_araddr     (slice_araddr),
+    .axil_arvalid    (slice_arvalid),
+    .axil_arready    (slice_arready),
     .axil_rdata      (axil_rdata),
     .axil_rresp      (axil_rresp),
     .axil_rvalid     (axil_rvalid),
@@ -393,7 +444,6 @@ module cqe #(
     .test_enable   (scan_en),
     .stage_clk     (gather_stage_clk),
     .job_start     (job_start),
-    .job_setup     (job_setup),
     .log_n         (job_log_n),
     .active_lanes  (job_lanes),
     .quotients_out (quotients_out),

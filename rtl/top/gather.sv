@@ -11,7 +11,6 @@ module gather #(
 
   // job
   input  logic             job_start,
-  input  logic             job_setup,
   input  logic [4:0]       log_n,
   input  logic [3:0]       active_lanes,
   output logic [24:0]      quotients_out,
@@ -113,9 +112,9 @@ module gather #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_request
     if (lane == LANES - 1) begin : gen_port
-      assign stage_request[lane] = stage_occupied[lane] || port_valid || job_setup;
+      assign stage_request[lane] = stage_occupied[lane] || port_valid;
     end else begin : gen_inner
-      assign stage_request[lane] = stage_occupied[lane] || job_setup;
+      assign stage_request[lane] = stage_occupied[lane];
     end
   end
 

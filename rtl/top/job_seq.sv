@@ -76,6 +76,7 @@ module job_seq #(
 
   typedef enum logic [3:0] {
     IDLE,
+    WAKE,
     CHECK,
     TABLE,
     WRITE_JOB,
@@ -231,6 +232,7 @@ module job_seq #(
       bist_event <= 1'b0;
       bist_result <= '0;
       job_start <= 1'b0;
+      job_setup <= 1'b0;
       zinv_start <= 1'b0;
       settle_count <= '0;
     end else begin
@@ -251,18 +253,25 @@ module job_seq #(
           if (start_pending && !reset_hold) begin
             start_taken <= start_request;
             busy <= 1'b1;
-            job_start <= 1'b1;
+            job_setup <= 1'b1;
             error_code <= '0;
-            state <= CHECK;
+            state <= WAKE;
           end else if (bist_pending && !reset_hold) begin
             bist_taken <= bist_request;
             bist_busy <= 1'b1;
             state <= BIST_WRITE;
           end
         end
+        // One cycle for job_setup to reach the registers beside the gather
+        // gates, so that the stages are clocked when job_start arrives.
+        WAKE: begin
+          job_start <= 1'b1;
+          state <= CHECK;
+        end
         CHECK: begin
           if (raise_error) begin
             busy <= 1'b0;
+            job_setup <= 1'b0;
             state <= IDLE;
           end else begin
             zinv_start <= 1'b1;
@@ -273,6 +282,7 @@ module job_seq #(
           if (zinv_done) begin
             if (zinv_zero) begin
               busy <= 1'b0;
+              job_setup <= 1'b0;
               state <= IDLE;
             end else begin
               state <= WRITE_JOB;
@@ -287,6 +297,7 @@ module job_seq #(
         end
         WRITE_TERMS: begin
           if (cfg_ready) begin
+            job_setup <= 1'b0;
             state <= RUN;
           end
         end
@@ -329,7 +340,6 @@ module job_seq #(
   end
 
   // outputs to the units
-  assign job_setup = state == CHECK || state == TABLE || state == WRITE_JOB || state == WRITE_TERMS;
   assign job_run = state == RUN;
   assign zinv_active = state == TABLE;
 
