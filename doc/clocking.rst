@@ -134,3 +134,44 @@ ungated root's few registers (the root gate's enable, the reset hold
 counter and the AXI4-Lite side) toggle. With two lanes busy, the other lane
 gates stay closed, and the band stages of those lanes open only while
 either bus passes data through them.
+
+Scan chains across the branches
+-------------------------------
+
+In ``shift`` every gate is open, and ``scan_clk`` reaches each of the top's
+flops through a scan mux, the root gate and the gate of the flop's branch.
+Two neighbours on a chain that hang on different branches therefore see
+the shift edge at different times, and without help the flow repairs that
+skew on the shift path with hold buffers. We name a flop's branch by the
+nearest ``clock_ctrl`` gate above it: a tap's deal, gather or configuration
+gate, the zinv gate, or the root gate for the trunk and for the gates that
+synthesis inferred under it. The ungated core root and the AXI4-Lite root
+are named by their scan muxes. That gives 22 branches.
+
+``flow/cqe/scan_stitch.tcl`` stitches the four chains of the top's own flops
+by branch. The flops of one branch are taken in stripes, down one and up
+the next, with a stripe width of sqrt(3A/N) for N flops over an area A, so
+that a stripe's vertical run and the step between neighbours come out
+about equal. The branches follow one another west to east by their mean x,
+and the whole sequence is cut into four chains of equal length. Where a
+chain passes from one branch to the next, a lock-up latch
+(``DLLx1_ASAP7_75t_L``, transparent while its clock is low) is inserted,
+clocked by the flop before it and placed beside that flop. The next flop
+then sees the data change half a shift period after the edge (2.5 ns at the
+tester's 5 ns), so skew between branches needs no hold buffer there. For
+example, a chain that leaves tap 0's deal stage for tap 1's deal stage
+passes a latch on ``deal_stage_clk[0]``. The latches are named
+``scan_lockup_CHAIN_INDEX``.
+
+Note that ORFS skips the placement of the stage that runs the stitch when
+every pin is already placed, as the floorplan leaves ours. The stitch
+therefore places the design coarsely itself, without timing, before it
+orders the flops. The next stage places everything again from the centre.
+
+=======================================  =============================
+figure (run ``top-scan-1``)              value
+=======================================  =============================
+clock branches                           22
+branch crossings and lock-up latches     21
+chain lengths (flops)                    1,989 / 1,990 / 1,990 / 1,990
+=======================================  =============================

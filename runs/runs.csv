@@ -38,3 +38,4 @@ flat-timing-3,2026-12-26,top with lanes,flat timing (routed),-91.1,-217.6,-2.6,,
 power-ratio-2,2026-12-26,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 213.0 mW standard-cell power at TT; top-eco-2 and lane-eco-1 with their SPEF
 top-signoff-4,2026-12-26,top,sign-off (timing layout power),-91.1,,6.1,,0,51017,,top-eco-2 after the final report renamed two cloned names; 16 checks pass incl. clocks lvs routing ir power; slack and electrical open; recorded; drc passed before the rename
 handoff-1,2026-12-26,both,hand-off views,,,,,,,,18 views and the pin map pass on lane-eco-1 and top-eco-2; one SPEF corner; the abstracts obstruct the keep-out
+top-scan-1,2026-12-26,top,global placement (scan),-468.7,-31924,,,,36890,,chains stitched by clock branch with 21 lock-up latches on a first coarse placement; the old stitch had kept database order (28 crossings); 28 chains shift in Verilator

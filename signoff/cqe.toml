@@ -6,6 +6,11 @@ design = "designs/cqe.json"
 # together (doc/integration.rst).
 related_clocks = [["core_clk", "axil_clk"]]
 
+# At 36,000 cells and six lanes the mutation proofs run out of time at the
+# default time-outs: mutant 26 (a lane gate held open, which changes no
+# port) stayed undecided after a minute (run top-signoff-2).
+patience = 5
+
 [files]
 synth = "build/top/results/asap7/cqe/base/1_2_yosys.v"
 odb = "build/top/results/asap7/cqe/eco2/6_final.odb"
@@ -118,6 +123,13 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # Responses are only OKAY (0) or SLVERR (2), and no register has a bit 31
 # (doc/interface.rst, register map), so these outputs are tied.
+# Lock-up latches where a scan chain passes from one clock branch to the
+# next (flow/cqe/scan_stitch.tcl, doc/clocking.rst)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches between the clock branches on the top's scan chains, open only while the clock is low"
+
 [[allow]]
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rdata[31]"]

@@ -105,6 +105,82 @@ foreach net {VDD VSS} {
   }
 }
 
+# Scan chains
+# Traced in shift mode only. Every scan flop is on exactly one chain, and
+# every change of clock branch along a chain passes a lock-up latch on the
+# branch of the flop before it.
+if {$mode eq "shift"} {
+  source $::env(CQE_COMMON_FLOW)/scan.tcl
+  source $::env(CQE_TOP_FLOW)/scan_chains.tcl
+  set scan_flops 0
+  set lockups 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      incr scan_flops
+    } elseif {[is_lockup_latch $inst]} {
+      incr lockups
+    }
+  }
+
+  set lengths {}
+  set crossings 0
+  set chained_lockups 0
+  set chain_wire {}
+  for {set chain 0} {$chain < $::env(CQE_SCAN_CHAINS)} {incr chain} {
+    lassign [trace_branch_chain "scan_in\[$chain\]" "scan_out\[$chain\]"] elements broken
+    if {$broken ne ""} {
+      lappend failures "scan chain $chain has $broken"
+      continue
+    }
+    lappend chain_wire {*}[chain_nets $elements "scan_out\[$chain\]"]
+    set length 0
+    set before ""
+    set before_branch ""
+    set latch ""
+    foreach inst $elements {
+      if {[is_lockup_latch $inst]} {
+        if {$latch ne "" || $before eq ""} {
+          lappend failures "lock-up latch [$inst getName] does not follow a flop"
+        }
+        set latch $inst
+        incr chained_lockups
+        continue
+      }
+      incr length
+      set branch [clock_branch $inst]
+      if {$before ne "" && $branch ne $before_branch} {
+        incr crossings
+        if {$latch eq ""} {
+          lappend failures "scan chain $chain passes from [$before getName] to [$inst getName] on another clock branch without a lock-up latch"
+        } elseif {[clock_branch $latch] ne $before_branch} {
+          lappend failures "lock-up latch [$latch getName] is not on the clock branch of [$before getName]"
+        }
+      } elseif {$latch ne ""} {
+        lappend failures "lock-up latch [$latch getName] stands between two flops of one clock branch"
+      }
+      set before $inst
+      set before_branch $branch
+      set latch ""
+    }
+    if {$latch ne ""} {
+      lappend failures "scan chain $chain ends on lock-up latch [$latch getName]"
+    }
+    lappend lengths $length
+  }
+
+  set chained [tcl::mathop::+ 0 {*}$lengths]
+  if {$chained != $scan_flops} {
+    lappend failures "$chained of $scan_flops scan flops are on the chains"
+  }
+  if {$chained_lockups != $lockups} {
+    lappend failures "[expr {$lockups - $chained_lockups}] of $lockups lock-up latches are off the chains"
+  }
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 * $::scan_cut_window} {
+    lappend failures "scan chains of [join $lengths /] flops are out of balance"
+  }
+  puts "Scan: chains of [join $lengths /] flops, $crossings clock branch crossings, $chained_lockups lock-up latches, [format %.0f [wire_estimate $chain_wire]] um of chain wire"
+}
+
 # Figures
 if {$mode eq "func"} {
   set band_bottom [expr {double([[[lindex $lanes 0] getBBox] yMax]) / $dbu}]

@@ -94,7 +94,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # Scan
-# Four chains of the top's own flops, stitched by location after the first
-# placement. The lanes' chains pass through the top on their own ports.
+# Four chains of the top's own flops, stitched by clock branch on a coarse
+# placement, with a lock-up latch wherever a chain changes branch. The
+# lanes' chains pass through the top on their own ports.
 export CQE_SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl

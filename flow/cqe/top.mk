@@ -68,7 +68,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 # legal, the keep-out clear and every supply pin on the grid.
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@$(TOP_STAMP) $@ $(TOP_STAMPS)/settings $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) \
-	  $(addprefix $(TOP_FLOW_DIR)/,scan_stitch.tcl place.tcl check_placed.tcl) $(TOP_COMMON)
+	  $(addprefix $(TOP_FLOW_DIR)/,scan_stitch.tcl scan_chains.tcl place.tcl check_placed.tcl) $(TOP_COMMON)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/place
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -28,6 +28,25 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cqe_$corner $views/cqe_$corner.lib
 
+# Abstract
+# The chip places its process monitor and thermal sensor in the keep-out,
+# so the abstract leaves it open on every layer. The bloated form would
+# cover the whole outline, keep-out included, so each layer's shapes are
+# written as they are, and the keep-out's own routing obstructions, which
+# only kept our router out, are dropped in this session.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/cqe.lef
+  source $::env(CQE_TOP_FLOW)/bumps.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [keepout_box] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set dropped 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2} {
+      odb::dbObstruction_destroy $obstruction
+      incr dropped
+    }
+  }
+  puts "Abstract: $dropped keep-out obstructions dropped"
+  write_abstract_lef $views/cqe.lef
 }
