@@ -207,6 +207,7 @@ TOP_FINAL_V = $(TOP_FINAL_RESULTS)/6_final.v
 SIGNOFF_STEPS = \
   signoff_lane:signoff~run~signoff/cqe_lane.toml \
   signoff_top:signoff~run~signoff/cqe.toml \
+  bist_gate:scripts/bist_gate~$(TOP_FINAL_V)~$(LANE_FINAL_V)~--build~$(SIGNOFF_CHECKS)/bist_gate \
   reset_xcheck:scripts/reset_xcheck~--netlist~$(TOP_FINAL_V)~--netlist~$(LANE_FINAL_V) \
   scan_shift_lane:scripts/scan_shift~$(LANE_FINAL_V) \
   scan_shift_top:scripts/scan_shift~$(TOP_FINAL_V)~$(LANE_FINAL_V) \

@@ -278,7 +278,8 @@ built, and only the job's 4b(n + 1) beats. Beats beyond them wait.
 
 BIST. A write of BIST while idle runs a March C- test over every SRAM of
 every lane (all lanes at once) and sets BIST_BUSY. Each SRAM takes one
-access a cycle, so the ten March elements over 256 words take at least
+access a cycle, so the six March elements, ten accesses a word over 256
+words, take at least
 2,560 ``core_clk`` cycles. When every lane has
 finished, BIST_BUSY falls, BIST_DONE sets, BIST_RESULT shows each failing
 memory and BIST_FAIL is their OR. BIST overwrites every store, so the host
