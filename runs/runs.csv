@@ -40,3 +40,5 @@ top-signoff-4,2026-12-26,top,sign-off (timing layout power),-91.1,,6.1,,0,51017,
 handoff-1,2026-12-26,both,hand-off views,,,,,,,,18 views and the pin map pass on lane-eco-1 and top-eco-2; one SPEF corner; the abstracts obstruct the keep-out
 top-scan-1,2026-12-26,top,global placement (scan),-468.7,-31924,,,,36890,,chains stitched by clock branch with 21 lock-up latches on a first coarse placement; the old stitch had kept database order (28 crossings); 28 chains shift in Verilator
 bist-gate-1,2026-12-26,top with lanes,memory BIST (gate level),,,,,,,,clean run passes in 2582 cycles; stuck bits in a trace bank (lane 2) a challenge store (lane 5) and an operation store (lane 0) each flagged at their lane and memory; top-eco-2 with lane-eco-1
+mut-top-1,2026-12-26,top,mutants,,,,,,,,24 of 30 caught (bar 26) at patience 5; coverage passes; survivors 1 12 14 17 26 28
+mut-top-2,2026-12-26,top,mutants,,,,,,,,24 of 30 at patience 30; the proofs of the two gate-enable survivors still undecided
