@@ -42,3 +42,4 @@ top-scan-1,2026-12-26,top,global placement (scan),-468.7,-31924,,,,36890,,chains
 bist-gate-1,2026-12-26,top with lanes,memory BIST (gate level),,,,,,,,clean run passes in 2582 cycles; stuck bits in a trace bank (lane 2) a challenge store (lane 5) and an operation store (lane 0) each flagged at their lane and memory; top-eco-2 with lane-eco-1
 mut-top-1,2026-12-26,top,mutants,,,,,,,,24 of 30 caught (bar 26) at patience 5; coverage passes; survivors 1 12 14 17 26 28
 mut-top-2,2026-12-26,top,mutants,,,,,,,,24 of 30 at patience 30; the proofs of the two gate-enable survivors still undecided
+top-cts-11,2026-12-26,top,global route (trial),-132.0,-441.1,-18.2,0,,47982,,ECO fixes moved into placement and the tree on the top-cts-10 netlist: lane gate enables +239.9 ps; mux input slew 24.4 ps; no clock pin over 50 ps; port skew 32.3 ps; stage gate enables of taps 5 and 0 still miss

@@ -2,6 +2,7 @@
 source $::env(CQE_TOP_TIMING_TCL)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Lane spine
 # The lanes' port registers sit behind the lane's own tree (its view gives
@@ -61,6 +62,192 @@ foreach side {west east} {
 }
 global_connect
 record_figure lane_spine_buffers $spine_buffers
+
+# The scan clock muxes were held only against the tree builder.
+foreach name $::cqe_held_muxes {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# The edits below read the built tree before the SDC's port budgets do, so
+# that the budgets count from the edited arrivals.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock pin slew
+# The stage gates' nets are too small for the builder's sink clustering, and
+# some leaves reached registers up to 140 um apart along the bus stages,
+# whose far pins saw 180 ps at TT against the kit's 60 (run top-route-2).
+# Clock pins over 50 ps at SS are grouped by location on their net, and each
+# group gets a buffer at its centre. A copy of the leaf's own buffer on the
+# level above, tried instead, loaded that level and left 63 ps of hold
+# unrepaired at FF (run top-cts-11).
+set leaf_buffer BUFx6f_ASAP7_75t_L
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isBlock] && [get_property $pin slew_max] > 50.0} {
+    lassign [$inst getLocation] x y
+    dict lappend slow_pins [get_full_name [$pin net]] [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+set leaf_buffers 0
+dict for {net entries} $slow_pins {
+  set groups {}
+  set group {}
+  foreach entry [lsort -real -index 1 $entries] {
+    if {[llength $group] && ([lindex $entry 1] - [lindex $group 0 1] > 24.0 || [llength $group] >= 10)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap entry $group {lindex $entry 0}] \
+      -location [list $x $y] -buffer_name leaf_buffer -net_name leaf_buffer_net
+    incr leaf_buffers
+  }
+}
+puts "Clock: [dict size $slow_pins] leaf nets with a clock pin over 50 ps, $leaf_buffers leaf buffers"
+record_figure cts_leaf_buffers $leaf_buffers
+
+# AXI4-Lite tree latency
+# With its mux inputs slow, the AXI4-Lite tree ran 143 ps ahead of the
+# core_clk registers' mean arrival at SS (run top-cts-10), and the flow
+# closed the transfers between the two clocks against that lead. With the
+# mux held at its pins the tree came about 110 ps earlier, and hold repair
+# then took some 400 more buffers at the sequencer's configuration
+# registers (run top-cts-11). BUFx2 cells after the mux restore the lead.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]] &&
+        $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 948 "no register on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+set axil_lead 143.0
+set axil_mux [$block findInst u_clock_ctrl/u_axil_mux/u_mux]
+lassign [$axil_mux getLocation] mux_x mux_y
+set lead_before [expr {[mean_register_arrival core_clk] - [mean_register_arrival axil_clk]}]
+set lead $lead_before
+set axil_delays 0
+while {$lead > $axil_lead + 5.0 && $axil_delays < 12} {
+  set loads {}
+  foreach iterm [[[$axil_mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name axil_delay -net_name axil_delay_net
+  incr axil_delays
+  set lead [expr {[mean_register_arrival core_clk] - [mean_register_arrival axil_clk]}]
+}
+puts [format "Clock: axil_clk %.1f ps ahead of core_clk after the tree, %.1f ps after %d delay buffers" \
+  $lead_before $lead $axil_delays]
+record_figure cts_axil_delay_buffers $axil_delays
+
+# Port register skew
+# Sign-off bounds the spread of the port registers' clock arrival about
+# their mean at 5% of the period. The quotient output registers came 62 ps
+# early at SS (run top-route-2), and u_gather/port_last, which reaches
+# quot_tlast through an AND gate, 61 ps (run top-eco-1). A port register is
+# found from each port through up to three cells of any kind, or through
+# buffers and inverters alone. Those more than 25 ps ahead of the mean take
+# a delay buffer on their clock, one for each leaf net, for up to six rounds.
+proc clocked_register {inst} {
+  return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+proc port_registers {net direction depth} {
+  set found {}
+  if {$depth > 8} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set toward [expr {$direction eq "back" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+    if {!$toward || [[$inst getMaster] isBlock] || [string match ICG* $master]} {
+      continue
+    }
+    if {[clocked_register $inst]} {
+      if {$direction eq "back" || [[$iterm getMTerm] getName] in {D SI}} {
+        lappend found $inst
+      }
+      continue
+    }
+    if {$depth > 2 && ![regexp {^(BUF|INV|HB)} $master]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set onward [expr {$direction eq "back" ? [$other isInputSignal] : [$other isOutputSignal]}]
+      if {$onward && [$other getNet] ne "NULL"} {
+        lappend found {*}[port_registers [$other getNet] $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getIoType] in {INPUT OUTPUT}} {
+    lappend registers {*}[port_registers $net [expr {[$bterm getIoType] eq "OUTPUT" ? "back" : "ahead"}] 0]
+  }
+}
+set port_pins {}
+foreach inst [lsort -unique $registers] {
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {"core_clk" in [lmap found [get_property $pin clocks] {get_name $found}]} {
+    lappend port_pins $pin
+  }
+}
+if {[llength $port_pins] == 0} {
+  utl::error FLW 947 "no port register found on core_clk"
+}
+
+set delay_buffer BUFx4f_ASAP7_75t_L
+set skew_buffers 0
+for {set round 1} {$round <= 6} {incr round} {
+  set arrivals [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early {}
+  foreach pin $port_pins arrival $arrivals {
+    if {$arrival < $mean - 25.0} {
+      dict lappend early [get_full_name [$pin net]] $pin
+    }
+  }
+  puts [format "Clock: port skew round %d, %d port registers, mean %.1f ps, %d over 25 ps early" \
+    $round [llength $port_pins] $mean [llength [concat {*}[dict values $early]]]]
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {net pins} $early {
+    set locations [lmap pin $pins {[sta::sta_to_db_inst [$pin instance]] getLocation}]
+    set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $pins]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $pins]) / $dbu}]
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name port_skew_buffer -net_name port_skew_net
+    incr skew_buffers
+  }
+}
+global_connect
+record_figure cts_port_skew_buffers $skew_buffers
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

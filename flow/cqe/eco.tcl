@@ -370,12 +370,24 @@ if {"clocks" in $edits} {
   # flow put the one inverter for all three between them, up to 100 um from
   # the gate (run top-route-2: -135 ps at SS on the outer taps, where the
   # gate samples the enable about 450 ps before the register's own edge).
-  # Each gate gets an inverter of its own beside it.
+  # Each gate gets an inverter of its own beside it. A build whose placement
+  # step already gave the gate a driver of its own is left as it is.
   set inverter [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
   set gates 0
+  set found 0
   foreach inst [$block getInsts] {
     if {![regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_lane_gate/} [$inst getName] -> lane] ||
         ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr found
+    set shared 0
+    foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        set shared 1
+      }
+    }
+    if {!$shared} {
       continue
     }
     set register [$block findInst "u_clock_ctrl/lane_enable\\\[$lane\\\]\$_DFF_P_"]
@@ -396,8 +408,8 @@ if {"clocks" in $edits} {
     $new setPlacementStatus PLACED
     incr gates
   }
-  eco_note "$gates lane gates on an enable inverter of their own"
-  if {$gates == 0} {
+  eco_note "$gates of $found lane gates given an enable inverter of their own"
+  if {$found == 0} {
     utl::error FLW 981 "no lane gate found"
   }
   global_connect

@@ -166,3 +166,118 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock: $enable_cells enable cells moved to their tap gates"
+
+# Lane gate enables
+# The enable register stands at its tap, but the inverter behind its QN also
+# feeds the root enable and the gather gate's register, and it was placed
+# between them, up to 100 um from the lane gate (run top-route-2, -135 ps at
+# SS on the outer taps). Each lane gate gets a copy of that inverter of its
+# own, beside it, fed from the register past any buffers that placement put
+# on the way.
+proc driver_behind_buffers {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $driver
+}
+
+set lane_gates 0
+set enable_copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_lane_gate/} [$inst getName] -> lane] ||
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr lane_gates
+  set enable [$inst findITerm ENA]
+  set net [$enable getNet]
+  if {$net eq "NULL" || [driver_behind_buffers $net] eq "NULL"} {
+    utl::error FLW 942 "lane gate [$inst getName] has no enable driver"
+  }
+  set driver [[driver_behind_buffers $net] getInst]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[is_register [$driver getMaster]] || [llength $inputs] != 1 ||
+      ([[net_driver $net] getInst] eq $driver && [only_loads $net [list [$inst getName]]])} {
+    continue
+  }
+  set source [[lindex $inputs 0] getNet]
+  if {[driver_behind_buffers $source] ne "NULL"} {
+    set source [[driver_behind_buffers $source] getNet]
+  }
+
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master "lane_enable_driver_$lane"]
+  set copy_net [odb::dbNet_create $block "lane_enable_own_$lane"]
+  [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $source
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  $enable disconnect
+  $enable connect $copy_net
+  lassign [$inst getLocation] gate_x gate_y
+  $copy setLocation [expr {$gate_x - [$master getWidth]}] $gate_y
+  $copy setPlacementStatus PLACED
+  incr enable_copies
+}
+if {$lane_gates == 0} {
+  utl::error FLW 943 "no lane gate found"
+}
+global_connect
+puts "Clock: $enable_copies of $lane_gates lane gates on an enable driver of their own"
+
+# Inputs under case analysis
+# buffer_ports leaves out inputs that the SDC holds constant, so test_mode
+# drove the scan clock muxes straight from its pin, and once the muxes had
+# moved it reached them at 0.57 ns at SS (run top-eco-1). Such an input
+# gets a strong buffer at its pin when it selects a clock or has many loads.
+set static_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set static_inputs {}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" ||
+      [sta::pin_case_logic_value [sta::find_pin [$bterm getName]]] ni {0 1}} {
+    continue
+  }
+  lappend static_inputs [$bterm getName]
+  set selects_clock 0
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$other getMTerm] getName]"]
+      if {$pin ne "NULL" && [$other isInputSignal] && [sta::is_clock $pin]} {
+        set selects_clock 1
+      }
+    }
+  }
+  if {!$selects_clock && [llength [$net getITerms]] <= 8} {
+    continue
+  }
+
+  set buffer [odb::dbInst_create $block $static_buffer "[$bterm getName]_pin_buffer"]
+  set buffered_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$static_buffer getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$static_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend buffered [$bterm getName]
+}
+if {[llength $static_inputs] == 0} {
+  utl::error FLW 944 "no input is held by case analysis: the functional SDC was not read"
+}
+global_connect
+puts "Ports: [llength $static_inputs] inputs under case analysis ([join $static_inputs { }]), buffered at the pin: [join $buffered { }]"
