@@ -215,7 +215,8 @@ SIGNOFF_STEPS = \
   vt_share_top:scripts/vt_share.py~$(TOP_FINAL_RESULTS)/6_final.odb \
   outline:scripts/lane_outline.py~--lane~$(LANE_FINAL_RESULTS)/6_final.odb~--top~$(TOP_FINAL_RESULTS)/6_final.odb \
   flat_timing:scripts/flat_timing~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef \
-  power_ratio:python3~scripts/power_ratio.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef
+  power_ratio:python3~scripts/power_ratio.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef \
+  power_report:python3~scripts/power_report.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--top-database~$(TOP_FINAL_RESULTS)/6_final.odb~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef~--lane-database~$(LANE_FINAL_RESULTS)/6_final.odb~--activity~$(CURDIR)/$(BUILD)/power/activity
 
 .PHONY: signoff signoff-checks
 signoff: lane-final top-final

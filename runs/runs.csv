@@ -43,3 +43,4 @@ bist-gate-1,2026-12-26,top with lanes,memory BIST (gate level),,,,,,,,clean run 
 mut-top-1,2026-12-26,top,mutants,,,,,,,,24 of 30 caught (bar 26) at patience 5; coverage passes; survivors 1 12 14 17 26 28
 mut-top-2,2026-12-26,top,mutants,,,,,,,,24 of 30 at patience 30; the proofs of the two gate-enable survivors still undecided
 top-cts-11,2026-12-26,top,global route (trial),-132.0,-441.1,-18.2,0,,47982,,ECO fixes moved into placement and the tree on the top-cts-10 netlist: lane gate enables +239.9 ps; mux input slew 24.4 ps; no clock pin over 50 ps; port skew 32.3 ps; stage gate enables of taps 5 and 0 still miss
+power-report-1,2026-12-26,top with lanes,power and IR of three runs,,,,,,,,workload 239.7 mW (213.1 cells 26.6 SRAM estimate); partial 0.343; idle 0.009; drop at 1.25x top at worst lane plus lane: VDD 1.65% VSS 1.56% against 3%; top-eco-2 with lane-eco-1

@@ -711,33 +711,40 @@ def finish_simulation(process, log, timeout=1800):
     return {name: float(value) for name, value in FIGURE.findall(text)}
 
 
-def simulate_windows(build, top, lane, cells, macro_libraries, models, bench, lanes, lap):
-    """Gate-level runs of the three tests, and their activity over each window."""
-    simulation = build / "sim"
-    simulation.mkdir(exist_ok=True)
+def gate_model(top, lane, cells, models, bench):
+    """Sources of the gate-level model, their digest and the cell counts."""
     counts = {module: {key: 0 for key in ("cells", "flops", "latches", "unloaded", "physical", "kept", "fed")}
               for module in ("cqe", "cqe_lane")}
     sources = {"cqe_lane.v": functional_module("cqe_lane", lane, cells, counts["cqe_lane"]),
                "cqe.v": functional_module("cqe", top, cells, counts["cqe"]),
                "power_top.sv": POWER_TOP, "power.vlt": TRACE_CONFIG}
     digest = hashlib.sha256()
-    for name, text in sources.items():
+    for text in sources.values():
         digest.update(text.encode())
-        (simulation / name).write_text(text)
     for path in models + bench:
         digest.update(path.read_bytes())
+    return sources, digest.hexdigest(), counts
+
+
+def simulate_windows(build, top, lane, cells, macro_libraries, models, bench, lanes, lap, threads=THREADS):
+    """Gate-level runs of the three tests, and their activity over each window."""
+    simulation = build / "sim"
+    simulation.mkdir(exist_ok=True)
+    sources, digest, counts = gate_model(top, lane, cells, models, bench)
+    for name, text in sources.items():
+        (simulation / name).write_text(text)
     lap("netlists")
 
     # Gate-level model, rebuilt only when its sources change
     binary = simulation / "obj" / "cqe_power"
     stamp = simulation / "model.sha256"
-    if not (binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest()):
+    if not (binary.is_file() and stamp.is_file() and stamp.read_text() == digest):
         stamp.unlink(missing_ok=True)
         shutil.rmtree(simulation / "obj", ignore_errors=True)
 
         # Verilator and the compiler both run unoptimized. A run then takes a
         # minute or two, and the build 9 minutes instead of 14.
-        command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-O0", "-fno-split",
+        command = ["verilator", "--binary", "--timing", "-j", str(threads), "-O0", "-fno-split",
                    "--timescale", "1ns/1ps", "--top-module", "power_top",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                    "--trace-vcd", "--trace-underscore", "--Mdir", str(simulation / "obj"), "-o", "cqe_power",
@@ -747,7 +754,7 @@ def simulate_windows(build, top, lane, cells, macro_libraries, models, bench, la
         run(command, simulation / "build.log", timeout=3600)
         if not binary.is_file():
             raise Failure(f"verilator built no model, see {simulation / 'build.log'}")
-        stamp.write_text(digest.hexdigest())
+        stamp.write_text(digest)
     lap("model")
 
     # Windows from a first run of each test
@@ -763,6 +770,8 @@ def simulate_windows(build, top, lane, cells, macro_libraries, models, bench, la
     # Dumped again from the window's start, which must come out the same
     activity = build / "activity"
     activity.mkdir(exist_ok=True)
+    activity_stamp = activity / "model.sha256"
+    activity_stamp.unlink(missing_ok=True)
     raws = {test: activity / f"{test}_raw.vcd" for test in TESTS}
     runs = [simulate(binary, test, windows[test][0], raws[test]) for test in TESTS]
     for test, job in zip(TESTS, runs):
@@ -778,6 +787,7 @@ def simulate_windows(build, top, lane, cells, macro_libraries, models, bench, la
         pins = rewrite_activity(raws[test], activities[test], round(start * 1000), round(end * 1000),
                                 top_pins, lane_pins, lanes, set(top["ports"]))
         raws[test].unlink()
+    activity_stamp.write_text(digest)
     lap("activity")
 
     top_counts, lane_counts = counts["cqe"], counts["cqe_lane"]
@@ -817,12 +827,39 @@ def macro_bus_pins(libraries):
     return found
 
 
-def measure(options, build, lap):
-    kit = kit_directory()
+def typical_libraries(kit):
+    """The kit's TT Liberty of every Vt flavour."""
     libraries = sorted(str(path) for path in (kit / "lib" / "NLDM").glob("asap7sc7p5t_*_TT_*.lib*")
                        if re.search(r"_(RVT|LVT|SLVT)_TT_", path.name))
     if not libraries:
         raise Failure(f"missing file: no TT Liberty in {kit / 'lib' / 'NLDM'}")
+    return libraries
+
+
+def read_design(top_netlist, lane_netlist, libraries, kit):
+    """Top and lane modules, lane instances, cell logic and the macros' Liberty."""
+    top_modules = read_netlist(Path(top_netlist))
+    lane_modules = read_netlist(Path(lane_netlist))
+    if "cqe" not in top_modules or "cqe_lane" not in lane_modules:
+        raise Failure("the top netlist must hold module cqe and the lane netlist module cqe_lane")
+    top, lane = top_modules["cqe"], lane_modules["cqe_lane"]
+    lanes = [net_key(instance) for master, instance, _ in top["instances"] if master == "cqe_lane"]
+    if not lanes:
+        raise Failure("the top netlist holds no cqe_lane instance")
+    wanted = {master for module in (top, lane) for master, _, _ in module["instances"]}
+    cells = read_cells(libraries, wanted)
+    macros = sorted({master for module in (top, lane) for master, _, connections in module["instances"]
+                     if master not in cells and master != "cqe_lane" and connections})
+    unknown = [master for master in macros if not (kit / "lib" / "NLDM" / f"{master}.lib").is_file()]
+    if unknown:
+        raise Failure(f"no Liberty for {', '.join(unknown)}")
+    macro_libraries = [str(kit / "lib" / "NLDM" / f"{master}.lib") for master in macros]
+    return top, lane, lanes, cells, macros, macro_libraries
+
+
+def measure(options, build, lap):
+    kit = kit_directory()
+    libraries = typical_libraries(kit)
     models = sorted((ROOT / "sim" / "models").glob("fakeram*.v"))
     bench = [ROOT / "tb" / "cqe_ref.sv", ROOT / "tb" / "cqe_tb.sv"]
     sdc = ROOT / "constraints" / "cqe.func.sdc"
@@ -855,22 +892,8 @@ def measure(options, build, lap):
     lap("inputs")
 
     # Netlists and their cells
-    top_modules = read_netlist(Path(top_netlist))
-    lane_modules = read_netlist(options.lane_netlist)
-    if "cqe" not in top_modules or "cqe_lane" not in lane_modules:
-        raise Failure("the top netlist must hold module cqe and the lane netlist module cqe_lane")
-    top, lane = top_modules["cqe"], lane_modules["cqe_lane"]
-    lanes = [net_key(instance) for master, instance, _ in top["instances"] if master == "cqe_lane"]
-    if not lanes:
-        raise Failure("the top netlist holds no cqe_lane instance")
-    wanted = {master for module in (top, lane) for master, _, _ in module["instances"]}
-    cells = read_cells(libraries, wanted)
-    macros = sorted({master for module in (top, lane) for master, _, connections in module["instances"]
-                     if master not in cells and master != "cqe_lane" and connections})
-    unknown = [master for master in macros if not (kit / "lib" / "NLDM" / f"{master}.lib").is_file()]
-    if unknown:
-        raise Failure(f"no Liberty for {', '.join(unknown)}")
-    macro_libraries = [str(kit / "lib" / "NLDM" / f"{master}.lib") for master in macros]
+    top, lane, lanes, cells, macros, macro_libraries = read_design(top_netlist, options.lane_netlist, libraries,
+                                                                    kit)
 
     if options.activity:
         activities = {test: (options.activity / f"{test}.vcd").resolve() for test in TESTS}
