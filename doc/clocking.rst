@@ -1,177 +1,413 @@
 Clock gating and memory enables
 ===============================
 
-The CQE stops every clock that has no work, at three levels: the root of the
-band trunk, each lane's tap, and each register group inside the units. Every
-gate is the kit's integrated clock gate (ICG), whose latch is transparent
-while the clock is low, and its test enable (SE) is ``scan_en``, so every
-gate is open during scan shift. This note lists the gates, what opens them,
-and how the SRAMs are enabled, for the chip team's power and test planning.
+The CQE runs from one core clock source and stops it wherever there is no
+work. The clock enters through a scan clock mux and reaches the root gate,
+which drives the band trunk. At each lane's tap the trunk feeds the lane
+gate, which drives that lane's ``core_clk`` pin, and three occupancy gates
+for the deal, gather and configuration stages beside the lane. The gates
+inside the units hang below these, some written in the RTL and the rest
+inferred by synthesis, and each lane has its own inferred gates below its
+pin. Every gate is the kit's integrated clock gate (ICG), whose latch is
+transparent while the clock is low. Its SE pin is ``scan_en``, so every gate
+is open during scan shift.
 
-Gates at the top
-----------------
+Gate hierarchy
+--------------
 
-All gates of the top are instances of ``clock_gate`` in
-``rtl/top/clock_ctrl.sv``. The two scan clock muxes come first, so that in
-``shift`` mode ``scan_clk`` reaches every gate below.
+The top's counts below come from the synthesized netlist of run
+``top-cts-14`` (``1_2_yosys.v`` in its results folder). The registers behind
+each gate were counted in a flattened copy of that netlist by tracing every
+register's clock pin back through buffers to the nearest gate or scan mux.
+Synthesis left 20 registers of the deal stages without a load (the own and
+successor bits of lanes west of the stage), and they are not counted.
+
+=========================================  ======  =====  ======================
+gate                                       cell    count  registers directly
+                                                          behind each
+=========================================  ======  =====  ======================
+core scan clock mux (the ungated root)     AO22x2  1      9
+AXI4-Lite scan clock mux (its root)        AO22x2  1      211
+root gate (the band trunk)                 ICGx4   1      390
+lane gate, one per tap                     ICGx4   6      the lane's clock pin
+deal stage gate, one per tap               ICGx2   6      263 to 274
+gather stage gate, one per tap             ICGx2   6      61 to 88
+configuration stage gate, one per tap      ICGx2   6      46 to 52
+inverse-zerofier gate                      ICGx2   1      785
+gather queue entries, stage items, port    ICGx2   19     128 to 130
+trace skid queue entries                   ICGx2   2      256
+zerofier table entries                     ICGx2   31     31
+inferred by synthesis                      ICGx1   19     4 to 101
+=========================================  ======  =====  ======================
+
+So the top holds 97 gates, 78 of them instances of ``clock_gate`` and 19
+inferred. The inferred ones are the dealer's six credit counters, six groups
+in ``zinv_unit``, three in ``axil_regs``, one in each AXI4-Lite request slice
+and the sequencer's job copy (101 registers). Of the 8,028 registers counted,
+220 run on the two ungated roots. With six lanes of 108 gates each, the
+block holds 745 gates.
+
+Synthesis turns every register enable that covers at least four flops into
+a gate (the Yosys ``clockgate`` pass ahead of flop mapping), and the
+floorplan step joins each SE to ``scan_en``. The lane has no gate in its RTL,
+so all of its gates are inferred. Its counts come from the lane's final
+netlist after ``lane-eco-1`` (``6_final.v``), counted the same way.
+
+=====================================  =====  ==================
+lane unit                              gates  registers behind
+=====================================  =====  ==================
+port registers (deal, configuration,   3      431
+gather data)
+``lane_deal_rx``                       8      2,096
+``lane_trace``                         3      84
+``lane_evaluator``                     56     3,343
+``lane_ext``                           16     1,364
+``lane_zinv``                          16     496
+``lane_cfg``                           4      135
+``lane_gather_tx``                     2      248
+ungated, on the lane's pin             0      2,764
+=====================================  =====  ==================
+
+The lane's 108 gates are ICGx1 (two of them SLVT after the Vt swap), and
+8,197 of its 10,961 registers (74.8%) sit behind one. The four SRAM clock
+pins hang on the ungated lane root, so an SRAM sees every edge of its lane's
+clock and its chip enable decides whether it does anything.
+
+What opens each gate
+--------------------
+
+A gate passes a rising edge when its enable is high through the low phase
+before it. Every enable below is a register, or a few gates over registers
+beside the gate, except the three named at the end of this section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 18 47 35
 
    * - gate
-     - feeds
-     - opens when
-   * - scan muxes (core, AXI4-Lite)
-     - both roots
-     - ``test_mode`` selects ``scan_clk``; static in each mode
-   * - root gate (``ICGx4``)
-     - band trunk
-     - core reset hold, or any unit not idle: the job sequencer, a pending
-       START, BIST or store load, the dealer's credits and pipeline, the
-       gather chain, the configuration bus, or any gate below still open
-   * - lane gate (``ICGx4``), one per lane
-     - the lane's ``core_clk`` pin
-     - the lane takes part in the job (from the job write until done), BIST
-       on every lane, a configuration write to the lane (the write waits 3
-       cycles for the gate), the lane's ``sts_busy``, or core reset hold
-   * - deal, gather and configuration stage gates, one of each per lane
-     - that lane's stage registers in the band
-     - the stage holds or receives data, gather setup at job start, or core
-       reset hold; the gather gate also for the cycle after every cycle in
-       which the lane gate was open
+     - opens for
+     - enable from
+   * - root gate
+     - a pending START, BIST or store load, a running sequencer, dealer,
+       gather or configuration bus, any gate below that still asks, and
+       reset hold
+     - ``root_enable``, a register on the ungated root, placed with the
+       gate under the clock pins
+   * - lane gate
+     - the lane's part in a job (from the job write to the end of DRAIN),
+       the lane's ``sts_busy``, BIST on every lane, a configuration bus
+       wake, and reset hold
+     - ``lane_enable[j]``, a register on the trunk, placed at tap j, with an
+       enable driver of its own beside the gate
+   * - gather stage gate
+     - a quotient in the stage, in its queue or coming from the west, the
+       cycle after every cycle of an open lane gate, job setup, and reset
+       hold. Tap 5 also while the port register is full
+     - ``gather_open[j]`` at tap j (``lane_enable`` one cycle later, merged
+       with the sequencer's ``job_setup`` register), ORed with the stage's
+       own registers
+   * - deal stage gate
+     - a beat entering or leaving the stage, and reset hold
+     - the registers of this stage and of its west neighbour
+   * - configuration stage gate
+     - a write entering or leaving the stage, and reset hold. Tap 0 also
+       while any lane is in wake
+     - the stage registers, and the bus's ``wake`` register at tap 0
    * - inverse-zerofier gate
-     - ``zinv_unit``
-     - the sequencer is filling the table, or core reset hold
+     - the sequencer's TABLE state, and reset hold
+     - a decode of the sequencer's state
+   * - gates in the units
+     - their own register groups' enables
+     - the unit's own logic
 
-Each lane gate's enable register is clocked by the ungated trunk beside the
-gate. The root gate's enable register and the reset hold counter are on the
-ungated root.
+The gather gate follows its lane gate one edge later because a lane's
+``gath_valid`` leaves the lane about 500 ps after its clock pin at SS (run
+``top-cts-2``), too late for a gate enable in the same cycle. Keeping the
+gate open for the edge after every lane edge covers the capture of each
+quotient pulse. The
+two-entry queues work the same way. A free entry's gate stays open until a
+push fills it, so that neither ``gath_valid`` nor ``trace_tvalid`` (which
+arrives 470 ps into the cycle) has to reach a gate enable.
 
-Every gate enable comes from registers, with one exception: the gather
-gates also open while the sequencer sets up a job, and that term is a decode
-of the sequencer's state. At the outer taps it reaches the gate about 95 ps
-too late at SS (run ``top-eco-1``), because the gate samples it some 430 ps
-before the sequencer's registers launch it. Registering the decode is the
-fix, and it needs a new synthesis of the top. A lane's ``gath_valid`` leaves the
-lane about 500 ps after its clock pin at SS, too late to open the gather
-stage's gate in the same cycle, and the trace stream's ``trace_tvalid``
-arrives 470 ps into the cycle. We therefore keep the gather gate open for
-one cycle after each cycle of the lane's own clock, which covers the
-capture of every quotient pulse, and a two-entry queue keeps its free
-entry's gate open until a push fills it, instead of opening it on the push.
+Reset hold is high from the assertion of ``core_rst_n`` until 22 cycles
+(LANES + 16) after the core synchronizer releases, and it opens every gate
+above. The lane reset chain has one register per tap, so the synchronous
+resets of the chain, the stages and the lanes all land before any gate can
+close.
+
+Three enables still carry logic that is not a register next to the gate.
+Reset hold is a decode of the hold counter and the synchronizer, and it
+fans out from the ungated root to every tap. The inverse-zerofier gate
+decodes the sequencer's state. Tap 0's deal gate sees the dealer's
+acceptance of a beat, which decodes the trace queue, the dealer's state and
+credits and the sequencer's RUN state. In ``top-cts-14`` these were the
+tightest enables. Before repair after the tree, reset hold missed tap 0's
+gather gate by 115.7 ps and the sequencer state missed tap 0's deal gate by
+89.6 ps. After repair every gate enable met setup at SS, with +0.9 ps from
+the core synchronizer to tap 5's gather gate as the worst. The ungated
+root's registers are balanced with the trunk's leaves, so they launch about
+690 ps after the clock pin, and reset hold is the latest enable at the far
+taps for that reason.
+
+Wake latency
+------------
+
+The figures below are in ``core_clk`` cycles and follow from the RTL. Cycle
+0 is the cycle in which the request is first high.
+
+===============================================================  ==========
+event                                                            cycles
+===============================================================  ==========
+first trunk edge after a request to the stopped root gate        edge 2
+first lane edge after ``lane_request`` rises, trunk running      edge 2
+wait before a configuration write issues, lanes parked           3
+the same wait from idle, trunk stopped                           4
+a write issued in cycle 0 reaches lane j's port register         edge j + 2
+the same write reaches the lane's store                          edge j + 4
+the bus holds a woken lane gate open after its last write        18
+START toggle to ``job_start`` at the units, from idle            edge 4
+START toggle to ``job_start`` at the units, trunk running        edge 3
+===============================================================  ==========
+
+For example, a host loads a word into the operation store of lane 3 while
+the block is idle. The LOAD_DATA toggle raises the bus's request in cycle 0,
+``root_enable`` is set at edge 1 and the trunk's first edge is edge 2, where
+the bus sets lane 3 in ``wake``. ``lane_enable[3]`` follows at edge 3 and
+lane 3 sees its first edge at edge 4, and the write issues in cycle 4. It
+reaches lane 3's port register at edge 9 and the SRAM writes at edge 11. The
+bus keeps lane 3 awake for 18 cycles after the issue, then ``wake`` clears
+and the lane gate closes two edges later.
+
+A job start spends one cycle in the sequencer's WAKE state, in which
+``job_setup`` is already high, so that every ``gather_open`` register is set
+before ``job_start`` reaches the gather stages.
+
+Idle, partial load, BIST and reset
+----------------------------------
+
+The AXI4-Lite root runs in every state, and its register groups have their
+own inferred gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 22 24 10
+
+   * - state
+     - core root
+     - trunk
+     - lane gates
+     - stage gates
+     - zinv gate
+   * - idle
+     - 9 registers
+     - stopped
+     - closed
+     - closed
+     - closed
+   * - partial load (lanes 0 and 1 busy, 2 to 5 parked)
+     - runs
+     - runs
+     - 0 and 1 open for the whole job, 2 to 5 closed
+     - deal and configuration gates of taps 0 and 1 while a beat or write
+       passes, gather gates of every tap while quotients pass east to the
+       port, and of taps 0 and 1 behind their lane gates
+     - during the table build only
+   * - BIST
+     - runs
+     - runs
+     - all open until every lane reports done
+     - configuration gates for the start write, gather gates behind their
+       lane gates, deal gates closed
+     - closed
+   * - core reset
+     - runs
+     - runs
+     - all open
+     - all open
+     - open
+
+A job always takes lanes 0 to ACTIVE_LANES - 1, so a partial load leaves
+the east lanes parked. A beat on the deal bus travels east only as far as
+its last target lane, and so does a configuration write, which keeps the
+parked lanes' deal and configuration stages stopped. The gather chain must
+carry every quotient to the east port, so the parked lanes' gather stages
+run whenever an item passes through them.
+
+Memory enables
+--------------
+
+Each SRAM wrapper (``sram_trace``, ``sram_program``, ``sram_challenge``) takes
+its chip enable (``ce_in``), write enable (``we_in``), address and data from
+the BIST engine while ``bist_active`` is high, and from its unit otherwise.
+
+=================  ==========================================  ===================
+memory             chip enable in normal operation             write enable
+=================  ==========================================  ===================
+trace bank b       a word drained into bank b while it fills,  the drained word
+                   or an evaluator read of bank b
+operation store    a store load word, or an instruction fetch  the load word
+challenge store    coefficient 3 of a store load, or a term's  coefficient 3
+                   challenge read (``grant``)
+=================  ==========================================  ===================
+
+In each state the enables are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - state
+     - trace banks
+     - operation store
+     - challenge store
+   * - idle, or a parked lane
+     - no clock edge, CE and WE low
+     - no clock edge, CE and WE low
+     - no clock edge, CE and WE low
+   * - busy lane
+     - CE for each drained word (WE high) and each evaluator read
+     - CE on every fetch, WE low
+     - CE on every term's read, WE low
+   * - store load
+     - CE low
+     - CE and WE for one cycle per word
+     - CE and WE once per four words
+   * - BIST
+     - CE every cycle of the March test (at least 2,560), WE on the write
+       accesses
+     - as the trace banks
+     - as the trace banks
+   * - core reset
+     - CE and WE low after the second lane edge of the reset
+     - as the trace banks
+     - as the trace banks
+
+A lane gate closes only after the lane has reported ``sts_busy`` low (or,
+after a load, 18 cycles after the last write), and ``sts_busy`` covers every
+source of a chip enable in a job, so each SRAM's CE is low at the last edge
+before its clock stops. Note that during the first two lane edges of a
+core reset, CE and WE still follow whatever the lane was doing, so a reset
+in the middle of a load or a BIST can still write a word. This is one
+reason why the interface leaves the stores undefined after a core reset.
+The BIST write accesses are every access of the first March element and
+the second access of elements 1 to 4. In ``power-report-1`` a busy lane's challenge
+store was enabled 47% of the time and its operation store 94%.
 
 Clock tree
 ----------
 
 The tree builder balances the top's registers below the root gate, the
-trunk and the stage gates. The lane gates are not part of it. They take
-their clock from a separate spine of one buffer per tap, chained west and
-east from the root gate's output, so that each lane pin runs well ahead of
-the stage registers beside it. The lane's own tree puts its port registers
-some 250 to 430 ps behind the pin at SS, and without that lead every deal
-and configuration bit would miss hold into the lane (review finding R9).
+trunk and the stage gates, but not the lane gates. These take their clock
+from a spine of one buffer per tap, chained west and east from the root
+gate's output, so that each lane pin runs ahead of the stage registers
+beside it. The lane's own tree puts its registers 212 to 374 ps behind its
+pin at SS (the slow timing view of ``lane-eco-1``), and without that lead
+every deal and configuration bit would miss hold into the lane (review
+finding R9).
 
-An ECO round on the routed top (``flow/cqe/eco.tcl``) finishes the tree.
-Each lane gate gets an enable inverter of its own beside it, since the
-flow had placed the one inverter for the gate, the root enable and the
-gather delay register up to 100 um away. The inputs of both scan clock
-muxes get a repeater every 40 um, because the AXI4-Lite mux stands in
-channel 3, 200 um from the pins, and its inputs saw 0.71 ns of slew at SS.
-Five buffers after that mux then give its tree back the latency that the
-slow inputs had lent it, since the transfers with ``core_clk`` were closed
-against it. Leaf nets that reach stage registers far apart get a buffer
-for each group of far pins, and the quotient port registers get delay
-buffers on their clock until they lie within 25 ps of the port registers'
-mean arrival, which sign-off bounds at 5% of the period.
+The placement and tree scripts carry the fixes that the top's ECO rounds
+made by hand. They are listed here with what each did in ``top-cts-14``.
 
-Core reset hold. From the assertion of ``core_rst_n`` until LANES + 16
-cycles after its synchronizer releases, every gate above is held open. The
-lane reset chain has one register per lane on the trunk, so the synchronous
-resets of the chain, the stages and the lanes all land before any gate can
-close. This covers the case of a core reset while the gather order token
-waits at an empty stage, whose gate would otherwise be closed (review case
-S3).
+============================================================  ================
+step                                                          in top-cts-14
+============================================================  ================
+tap gates, enable registers, root gate and muxes placed       48 cells
+lane gate given an enable driver of its own (placement)       0 of 6 needed it
+stage gate enable drivers copied beside the gate (placement)  51 copies
+scan clock muxes held in place while the tree is built        2 muxes
+repeaters on far mux inputs                                   0
+lane spine buffers                                            6
+leaf buffers for far clock pins over 50 ps                    16 on 11 nets
+BUFx2 delay after the AXI4-Lite mux                           4
+delay buffers for early port registers                        2
+============================================================  ================
 
-Gates inferred inside the units
--------------------------------
+The AXI4-Lite tree must keep a lead of about 143 ps over the mean of the
+``core_clk`` registers, since the transfers between the two clocks were
+closed against that lead. It came out 210.9 ps ahead after the tree and
+137.6 ps after the four delay buffers.
 
-Synthesis turns every register enable that covers at least four flops into
-an ICG (the Yosys ``clockgate`` pass ahead of flop mapping), and the
-floorplan step joins each gate's SE to ``scan_en``. The first synthesis of
-the full RTL gave 104 such gates in the lane (run ``lane-gpl-2``) and 93 in
-the top's own logic. The wide groups that they stop are the deal buffer's 8
-beats, the register file and constant store, the term queue, the
-extension unit's operand and pipeline registers, the gather queues and the
-port registers.
+Scan chains across branches
+---------------------------
 
-SRAM enables
-------------
+In ``shift``, ``test_mode`` selects ``scan_clk`` at both muxes and
+``scan_en`` opens every gate, so the shift clock reaches each flop through
+the same gates as the functional clock. Two neighbours on a chain that hang
+on different gates therefore see the shift edge at different times.
 
-Every SRAM's chip enable is raised only in a cycle that reads or writes it,
-so a parked lane's SRAMs see no enable at all.
-
-=====================  ===========================================================
-SRAM                   chip enable
-=====================  ===========================================================
-trace banks            a word drained from the deal buffer into the filling bank,
-                       or an evaluator load from the bank being evaluated
-operation store        a store load, or an instruction fetch while a row runs
-challenge store        a store load, or a term's challenge read
-all four               the BIST engine, which takes each wrapper's port while it
-                       runs
-=====================  ===========================================================
-
-For the IR estimate every SRAM is nevertheless counted at its every-cycle
-figure (1.5 mW for 256x64 and 256x32, 3.0 mW for 256x128), which keeps that
-estimate on the safe side.
-
-Idle and partial load
----------------------
-
-With no job the root gate is closed and the trunk stops, so only the
-ungated root's few registers (the root gate's enable, the reset hold
-counter and the AXI4-Lite side) toggle. With two lanes busy, the other lane
-gates stay closed, and the band stages of those lanes open only while
-either bus passes data through them.
-
-Scan chains across the branches
--------------------------------
-
-In ``shift`` every gate is open, and ``scan_clk`` reaches each of the top's
-flops through a scan mux, the root gate and the gate of the flop's branch.
-Two neighbours on a chain that hang on different branches therefore see
-the shift edge at different times, and without help the flow repairs that
-skew on the shift path with hold buffers. We name a flop's branch by the
-nearest ``clock_ctrl`` gate above it: a tap's deal, gather or configuration
-gate, the zinv gate, or the root gate for the trunk and for the gates that
-synthesis inferred under it. The ungated core root and the AXI4-Lite root
-are named by their scan muxes. That gives 22 branches.
-
-``flow/cqe/scan_stitch.tcl`` stitches the four chains of the top's own flops
-by branch. The flops of one branch are taken in stripes, down one and up
-the next, with a stripe width of sqrt(3A/N) for N flops over an area A, so
-that a stripe's vertical run and the step between neighbours come out
-about equal. The branches follow one another west to east by their mean x,
-and the whole sequence is cut into four chains of equal length. Where a
-chain passes from one branch to the next, a lock-up latch
-(``DLLx1_ASAP7_75t_L``, transparent while its clock is low) is inserted,
-clocked by the flop before it and placed beside that flop. The next flop
-then sees the data change half a shift period after the edge (2.5 ns at the
-tester's 5 ns), so skew between branches needs no hold buffer there. For
-example, a chain that leaves tap 0's deal stage for tap 1's deal stage
-passes a latch on ``deal_stage_clk[0]``. The latches are named
+The top's four chains are ordered by clock branch. A flop's branch is the
+nearest clock gate above it, an inferred one as well as one of
+``clock_ctrl``'s, and an ungated flop belongs to the scan mux of its root.
+The flops of one branch are taken in stripes, down one and up the next,
+and the branches follow one another west to east. At every change of
+branch the stitch inserts a lock-up latch (``DLLx1_ASAP7_75t_L``, transparent
+while its clock is low), clocked by the flop before it and placed beside
+that flop. The next flop then sees the data change half a shift period
+after the edge, so skew between branches needs no hold buffer on the shift
+path. For example, a chain that leaves tap 0's deal stage for tap 1's deal
+stage passes a latch on ``deal_stage_clk[0]``. The latches are named
 ``scan_lockup_CHAIN_INDEX``.
 
-Note that ORFS skips the placement of the stage that runs the stitch when
-every pin is already placed, as the floorplan leaves ours. The stitch
-therefore places the design coarsely itself, without timing, before it
-orders the flops. The next stage places everything again from the centre.
+Each lane has four chains of its own, on its own ports, stitched by
+location without regard to its gates. Shift paths between the lane's
+branches are left to the lane's hold repair.
 
-=======================================  =============================
-figure (run ``top-scan-1``)              value
-=======================================  =============================
-clock branches                           22
-branch crossings and lock-up latches     21
-chain lengths (flops)                    1,989 / 1,990 / 1,990 / 1,990
-=======================================  =============================
+Figures
+-------
+
+Tree figures are from the tree stage of ``top-cts-14`` after repair, with
+placement parasitics, read in a timing session on a copy of its database
+(latest arrival, which is the SS one) and from the stage's own log and
+reports.
+
+===================================================  ===================  ================
+figure                                               value                run
+===================================================  ===================  ================
+insertion, ``core_clk`` registers of the top at SS   608.3 to 795.7 ps,   ``top-cts-14``
+                                                     mean 660.2 ps
+insertion, earliest ``core_clk`` register at FF      301.6 ps             ``top-cts-14``
+insertion, ``axil_clk`` registers at SS              469.9 to 718.9 ps,   ``top-cts-14``
+                                                     mean 525.1 ps
+root gate clock pin                                  124.0 ps             ``top-cts-14``
+lane gate clock pins                                 236.1 to 346.4 ps    ``top-cts-14``
+lane ``core_clk`` pins                               276.0 to 380.8 ps    ``top-cts-14``
+stage gate clock pins                                362.3 to 668.9 ps    ``top-cts-14``
+port registers on ``core_clk`` (650)                 mean 654.8 ps,       ``top-cts-14``
+                                                     -19.4 / +30.8 ps
+port registers on ``axil_clk`` (94)                  mean 507.5 ps,       ``top-cts-14``
+                                                     -28.7 / +14.2 ps
+top scan chains                                      2,005 / 2,005 /      ``top-cts-14``
+                                                     2,005 / 2,006
+clock branches and lock-up latches of the top        93 and 92            ``top-cts-14``
+registers clocked in idle                            219 of 73,732        ``power-report-1``
+                                                     (0.3%)
+registers clocked in partial load                    23,610 of 73,732     ``power-report-1``
+                                                     (32.0%)
+registers clocked on the workload                    63,588 of 73,732     ``power-report-1``
+                                                     (86.2%)
+idle and partial-load power against full load        0.9% and 34.3%       ``power-ratio-2``
+===================================================  ===================  ================
+
+The port register spread is given about the mean of each clock's port
+registers, which sign-off bounds at 5% of the clock period.
+
+The clocked shares count the registers whose clock pin rose at least once
+in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on
+the workload), in the gate-level activity that ``power-report-1`` simulated
+on ``top-eco-2`` and six copies of ``lane-eco-1``. Weighted by edges, the
+registers received 0.2%, 13.7% and 39.8% of the ``core_clk`` edges. In idle
+only the top's ungated roots run, and in partial load each busy lane clocked
+9,752 of its 10,961 registers and each parked lane none. Those netlists are
+older than ``top-cts-14``, without the registered job setup and the
+AXI4-Lite request slices, so the top's part of these shares will move a
+little with the new netlist.
+
+Open points
+-----------
+
+Nothing in ``top-cts-14`` has been routed or signed off, and its figures use
+placement parasitics. The tree stage left hold at -152.9 ps, worst from the
+AXI4-Lite write slice into the register file's write data, where the
+register file's leaves run up to about 200 ps later than the slice's. The
+clocked shares and power ratios have not been measured on the new netlist,
+and shift-mode timing was not read for this note.

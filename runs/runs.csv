@@ -44,3 +44,6 @@ mut-top-1,2026-12-26,top,mutants,,,,,,,,24 of 30 caught (bar 26) at patience 5; 
 mut-top-2,2026-12-26,top,mutants,,,,,,,,24 of 30 at patience 30; the proofs of the two gate-enable survivors still undecided
 top-cts-11,2026-12-26,top,global route (trial),-132.0,-441.1,-18.2,0,,47982,,ECO fixes moved into placement and the tree on the top-cts-10 netlist: lane gate enables +239.9 ps; mux input slew 24.4 ps; no clock pin over 50 ps; port skew 32.3 ps; stage gate enables of taps 5 and 0 still miss
 power-report-1,2026-12-26,top with lanes,power and IR of three runs,,,,,,,,workload 239.7 mW (213.1 cells 26.6 SRAM estimate); partial 0.343; idle 0.009; drop at 1.25x top at worst lane plus lane: VDD 1.65% VSS 1.56% against 3%; top-eco-2 with lane-eco-1
+flat-timing-4,2026-12-26,top with lanes,flat timing against views,,,,,,,,the lane views take clock-to-output from the late path and checks at 0 ps slew: hold out of the lanes at FF reads up to 14.1 ps better than flat and setup into them up to 82 ps; top repair now derates the lanes early arcs by a further 6%
+top-cts-14,2026-12-26,top,clock tree,0.9,0,-152.9,,,45666,6697.5,new netlist ab0f04f; stage gate enable copies; 93 scan branches and 92 latches; hold repair stopped (RSZ-0064) on a latch between axil and core branches
+top-cts-15,2026-12-26,top,clock tree,0.9,0,-108.6,,,45660,,as top-cts-14 with latch paths between the clocks left out of the flow repair; AXI4-Lite slice into axil_regs -108.6 ps at FF through a cloned gate

@@ -260,6 +260,25 @@ source $::env(CQE_SDC_FILE)
 # The axil_clk side already has 1,882 ps.
 set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# The lanes' timing views take every arc from the late path, so the views
+# read hold out of the lanes up to 14.1 ps better at FF than flat timing,
+# and setup into them better as well (run flat-timing-4). Repair derates the
+# lanes' early arcs by a further 6%, about 15 ps on their clock-to-output,
+# so that it leaves that margin. Sign-off reads the views as they are.
+set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == cqe_lane" *]
+
+# A chain that passes between the AXI4-Lite and core branches does so
+# through a lock-up latch. Only scan_clk ever shifts it, on both branches,
+# and the shift mode's sign-off times it so. Here, with scan_en free, the
+# latch's path reads as a transfer between axil_clk and core_clk, where the
+# latch opens on an axil_clk falling edge that meets a core_clk rising edge,
+# so it is left out of this repair.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_false_path -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
+}
 estimate_parasitics -placement
 
 # Lane balance

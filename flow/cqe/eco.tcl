@@ -118,6 +118,18 @@ source $::env(LAYER_PARASITICS_FILE)
 set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
 
+# As in the tree step, the lanes' early arcs get a further 6% for the
+# views' late clock-to-output (run flat-timing-4).
+set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == cqe_lane" *]
+
+# Lock-up latches between the AXI4-Lite and core branches only ever shift
+# on scan_clk, as in the tree step.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_false_path -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
+}
+
 # In shift, scan_clk reaches the two trees through their own muxes, and the
 # transfers between them lost up to 25 ps of hold against func in run
 # top-route-2. The repair keeps 30 ps more hold on them here, so that one

@@ -9,6 +9,9 @@ export CQE_TOP_TIMING_TCL = $(TOP_FLOW)/timing.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 10
+# Gate cloning copied an AXI4-Lite clock gate after the tree, and the copy's
+# clock came 200 um unbalanced, 108 ps late for hold (run top-cts-14).
+export SKIP_GATE_CLONING = 1
 export TNS_END_PERCENT = 20
 
 # Clock tree

@@ -167,6 +167,84 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: $enable_cells enable cells moved to their tap gates"
 
+# Stage gate enable cones
+# A stage's request also feeds the root gate's enable, so its last gates
+# stood between the stage and the root, and the tap 5 gather gate's enable
+# crossed 200 um of band to get back (run top-cts-13, -283.5 ps at SS after
+# the tree). A driver in a stage gate's enable cone that has a few other
+# loads gets a copy beside the gate, which takes over the gate's side, up to
+# three levels deep. Wide drivers such as the reset hold's stay shared.
+set enable_copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clock_ctrl/gen_tap\\?\[[0-9]+\\?\]\.u_(deal|gather|cfg)_gate/} [$inst getName]] ||
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set owned [list [$inst getName]]
+  set frontier [list [[$inst findITerm ENA] getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set output [net_driver $net]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set driver [$output getInst]
+      if {[is_register [$driver getMaster]] || [string match ICG* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set mine {}
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getInst] getName] in $owned} {
+          lappend mine $iterm
+        } else {
+          incr others
+        }
+      }
+      if {$others > 0} {
+        if {$others > 3} {
+          continue
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] "stage_enable_copy_$enable_copies"]
+        set copy_net [odb::dbNet_create $block "stage_enable_copy_net_$enable_copies"]
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach iterm $mine {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr enable_copies
+        set driver $copy
+      }
+      if {![$driver isFixed]} {
+        $driver setLocation $gate_x $gate_y
+        $driver setPlacementStatus PLACED
+      }
+      lappend owned [$driver getName]
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+global_connect
+puts "Clock: $enable_copies enable drivers copied beside their stage gates"
+
 # Lane gate enables
 # The enable register stands at its tap, but the inverter behind its QN also
 # feeds the root enable and the gather gate's register, and it was placed

@@ -1,13 +1,14 @@
 # Top scan chains by clock branch, with lock-up latches between branches
 
-set ::scan_clock_control u_clock_ctrl
 set ::scan_lockup_master DLLx1_ASAP7_75t_L
 set ::scan_cut_window 4
 
-# A flop's branch is named by the nearest gate of the clock control above
-# it: a tap's deal, gather or configuration gate, the zinv gate or the root
-# gate. Gates that synthesis inferred inside the units are passed through.
-# An ungated flop is named by the scan clock mux that drives its root.
+# A flop's branch is named by the nearest clock gate above it, one that
+# synthesis inferred inside a unit as well as the clock control's own. The
+# tree balances a gate's leaves against the ungated ones beside them only
+# coarsely, and shift paths between the two missed hold by up to 60 ps
+# after the tree (run top-cts-13). An ungated flop is named by the scan
+# clock mux that drives its root.
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -22,10 +23,7 @@ proc clock_branch {inst} {
     set gate [$driver getInst]
     set master [[$gate getMaster] getName]
     if {[string match ICG* $master]} {
-      if {[string match "$::scan_clock_control/*" [$gate getName]]} {
-        return [$gate getName]
-      }
-      set net [[$gate findITerm CLK] getNet]
+      return [$gate getName]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$gate findITerm A] getNet]
     } else {
