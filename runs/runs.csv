@@ -47,3 +47,4 @@ power-report-1,2026-12-26,top with lanes,power and IR of three runs,,,,,,,,workl
 flat-timing-4,2026-12-26,top with lanes,flat timing against views,,,,,,,,the lane views take clock-to-output from the late path and checks at 0 ps slew: hold out of the lanes at FF reads up to 14.1 ps better than flat and setup into them up to 82 ps; top repair now derates the lanes early arcs by a further 6%
 top-cts-14,2026-12-26,top,clock tree,0.9,0,-152.9,,,45666,6697.5,new netlist ab0f04f; stage gate enable copies; 93 scan branches and 92 latches; hold repair stopped (RSZ-0064) on a latch between axil and core branches
 top-cts-15,2026-12-26,top,clock tree,0.9,0,-108.6,,,45660,,as top-cts-14 with latch paths between the clocks left out of the flow repair; AXI4-Lite slice into axil_regs -108.6 ps at FF through a cloned gate
+rtl-top-1,2026-12-26,top,rtl comparison,,,,,,,,top-cts-15 netlist: outputs all match; 213 registers differ through axil_bresp whose constant low bit synthesis dropped; register file changed to a one-bit write_error

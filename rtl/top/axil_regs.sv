@@ -111,12 +111,18 @@ module axil_regs #(
   logic         aw_accept;
   logic         w_accept;
   logic         bvalid_q;
+  logic         write_error;
 
   assign axil_awready = open && write_state == COLLECT && !aw_held && rst_sync_n && core_rst_sync_n;
   assign axil_wready = open && write_state == COLLECT && !w_held && rst_sync_n && core_rst_sync_n;
   assign aw_accept = axil_awvalid && axil_awready;
   assign w_accept = axil_wvalid && axil_wready;
   assign axil_bvalid = bvalid_q && rst_sync_n;
+
+  // The response is OKAY or SLVERR, so its low bit is constant. A two-bit
+  // register lost that bit in synthesis and the rest of it under a new
+  // name, and the RTL comparison could not pair them (run rtl-top-1).
+  assign axil_bresp = write_error ? SLVERR : OKAY;
 
   always_ff @(posedge clk) begin
     if (aw_accept) begin
@@ -173,7 +179,7 @@ module axil_regs #(
       aw_held <= 1'b0;
       w_held <= 1'b0;
       bvalid_q <= 1'b0;
-      axil_bresp <= OKAY;
+      write_error <= 1'b0;
     end else begin
       case (write_state)
         COLLECT: begin
@@ -188,7 +194,7 @@ module axil_regs #(
           end
         end
         EXECUTE: begin
-          axil_bresp <= write_good ? OKAY : SLVERR;
+          write_error <= !write_good;
           if (do_start || do_bist || do_load) begin
             write_state <= WAIT_CORE;
           end else begin
