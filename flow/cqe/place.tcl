@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   # Synthesis names the reset chain's stages after the lane_rst_n outputs.
   if {[regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_[a-z]+_gate/} $name -> lane] ||
-      [regexp {^u_clock_ctrl/(lane_enable|gather_open|lane_rst_n)\\?\[([0-9]+)\\?\]} $name -> register lane]} {
+      [regexp {^u_clock_ctrl/(lane_enable|gather_open|tap_hold|lane_rst_n)\\?\[([0-9]+)\\?\]} $name -> register lane]} {
     lassign [dict get $taps $lane] x y
   } elseif {[regexp {^u_clock_ctrl/(u_root_gate|u_core_mux|u_axil_mux|root_enable)} $name]} {
     set x $root_x

@@ -91,12 +91,14 @@ module clock_ctrl #(
   logic             root_enable;
   logic [LANES-1:0] lane_enable;
   logic [LANES-1:0] gather_open;
+  logic [LANES-1:0] tap_hold;
   logic             tap_request;
 
   // The root stays open until every gate below it has closed, so no gate
   // is left open with its enable register stopped.
   assign tap_request = (|lane_enable)
                      || (|gather_open)
+                     || (|tap_hold)
                      || (|deal_stage_request)
                      || (|gather_stage_request)
                      || (|cfg_stage_request)
@@ -142,6 +144,21 @@ module clock_ctrl #(
 
     assign lane_rst_n[lane] = reset_chain[lane+1];
 
+    // The reset hold is decoded from the hold counter beside the root, and
+    // sent straight to every stage gate it missed the gate enables of the
+    // outer taps by up to 58 ps at SS (run top-route-3). Each tap registers
+    // it from the tap before, so the stage gates see it a cycle later per
+    // tap, well inside the reset's minimum length.
+    if (lane == 0) begin : gen_hold_first
+      always_ff @(posedge core_trunk_clk) begin
+        tap_hold[lane] <= reset_hold;
+      end
+    end else begin : gen_hold_next
+      always_ff @(posedge core_trunk_clk) begin
+        tap_hold[lane] <= tap_hold[lane-1];
+      end
+    end
+
     // The lane gate enable is registered beside the gate on the trunk, so
     // its timing does not depend on the distance to the sequencer.
     always_ff @(posedge core_trunk_clk) begin
@@ -172,21 +189,21 @@ module clock_ctrl #(
     // occupancy gates of the bus stages
     clock_gate u_deal_gate (
       .clk         (core_trunk_clk),
-      .enable      (deal_stage_request[lane] || reset_hold),
+      .enable      (deal_stage_request[lane] || tap_hold[lane]),
       .test_enable (scan_en),
       .gated_clk   (deal_stage_clk[lane])
     );
 
     clock_gate u_gather_gate (
       .clk         (core_trunk_clk),
-      .enable      (gather_stage_request[lane] || gather_open[lane] || reset_hold),
+      .enable      (gather_stage_request[lane] || gather_open[lane] || tap_hold[lane]),
       .test_enable (scan_en),
       .gated_clk   (gather_stage_clk[lane])
     );
 
     clock_gate u_cfg_gate (
       .clk         (core_trunk_clk),
-      .enable      (cfg_stage_request[lane] || reset_hold),
+      .enable      (cfg_stage_request[lane] || tap_hold[lane]),
       .test_enable (scan_en),
       .gated_clk   (cfg_stage_clk[lane])
     );
