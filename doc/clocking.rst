@@ -104,15 +104,17 @@ beside the gate, except the three named at the end of this section.
        cycle after every cycle of an open lane gate, job setup, and reset
        hold. Tap 5 also while the port register is full
      - ``gather_open[j]`` at tap j (``lane_enable`` one cycle later, merged
-       with the sequencer's ``job_setup`` register), ORed with the stage's
-       own registers
+       with the sequencer's ``job_setup`` register) and ``tap_hold[j]``,
+       ORed with the stage's own registers
    * - deal stage gate
      - a beat entering or leaving the stage, and reset hold
-     - the registers of this stage and of its west neighbour
+     - the registers of this stage and of its west neighbour, and
+       ``tap_hold[j]``
    * - configuration stage gate
      - a write entering or leaving the stage, and reset hold. Tap 0 also
        while any lane is in wake
-     - the stage registers, and the bus's ``wake`` register at tap 0
+     - the stage registers, the bus's ``wake`` register at tap 0, and
+       ``tap_hold[j]``
    * - inverse-zerofier gate
      - the sequencer's TABLE state, and reset hold
      - a decode of the sequencer's state
@@ -135,9 +137,14 @@ above. The lane reset chain has one register per tap, so the synchronous
 resets of the chain, the stages and the lanes all land before any gate can
 close.
 
-Three enables still carry logic that is not a register next to the gate.
-Reset hold is a decode of the hold counter and the synchronizer, and it
-fans out from the ungated root to every tap. The inverse-zerofier gate
+The stage gates take reset hold from ``tap_hold[j]``, a register at each
+tap loaded from the tap before it (tap 0 from the decode beside the root),
+so a stage gate opens and closes j + 1 cycles after reset hold. In
+``top-cts-14`` and at global route of ``top-route-3`` the decode still went
+straight to every stage gate, and it was the worst path at global route
+(-58.5 ps at SS into tap 0's gather gate), which is why the chain was
+added for the next build. Two enables still carry logic that is not a
+register next to the gate. The inverse-zerofier gate
 decodes the sequencer's state. Tap 0's deal gate sees the dealer's
 acceptance of a beat, which decodes the trace queue, the dealer's state and
 credits and the sequencer's RUN state. In ``top-cts-14`` these were the
