@@ -5,8 +5,8 @@
 # routed and their wires removed; a detailed route with fill, which writes
 # 6_1_fill.odb for the flow's do-6_report and do-gds; and a timing session of
 # one mode at one corner. CQE_ECO_EDITS names the round's own edits, made
-# ahead of the repair: clocks (the tree), ports (port registers behind
-# gates) and slew (test and clock inputs).
+# ahead of the repair: ports (port registers behind gates) and slew (test
+# and clock inputs). The tree's own fixes sit in the clock tree step.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(CQE_COMMON_FLOW)/report.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -177,39 +177,6 @@ proc location_of {pin} {
   }
   return [[sta::sta_to_db_inst [$pin instance]] getLocation]
 }
-# Location of the cell or input port that drives the pin's net
-proc driver_location {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set box [$bterm getBBox]
-      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  utl::error FLW 982 "no driver for [get_full_name $pin]"
-}
-
-# Mean clock arrival at the registers of one clock, at the slow corner
-proc mean_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]] ||
-        [get_name [get_property $pin clocks]] ne $clock} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
 # Port registers
 # A port register reaches its pin through buffers and inverters, or with
 # through set to logic, through up to three cells of any kind.
@@ -345,196 +312,10 @@ proc eco_name {kind} {
   return "eco_${kind}_$::eco_count"
 }
 
-# Repeaters every step_um on the way from a pin's driver: along the pin's
-# column to the driver's row, then along that row, clear of the lanes
-proc repeat_to {pin master step_um} {
-  lassign [driver_location $pin] dx dy
-  lassign [location_of $pin] lx ly
-  set rise [expr {abs($dy - $ly) / double($::dbu)}]
-  set run [expr {abs($dx - $lx) / double($::dbu)}]
-  set count [expr {int(ceil(($rise + $run) / $step_um)) - 1}]
-  set target $pin
-  for {set k 1} {$k <= $count} {incr k} {
-    set s [expr {$k * ($rise + $run) / ($count + 1)}]
-    if {$s <= $rise} {
-      set x [um $lx]
-      set y [expr {[um $ly] + ($dy > $ly ? $s : -$s)}]
-    } else {
-      set x [expr {[um $lx] + ($dx > $lx ? $s - $rise : $rise - $s)}]
-      set y [um $dy]
-    }
-    set name [eco_name repeater]
-    insert_buffer -buffer_cell $master -load_pins [list $target] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    set target [get_pins $name/A]
-  }
-  return [expr {max($count, 0)}]
-}
-
 set edits $::env(CQE_ECO_EDITS)
-if {"clocks" in $edits} {
-
-  set axil_before [mean_arrival axil_clk]
-
-  # 1. Lane gate enables
-  # The enable register stands beside its tap gate, but its inverted output
-  # also feeds the root enable and the gather gate's delay register, and the
-  # flow put the one inverter for all three between them, up to 100 um from
-  # the gate (run top-route-2: -135 ps at SS on the outer taps, where the
-  # gate samples the enable about 450 ps before the register's own edge).
-  # Each gate gets an inverter of its own beside it. A build whose placement
-  # step already gave the gate a driver of its own is left as it is.
-  set inverter [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
-  set gates 0
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_lane_gate/} [$inst getName] -> lane] ||
-        ![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr found
-    set shared 0
-    foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
-        set shared 1
-      }
-    }
-    if {!$shared} {
-      continue
-    }
-    set register [$block findInst "u_clock_ctrl/lane_enable\\\[$lane\\\]\$_DFF_P_"]
-    if {$register eq "NULL"} {
-      utl::error FLW 980 "no enable register for lane $lane"
-    }
-    set qn [[$register findITerm QN] getNet]
-    set ena [$inst findITerm ENA]
-    set name "eco_lane_enable_inv_$lane"
-    set new [odb::dbInst_create $block $inverter $name]
-    set net [odb::dbNet_create $block "eco_lane_enable_$lane"]
-    $ena disconnect
-    [$new findITerm A] connect $qn
-    [$new findITerm Y] connect $net
-    $ena connect $net
-    lassign [$inst getLocation] x y
-    $new setLocation [expr {$x - [$inverter getWidth]}] $y
-    $new setPlacementStatus PLACED
-    incr gates
-  }
-  eco_note "$gates of $found lane gates given an enable inverter of their own"
-  if {$found == 0} {
-    utl::error FLW 981 "no lane gate found"
-  }
-  global_connect
-
-  # 2. Scan clock muxes
-  # The AXI4-Lite clock mux stands at the AXI4-Lite logic in channel 3, some
-  # 200 um from the clock and test pins, and its inputs came in at up to
-  # 0.71 ns at SS (run top-route-2). Every input of both muxes and their
-  # select inverters gets a repeater every 40 um on the way from its driver.
-  set repeater BUFx12f_ASAP7_75t_SL
-  set step_um 40.0
-  set repeaters 0
-  foreach cell {u_clock_ctrl/u_axil_mux/u_mux u_clock_ctrl/u_axil_mux/u_select_inv
-                u_clock_ctrl/u_core_mux/u_mux u_clock_ctrl/u_core_mux/u_select_inv} {
-    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction==input"] {
-      incr repeaters [repeat_to $pin $repeater $step_um]
-    }
-  }
-  eco_note "$repeaters repeaters at the scan clock muxes"
-
-  # The slow mux inputs had made the AXI4-Lite tree about 100 ps later, and
-  # the transfers with core_clk were closed with it. Buffers after the mux
-  # restore its mean arrival, so that no transfer moves.
-  set axil_arrival [mean_arrival axil_clk]
-  set axil_delays 0
-  set mux [$block findInst u_clock_ctrl/u_axil_mux/u_mux]
-  lassign [$mux getLocation] mux_x mux_y
-  while {$axil_arrival < $axil_before - 5.0 && $axil_delays < 12} {
-    set loads {}
-    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    set name [eco_name axil_delay]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
-      -location [list [um $mux_x] [um $mux_y]] -buffer_name $name -net_name ${name}_net
-    incr axil_delays
-    set axil_arrival [mean_arrival axil_clk]
-  }
-  eco_note [format "axil_clk mean arrival %.1f ps before, %.1f ps after the repeaters and %d delay buffers" \
-    $axil_before $axil_arrival $axil_delays]
-
-  # 3. Clock pin slew
-  # Some leaf nets of the stage gates' trees reach registers up to 140 um
-  # apart, along the bus stages between the taps, and their far pins saw
-  # 180 ps at TT against 60 (run top-route-2). Every clock pin over 50 ps at
-  # the slow corner is grouped with its neighbours on the same net, and each
-  # group gets a buffer at its centre.
-  set leaf_buffer BUFx6f_ASAP7_75t_SL
-  set limit_ps 50.0
-  set over {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set slew [expr {[get_property $pin slew_max] * 1.0}]
-    if {$slew > $limit_ps} {
-      dict lappend over [get_full_name [$pin net]] $pin
-    }
-  }
-  set leaf_buffers 0
-  dict for {net pins} $over {
-    set located [lsort -real -index 1 [lmap pin $pins {
-      lassign [location_of $pin] x y
-      list $pin [um $x] [um $y]
-    }]]
-    set groups {}
-    set group {}
-    foreach entry $located {
-      if {[llength $group] > 0 &&
-          ([lindex $entry 1] - [lindex $group 0 1] > 24.0 || [llength $group] >= 10)} {
-        lappend groups $group
-        set group {}
-      }
-      lappend group $entry
-    }
-    lappend groups $group
-    foreach group $groups {
-      set sx 0.0
-      set sy 0.0
-      foreach entry $group {
-        set sx [expr {$sx + [lindex $entry 1]}]
-        set sy [expr {$sy + [lindex $entry 2]}]
-      }
-      set n [llength $group]
-      set name [eco_name leaf]
-      insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap entry $group {lindex $entry 0}] \
-        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
-      incr leaf_buffers
-    }
-  }
-  eco_note "[dict size $over] clock nets over $limit_ps ps at a pin, $leaf_buffers leaf buffers"
-
-  # 4. Port register skew
-  # Sign-off bounds the spread of the port registers' clock arrival about
-  # their mean. The quotient output registers were clocked 62 ps early at SS
-  # against 47 allowed (run top-route-2). Port registers more than 25 ps
-  # early take a delay buffer on their clock.
-  balance_ports repeaters
-  timing_line "after the clock edits"
-  set edits_report $::env(REPORTS_DIR)/5_eco_edits.rpt
-  report_checks -path_delay max -group_path_count 20 -format end > $edits_report
-  report_checks -path_delay min -group_path_count 40 -format end >> $edits_report
-  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $edits_report
-  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $edits_report
-
-}
-
 if {"ports" in $edits} {
 
-  # 5. Port registers behind gates
+  # Port registers behind gates
   # Sign-off also counts registers that reach a port through gates, and
   # u_gather/port_last, which drives quot_tlast through an AND gate, was 61 ps
   # early at SS after the first round (run top-eco-1).
@@ -544,7 +325,7 @@ if {"ports" in $edits} {
 
 if {"slew" in $edits} {
 
-  # 6. Slew at test and clock inputs
+  # Slew at test and clock inputs
   # repair_design leaves clock nets and case-analysis inputs alone, and after
   # the first round the scan clock's and test_mode's nets from their pins
   # still came in at up to 0.57 ns at SS (run top-eco-1). A port that drives
@@ -597,7 +378,7 @@ if {"slew" in $edits} {
   timing_line "after the slew edits"
 }
 
-# 7. Slew, setup and hold
+# Slew, setup and hold
 if {$mode eq "func"} {
   log_cmd repair_design -slew_margin 10 -verbose
   log_cmd repair_timing -setup -setup_margin 10 -verbose

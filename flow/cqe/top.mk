@@ -110,27 +110,21 @@ $(TOP_STAMPS)/gds: $(TOP_RESULTS)/5_route.odb FORCE
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 	$(TOP_ORFS_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# ECO rounds on the routed top
-# Each round is a flow variant of its own: its repair session reads the
-# previous 6_final with its extraction, makes the round's edits and repairs
-# slew, setup and hold, its route session writes 6_1_fill.odb, and the
-# flow's do-6_report and do-gds make the round's 6_final files from it.
-# Round eco1 mends the clock tree (lane gate enables, scan clock muxes,
-# clock pin slew, port register skew) and reroutes every signal net, since
-# the router stopped on DRT-1231 when only the changed nets were rerouted
-# (run top-eco-1). Round eco2 delays the port registers that reach their
-# pins through gates, buffers the test and clock inputs that were still
-# slow, and repairs the setup and hold that the new wires moved; it reroutes
-# the changed nets, and every net if the router stops on DRT-1231.
-TOP_ECO_ROUNDS = eco1 eco2
-TOP_ECO_EDITS_eco1 = clocks
-TOP_ECO_EDITS_eco2 = ports slew
-TOP_ECO_REROUTE_eco1 = all
-TOP_ECO_REROUTE_eco2 = changed
+# ECO round on the routed top
+# The round is a flow variant of its own: its repair session reads the
+# routed 6_final with its extraction, balances the port registers again,
+# buffers slow test and clock inputs and repairs slew, setup and hold; its
+# route session writes 6_1_fill.odb, and the flow's do-6_report and do-gds
+# make the round's 6_final files from it. The fixes of the earlier rounds
+# on the old top (runs top-eco-1, top-eco-2) now sit in placement and the
+# clock tree. The round reroutes the changed nets, and every net if the
+# router stops on DRT-1231.
+TOP_ECO_ROUNDS = eco1
+TOP_ECO_EDITS_eco1 = ports slew
+TOP_ECO_REROUTE_eco1 = changed
 TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
-TOP_ECO_INPUT_eco2 = $(TOP_WORK)/results/asap7/cqe/eco1
-TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/eco2
-TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/eco2
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/eco1
+TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/eco1
 TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
   CQE_ECO_CONSTRAINTS=$(TOP_PROJECT)/constraints CQE_ECO_ROUTE_THREADS=8
 
@@ -160,12 +154,12 @@ $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 top-eco-timing: $(TOP_FINAL_RESULTS)/6_final.gds
 	for design in base $(TOP_ECO_ROUNDS); do \
 	  for mode in func shift; do for corner in slow fast; do \
-	    $(TOP_ECO_RUN) FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=8_time_$${design}_$${mode}_$${corner} \
+	    $(TOP_ECO_RUN) FLOW_VARIANT=eco1 RUN_LOG_NAME_STEM=8_time_$${design}_$${mode}_$${corner} \
 	      CQE_ECO_STEP=time CQE_ECO_DESIGN=$(TOP_WORK)/results/asap7/cqe/$${design}/6_final \
 	      CQE_ECO_LABEL=$${design} CQE_ECO_MODE=$${mode} CQE_ECO_CORNER=$${corner} run || exit 1; \
 	  done; done; \
 	done
-	grep -h "^base \|^eco[12] " $(TOP_FINAL_LOGS)/8_time_*.log
+	grep -h "^base \|^eco1 " $(TOP_FINAL_LOGS)/8_time_*.log
 
 # Hand-off views, each timing view in a session with its corner alone
 TOP_CORNERS = slow typical fast
@@ -176,7 +170,7 @@ $(TOP_STAMPS)/views: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
 $(TOP_VIEWS)/cqe.lef: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_CORNERS); do \
-	  $(TOP_ORFS_FINISH) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(TOP_ORFS_FINISH) FLOW_VARIANT=eco1 RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(TOP_VIEWS) \
 	    CQE_LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL) run || exit 1; \
 	done
