@@ -48,3 +48,6 @@ flat-timing-4,2026-12-26,top with lanes,flat timing against views,,,,,,,,the lan
 top-cts-14,2026-12-26,top,clock tree,0.9,0,-152.9,,,45666,6697.5,new netlist ab0f04f; stage gate enable copies; 93 scan branches and 92 latches; hold repair stopped (RSZ-0064) on a latch between axil and core branches
 top-cts-15,2026-12-26,top,clock tree,0.9,0,-108.6,,,45660,,as top-cts-14 with latch paths between the clocks left out of the flow repair; AXI4-Lite slice into axil_regs -108.6 ps at FF through a cloned gate
 rtl-top-1,2026-12-26,top,rtl comparison,,,,,,,,top-cts-15 netlist: outputs all match; 213 registers differ through axil_bresp whose constant low bit synthesis dropped; register file changed to a one-bit write_error
+top-route-3,2026-12-26,top,global route,-58.5,-418.0,5.9,0,,49820,,ab0f04f netlist; worst path the reset hold decode into tap 0 gather gate; detailed route stopped after its first pass (15781 markers) in favour of top-route-4
+top-cts-16,2026-12-26,top,clock tree,1.7,0,-15.2,,,46781,6802.4,7152451 netlist; reset hold chained along the taps; write response from one register
+top-route-4,2026-12-26,top,global route,-3.6,-3.6,7.9,0,,49716,7034.7,no overflow; one path trace_tvalid into accept_q; detailed route started
