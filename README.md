@@ -30,9 +30,10 @@ tap), the AXI4-Lite requests are registered at the south pins, the ECO
 rounds' tree fixes sit in placement and the clock tree, the scan chains
 follow the clock branches with 92 lock-up latches, and the top keeps its
 state encodings in synthesis. Its detailed routing, the top's ECO round
-and both levels' sign-off runs are the next work. The lane's slew ECO
-(`lane-eco-2`) fixes the FF slew limit; see `signoff/pending` for what it
-left open.
+and both levels' sign-off runs are the next work. Buffers at the far loads
+fix the lane's FF slew limit (`lane-eco-2`), but their route left
+corner-spacing markers (`lane-eco-3`), so the flow still gives the lane of
+`lane-eco-1`.
 
 Open items stand in `signoff/pending` with their figures: the top's setup
 and slew (on `top-eco-2`), the top's RTL comparison (all outputs now match
@@ -47,8 +48,8 @@ lane run.
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -91.1 ps on 3 endpoints (routed, old RTL); new top -3.6 ps on 1 endpoint at global route | `lane-eco-2`, `top-signoff-3`, `top-route-4` |
-| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top passes in both modes (routed, old RTL); new top +7.9 ps at global route | `lane-eco-2`, `top-signoff-3`, `top-route-4` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -91.1 ps on 3 endpoints (routed, old RTL); new top -3.6 ps on 1 endpoint at global route | `lane-signoff-3`, `top-signoff-3`, `top-route-4` |
+| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top passes in both modes (routed, old RTL); new top +7.9 ps at global route | `lane-signoff-3`, `top-signoff-3`, `top-route-4` |
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
 | top cells | 72,000 (36,000 planned) | 36,254 synthesized, 49,716 at global route | `top-route-4` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
@@ -56,7 +57,7 @@ lane run.
 | die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,830 um2 (632.0 x 395.3 um, 1.599:1) | `lane-final-3`, `top-route-4` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
 | SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-2` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.34% VSS, 0.33% VDD; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-eco-2`, `top-signoff-3` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.35% VSS, 0.33% VDD; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-signoff-3`, `top-signoff-3` |
 | IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own) | `power-report-1` |
 | power on the workload (typical) | | 239.7 mW: 213.1 mW of cells and 26.6 mW of SRAM at the specification's figures (an estimate) | `power-report-1` |
 | idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-report-1` |
@@ -90,7 +91,7 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 |---|---|
 | `make ci` | the test command of CI (below) |
 | `make lane-gpl`, `make top-gpl` | each level through global placement, with its checks |
-| `make lane-final`, `make top-final` | each level to GDS and views, through the lane's ECO (`make lane-eco`: Vt swaps and slew buffers) and the top's ECO round on its routed database |
+| `make lane-final`, `make top-final` | each level to GDS and views, through the lane's Vt-swap ECO (`make lane-eco`) and the top's ECO round on its routed database |
 | `make handoff` | the hand-off views of both levels with their manifest (`make handoff-faults` plants faults in a copy) |
 | `make top-eco-timing` | the top's routed database and its ECO round's result timed in both modes at SS and FF, a session each |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks |
