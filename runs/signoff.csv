@@ -24,18 +24,18 @@ cqe,setup_slack_ns,-0.09113
 cqe,synth_cells,35820
 cqe,timed_endpoints,35744
 cqe,wire_length_um,593180
-cqe_lane,bench_cycles,3729
-cqe_lane,bench_fewer_lanes_end_ns,4443.87
+cqe_lane,bench_cycles,3748
+cqe_lane,bench_fewer_lanes_end_ns,4691.36
 cqe_lane,bench_fewer_lanes_lane_cycles_per_row,34
-cqe_lane,bench_fewer_lanes_start_ns,1884.35
-cqe_lane,bench_idle_end_ns,3743.77
-cqe_lane,bench_idle_start_ns,1861.77
+cqe_lane,bench_fewer_lanes_start_ns,2131.84
+cqe_lane,bench_idle_end_ns,3916.91
+cqe_lane,bench_idle_start_ns,2034.91
 cqe_lane,bench_lane_cycles_per_row,34
-cqe_lane,bench_partial_end_ns,3395.6
+cqe_lane,bench_partial_end_ns,3643.08
 cqe_lane,bench_partial_lane_cycles_per_row,34
-cqe_lane,bench_partial_start_ns,1859.89
-cqe_lane,bench_workload_end_ns,3960.2
-cqe_lane,bench_workload_start_ns,1912.58
+cqe_lane,bench_partial_start_ns,2107.37
+cqe_lane,bench_workload_end_ns,4207.68
+cqe_lane,bench_workload_start_ns,2160.07
 cqe_lane,cell_area_um2,13281.9
 cqe_lane,core_area_um2,30980.5
 cqe_lane,die_area_um2,31368.2
@@ -43,7 +43,7 @@ cqe_lane,excepted_endpoints,0
 cqe_lane,exceptions,2
 cqe_lane,hold_slack_ns,0.0043
 cqe_lane,period_ns,0.941
-cqe_lane,power_mw,41.642
+cqe_lane,power_mw,40.6256
 cqe_lane,setup_slack_ns,0.035075
 cqe_lane,synth_cells,85664
 cqe_lane,timed_endpoints,43876
