@@ -48,8 +48,8 @@ lane run.
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -91.1 ps on 3 endpoints (routed, old RTL); new top -3.6 ps on 1 endpoint at global route | `lane-signoff-3`, `top-signoff-3`, `top-route-4` |
-| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top passes in both modes (routed, old RTL); new top +7.9 ps at global route | `lane-signoff-3`, `top-signoff-3`, `top-route-4` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -91.1 ps on 3 endpoints (routed, old RTL); new top -3.6 ps on 1 endpoint at global route | `lane-signoff-4`, `top-signoff-3`, `top-route-4` |
+| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top passes in both modes (routed, old RTL); new top +7.9 ps at global route | `lane-signoff-4`, `top-signoff-3`, `top-route-4` |
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
 | top cells | 72,000 (36,000 planned) | 36,254 synthesized, 49,716 at global route | `top-route-4` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
@@ -57,7 +57,7 @@ lane run.
 | die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,830 um2 (632.0 x 395.3 um, 1.599:1) | `lane-final-3`, `top-route-4` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
 | SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-2` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.35% VSS, 0.33% VDD; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-signoff-3`, `top-signoff-3` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342%; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-signoff-4`, `top-signoff-3` |
 | IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own) | `power-report-1` |
 | power on the workload (typical) | | 239.7 mW: 213.1 mW of cells and 26.6 mW of SRAM at the specification's figures (an estimate) | `power-report-1` |
 | idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-report-1` |
