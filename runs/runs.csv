@@ -54,3 +54,4 @@ top-route-4,2026-12-26,top,global route,-3.6,-3.6,7.9,0,,49716,7034.7,no overflo
 lane-eco-2,2026-12-26,cqe_lane,ECO (slew buffers),35.1,,4.3,,10,,,two nets split onto BUFx4f: FF slew +33.7 ps margin; route in a held DEF left 10 corner-spacing markers that only sign-off saw
 lane-eco-3,2026-12-26,cqe_lane,ECO (slew buffers) failed,,,,,,,,four rounds of rerouting neighbours left 10 9 18 26 markers against held wiring; not taken into the flow
 lane-signoff-4,2026-12-26,cqe_lane,sign-off,35.1,,4.3,,0,96512,13282,27 checks pass under the new limits incl. ir 0.342%; electrical open on the FF slew of one u_deal net; recorded
+top-route-4,2026-12-26,top,detailed route,,,,0,0,,,detailed routing converged to no marker in 1 h 20 min at 8 threads (15.1 GB); final report and GDS started

@@ -4,8 +4,8 @@ top-cts-16 and top-route-4: the top with every gate enable from registers
 Synthesis of commit ``7152451`` (the AXI4-Lite write response from one
 register, the stage gates' reset hold from a register at each tap) through
 placement, the tree and global route with the stages of ``bfe17c0``, 4
-threads, the lane views of ``lane-eco-1``. Detailed routing was started on
-the global route with 8 threads.
+threads, the lane views of ``lane-eco-1``, then detailed routing with 8
+threads.
 
 The tree (top-cts-16)
 ---------------------
@@ -51,6 +51,21 @@ register file (-108.6 ps after the tree in ``top-cts-15``) is repaired.
 The detailed route of ``top-route-3`` was stopped after its first pass in
 favour of this one.
 
-Not done in this run: detailed routing had not finished when these notes
-were written, so no routed timing, DRC or sign-off figure exists for this
-build yet.
+Detailed route
+--------------
+
+Detailed routing with 8 threads converged to no marker in 1 h 20 min
+(15.1 GB), against 2 h 17 min for ``top-route-2``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15069.    (first pass)
+   [INFO DRT-0199]   Number of violations = 1787.
+   [INFO DRT-0199]   Number of violations = 1070.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 496963.
+
+Not done in this run: the final report, extraction and GDS were started
+after the route, and the routed timing, the ECO round and sign-off had not
+run when these notes were written.
