@@ -55,3 +55,4 @@ lane-eco-2,2026-12-26,cqe_lane,ECO (slew buffers),35.1,,4.3,,10,,,two nets split
 lane-eco-3,2026-12-26,cqe_lane,ECO (slew buffers) failed,,,,,,,,four rounds of rerouting neighbours left 10 9 18 26 markers against held wiring; not taken into the flow
 lane-signoff-4,2026-12-26,cqe_lane,sign-off,35.1,,4.3,,0,96512,13282,27 checks pass under the new limits incl. ir 0.342%; electrical open on the FF slew of one u_deal net; recorded
 top-route-4,2026-12-26,top,detailed route,,,,0,0,,,detailed routing converged to no marker in 1 h 20 min at 8 threads (15.1 GB); final report and GDS started
+top-route-4,2026-12-26,top,routed (final report),-24.8,,-3.2,0,0,,,extracted func timing before the ECO: SS setup -24.8 ps on data paths (root_enable; gather stage 0); FF hold -3.2 ps; scan inputs timed in func -159.1 ps

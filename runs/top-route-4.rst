@@ -66,6 +66,24 @@ Detailed routing with 8 threads converged to no marker in 1 h 20 min
    [INFO DRT-0199]   Number of violations = 0.
    Total number of vias = 496963.
 
-Not done in this run: the final report, extraction and GDS were started
-after the route, and the routed timing, the ECO round and sign-off had not
-run when these notes were written.
+The flow's final report, extraction and GDS followed (6_final). The ECO
+stage's timing session (``CQE_ECO_STEP=time``, func SDC, one corner a
+session, the extracted SPEF) then read, before any ECO:
+
+==================================  ==============  ==============
+func                                SS              FF
+==================================  ==============  ==============
+worst setup, data paths             -24.8 ps        +38.6 ps
+worst hold, data paths              met             -3.2 ps
+setup on scan inputs (SI)           -159.1 ps       met
+==================================  ==============  ==============
+
+The data paths that miss setup at SS are ``u_clock_ctrl/root_enable``
+(-24.8 ps) and gather stage 0's ``pending_rows_after`` (-14.6 ps); the
+hold misses at FF are a few deal stage 3 data bits, ``lane_enable[3]`` and
+one status tap (-3.2 to -0.4 ps). The SI misses are the AXI4-Lite slices'
+scan inputs, which this session times in func because the SDC leaves
+``scan_en`` to the flow; sign-off's func mode holds ``scan_en`` at 0 and
+times them in shift. These are the last violations for the ECO round.
+
+Not done in this run: the ECO round, the views and sign-off.
