@@ -30,8 +30,10 @@ tap), the AXI4-Lite requests are registered at the south pins, the ECO
 rounds' tree fixes sit in placement and the clock tree, the scan chains
 follow the clock branches with 92 lock-up latches, and the top keeps its
 state encodings in synthesis. Its detailed routing converged to no marker
-in 1 h 20 min; its final report, the top's ECO round and both levels'
-sign-off runs are the next work. Buffers at the far loads
+in 1 h 20 min, and its extracted timing before any ECO misses by 24.8 ps
+at SS and 3.2 ps of hold at FF on a few data paths (`top-route-4`). The
+top's ECO round, its views and both levels' sign-off runs are the next
+work. Buffers at the far loads
 fix the lane's FF slew limit (`lane-eco-2`), but their route left
 corner-spacing markers (`lane-eco-3`), so the flow still gives the lane of
 `lane-eco-1`.
