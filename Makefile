@@ -144,7 +144,7 @@ $(LANE_STAMPS)/gds: $(LANE_RESULTS)/5_route.odb FORCE
 $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/gds
 	$(ORFS_LANE_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Vt-swap ECO of the routed lane
+# ECO of the routed lane: Vt swaps and slew buffers
 include flow/cqe_lane/eco.mk
 
 # Hand-off views of the ECO's database, each timing view in a session with
@@ -207,6 +207,8 @@ TOP_FINAL_V = $(TOP_FINAL_RESULTS)/6_final.v
 SIGNOFF_STEPS = \
   signoff_lane:signoff~run~signoff/cqe_lane.toml \
   signoff_top:signoff~run~signoff/cqe.toml \
+  $(PROJECT_CHECKS)
+PROJECT_CHECKS = \
   bist_gate:scripts/bist_gate~$(TOP_FINAL_V)~$(LANE_FINAL_V)~--build~$(SIGNOFF_CHECKS)/bist_gate \
   reset_xcheck:scripts/reset_xcheck~--netlist~$(TOP_FINAL_V)~--netlist~$(LANE_FINAL_V) \
   scan_shift_lane:scripts/scan_shift~$(LANE_FINAL_V) \
@@ -218,9 +220,13 @@ SIGNOFF_STEPS = \
   power_ratio:python3~scripts/power_ratio.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef \
   power_report:python3~scripts/power_report.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--top-database~$(TOP_FINAL_RESULTS)/6_final.odb~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef~--lane-database~$(LANE_FINAL_RESULTS)/6_final.odb~--activity~$(CURDIR)/$(BUILD)/power/activity
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks project-checks
 signoff: lane-final top-final
 	@$(MAKE) --no-print-directory signoff-checks
+
+# The project's own checks alone, on the final results as they stand
+project-checks:
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_STEPS="$(PROJECT_CHECKS)"
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECKS)

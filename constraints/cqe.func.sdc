@@ -100,3 +100,17 @@ set_input_delay {*}$core_edge -max 94 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 94 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+
+# Lock-up latches
+# A chain that passes from an axil_clk branch to a core_clk branch, or back,
+# does so through a lock-up latch clocked by the branch it leaves. Its Q
+# reaches only the SI pin of the next flop in the chain, through repair
+# buffers at most, and that flop takes D while scan_en is low, so these
+# transfers carry no data in this mode. In shift
+# mode both branches run on scan_clk and the latches are timed there. The
+# latches exist from placement on.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_false_path -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
+}

@@ -36,15 +36,15 @@ cqe_lane,bench_partial_lane_cycles_per_row,34
 cqe_lane,bench_partial_start_ns,2107.37
 cqe_lane,bench_workload_end_ns,4207.68
 cqe_lane,bench_workload_start_ns,2160.07
-cqe_lane,cell_area_um2,13281.9
+cqe_lane,cell_area_um2,13282.1
 cqe_lane,core_area_um2,30980.5
 cqe_lane,die_area_um2,31368.2
 cqe_lane,excepted_endpoints,0
 cqe_lane,exceptions,2
-cqe_lane,hold_slack_ns,0.0043
+cqe_lane,hold_slack_ns,0.004799
 cqe_lane,period_ns,0.941
-cqe_lane,power_mw,40.6256
-cqe_lane,setup_slack_ns,0.035075
+cqe_lane,power_mw,40.6258
+cqe_lane,setup_slack_ns,0.035058
 cqe_lane,synth_cells,85664
 cqe_lane,timed_endpoints,43876
-cqe_lane,wire_length_um,419071
+cqe_lane,wire_length_um,419117

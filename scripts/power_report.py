@@ -466,7 +466,7 @@ def report(levels, totals, lanes, busiest, worst_lane, top_drops, lane_drops, dr
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    top_results = RESULTS / "top" / "results" / "asap7" / "cqe" / "eco1"
+    top_results = RESULTS / "top" / "results" / "asap7" / "cqe" / "eco2"
     lane_results = RESULTS / "lane" / "results" / "asap7" / "cqe_lane" / "eco"
     parser.add_argument("--top-netlist", type=Path, default=top_results / "6_final.v")
     parser.add_argument("--top-spef", type=Path, default=top_results / "6_final.spef")

@@ -13,8 +13,8 @@ patience = 5
 
 [files]
 synth = "build/top/results/asap7/cqe/base/1_2_yosys.v"
-odb = "build/top/results/asap7/cqe/eco1/6_final.odb"
-gds = "build/top/results/asap7/cqe/eco1/6_final.gds"
+odb = "build/top/results/asap7/cqe/eco2/6_final.odb"
+gds = "build/top/results/asap7/cqe/eco2/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -45,10 +45,15 @@ $(TOP_STAMPS)/settings: FORCE
 	@echo "$(TOP_SETTINGS)" | $(TOP_STAMP) $@ -
 
 # Synthesis
+# The lane is a black box here, so its abstract stands for its pins. A lane
+# metal ECO changes only the views' timing, and the top's synthesis gave
+# the same netlist to the bit with the views of lane-eco-1 and lane-eco-4.
+# The placed and routed top is then judged against the new views by its
+# ECO timing and sign-off, and is not built again.
 $(TOP_STAMPS)/synth: $(TOP_STAMPS)/settings FORCE
 	@test -f $(TOP_LANE_LEF) || { echo "top: no lane abstract at $(TOP_LANE_LEF)"; exit 1; }
 	@$(TOP_STAMP) $@ $< $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PROJECT)/flow/synth/synth.tcl \
-	  $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
+	  $(TOP_LANE_LEF)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -102,13 +107,20 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_CHECK_LOG) $(TOP_LOGS)/5_1_grt.log
 	$(TOP_ORFS_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, parasitics and GDS
-$(TOP_STAMPS)/gds: $(TOP_RESULTS)/5_route.odb FORCE
-	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final_report.tcl \
-	  $(wildcard $(TOP_LANE_GDS))
+# Final database and parasitics, then the GDS merge as a stage of its own,
+# so that a new lane GDS (a lane metal ECO) merges again without repeating
+# the top's report and extraction
+$(TOP_STAMPS)/report: $(TOP_RESULTS)/5_route.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final_report.tcl
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/report
+	$(TOP_ORFS_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_STAMPS)/gds: $(TOP_RESULTS)/6_final.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_RESULTS)/6_final.odb $(wildcard $(TOP_LANE_GDS))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
-	$(TOP_ORFS_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS_FINISH) do-gds
 
 # ECO round on the routed top
 # The round is a flow variant of its own: its repair session reads the
@@ -117,23 +129,29 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 # route session writes 6_1_fill.odb, and the flow's do-6_report and do-gds
 # make the round's 6_final files from it. The fixes of the earlier rounds
 # on the old top (runs top-eco-1, top-eco-2) now sit in placement and the
-# clock tree. The round reroutes the changed nets, and every net if the
-# router stops on DRT-1231.
+# clock tree.
+#
+# The router takes the whole top from its guides either way: with only the
+# changed nets stripped it assigned tracks to every net, and it stopped
+# 25 minutes in on DRT-1231 at a pin that the ECO did not touch in both
+# rounds tried so (top-eco-1, top-eco-3). The round therefore strips every
+# signal net at once.
 TOP_ECO_ROUNDS = eco1
 TOP_ECO_EDITS_eco1 = ports slew
-TOP_ECO_REROUTE_eco1 = changed
+TOP_ECO_REROUTE_eco1 = all
 TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
-TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/eco1
-TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/eco1
+TOP_FINAL_VARIANT = eco2
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/$(TOP_FINAL_VARIANT)
+TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/$(TOP_FINAL_VARIANT)
 TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
   CQE_ECO_CONSTRAINTS=$(TOP_PROJECT)/constraints CQE_ECO_ROUTE_THREADS=8
 
 define top_eco_round
-$(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.gds FORCE
+$(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.odb FORCE
 	@$$(TOP_STAMP) $$@ $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
 	  $(TOP_ECO_INPUT_$(1))/6_final.spef $$(TOP_SDC) $$(TOP_FLOW_DIR)/eco.tcl
 
-$(TOP_WORK)/results/asap7/cqe/$(1)/6_final.gds: $(TOP_STAMPS)/$(1)
+$(TOP_WORK)/results/asap7/cqe/$(1)/6_final.odb: $(TOP_STAMPS)/$(1)
 	rm -f $(TOP_WORK)/results/asap7/cqe/$(1)/*
 	$$(TOP_ECO_RUN) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=5_eco_repair CQE_ECO_STEP=repair \
 	  CQE_ECO_MODE=func CQE_ECO_EDITS="$(TOP_ECO_EDITS_$(1))" CQE_ECO_INPUT=$(TOP_ECO_INPUT_$(1))/6_final run
@@ -146,20 +164,52 @@ $(TOP_WORK)/results/asap7/cqe/$(1)/6_final.gds: $(TOP_STAMPS)/$(1)
 	       CQE_ECO_REROUTE=all CQE_ECO_INPUT=$(TOP_WORK)/results/asap7/cqe/$(1)/5_eco \
 	       CQE_ECO_INPUT_SDC=$(TOP_ECO_INPUT_$(1))/6_final.sdc run; }
 	cp $(TOP_ECO_INPUT_$(1))/6_final.sdc $(TOP_WORK)/results/asap7/cqe/$(1)/5_route.sdc
-	$$(TOP_ORFS_FINISH) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+	$$(TOP_ORFS_FINISH) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
+
+$(TOP_STAMPS)/$(1)-gds: $(TOP_WORK)/results/asap7/cqe/$(1)/6_final.odb FORCE
+	@$$(TOP_STAMP) $$@ $(TOP_WORK)/results/asap7/cqe/$(1)/6_final.odb $$(wildcard $$(TOP_LANE_GDS))
+
+$(TOP_WORK)/results/asap7/cqe/$(1)/6_final.gds: $(TOP_STAMPS)/$(1)-gds
+	$$(TOP_ORFS_FINISH) FLOW_VARIANT=$(1) do-gds
 endef
 $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 
+# Vt swaps for the last hold misses
+# After the reroute of eco1, one data path into the last deal stage missed
+# hold at FF by 4.9 ps (run top-eco-3). The swap round changes no cell
+# outline and no wire, so the flow's report extracts the same wiring again.
+TOP_SWAP_INPUT = $(TOP_WORK)/results/asap7/cqe/eco1
+TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/cqe/eco2
+
+$(TOP_STAMPS)/eco2: $(TOP_SWAP_INPUT)/6_final.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_SWAP_INPUT)/6_final.odb $(TOP_SWAP_INPUT)/6_final.spef \
+	  $(TOP_SDC) $(TOP_FLOW_DIR)/eco_swap.tcl
+
+$(TOP_SWAP_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco2
+	rm -f $(TOP_SWAP_RESULTS)/*
+	$(TOP_ORFS_FINISH) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=5_eco_swap \
+	  CQE_ECO_CONSTRAINTS=$(TOP_PROJECT)/constraints CQE_ECO_INPUT=$(TOP_SWAP_INPUT)/6_final run
+	$(TOP_CHECK_LOG) $(TOP_WORK)/logs/asap7/cqe/eco2/5_eco_swap.log
+	cp $(TOP_SWAP_INPUT)/6_final.sdc $(TOP_SWAP_RESULTS)/5_route.sdc
+	cp $(TOP_SWAP_INPUT)/6_final.sdc $(TOP_SWAP_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS_FINISH) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
+
+$(TOP_STAMPS)/eco2-gds: $(TOP_SWAP_RESULTS)/6_final.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_SWAP_RESULTS)/6_final.odb $(wildcard $(TOP_LANE_GDS))
+
+$(TOP_SWAP_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco2-gds
+	$(TOP_ORFS_FINISH) FLOW_VARIANT=eco2 do-gds
+
 # Timing of each round's result in each mode at each corner, a session each
 top-eco-timing: $(TOP_FINAL_RESULTS)/6_final.gds
-	for design in base $(TOP_ECO_ROUNDS); do \
+	for design in base $(TOP_ECO_ROUNDS) eco2; do \
 	  for mode in func shift; do for corner in slow fast; do \
-	    $(TOP_ECO_RUN) FLOW_VARIANT=eco1 RUN_LOG_NAME_STEM=8_time_$${design}_$${mode}_$${corner} \
+	    $(TOP_ECO_RUN) FLOW_VARIANT=$(TOP_FINAL_VARIANT) RUN_LOG_NAME_STEM=8_time_$${design}_$${mode}_$${corner} \
 	      CQE_ECO_STEP=time CQE_ECO_DESIGN=$(TOP_WORK)/results/asap7/cqe/$${design}/6_final \
 	      CQE_ECO_LABEL=$${design} CQE_ECO_MODE=$${mode} CQE_ECO_CORNER=$${corner} run || exit 1; \
 	  done; done; \
 	done
-	grep -h "^base \|^eco1 " $(TOP_FINAL_LOGS)/8_time_*.log
+	grep -h "^base \|^eco[0-9] " $(TOP_FINAL_LOGS)/8_time_*.log
 
 # Hand-off views, each timing view in a session with its corner alone
 TOP_CORNERS = slow typical fast
@@ -170,7 +220,7 @@ $(TOP_STAMPS)/views: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
 $(TOP_VIEWS)/cqe.lef: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_CORNERS); do \
-	  $(TOP_ORFS_FINISH) FLOW_VARIANT=eco1 RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(TOP_ORFS_FINISH) FLOW_VARIANT=$(TOP_FINAL_VARIANT) RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(TOP_VIEWS) \
 	    CQE_LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL) run || exit 1; \
 	done

@@ -1,8 +1,62 @@
-# Vt-swap ECO of the routed lane, and its timing sessions
+# ECO of the routed lane: Vt swaps, slew buffers, their route, and timing sessions
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(CQE_COMMON_FLOW)/report.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set step $::env(CQE_ECO_STEP)
+
+# Detailed route of the changed nets, and fill
+# The router works on the repair session's database, where every other net
+# keeps its wiring as a regular net, so that it sees every rule against its
+# neighbours and may rip them up to clear a marker. The nets that lost their
+# wires are routed from the guides of the incremental global route. The
+# route of these nets in a DEF that held the neighbours as special nets left
+# corner-spacing markers that only sign-off saw (runs lane-eco-2, -3). With
+# CQE_ECO_REROUTE=all, every signal net loses its wiring and is routed again
+# from its guide, which serves when the router stops on a pin without an
+# access point (DRT-1231) on a net that the ECO did not touch.
+if {$step eq "route"} {
+  read_db $::env(CQE_ECO_INPUT).odb
+  set block [ord::get_db_block]
+  if {[env_var_equals CQE_ECO_REROUTE all]} {
+    set stripped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
+    }
+    puts "ECO: every signal net loses its wiring: $stripped nets"
+  }
+  set_thread_count $::env(CQE_ECO_ROUTE_THREADS)
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  file delete $drc_report
+  log_cmd detailed_route -output_drc $drc_report \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  puts "ECO: routing DRC markers after the ECO route: $markers"
+  record_figure eco_drc_markers $markers
+  if {$markers > 0} {
+    utl::error FLW 972 "the ECO route left $markers DRC markers"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 973 "the ECO left unrouted nets"
+  }
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+  if {$antenna_nets > 0} {
+    utl::error FLW 976 "the ECO route left $antenna_nets nets over the antenna ratio"
+  }
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 set mode $::env(CQE_ECO_MODE)
 set constraints [file dirname $::env(SDC_FILE)]
 set libraries {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
@@ -105,6 +159,10 @@ if {$step eq "time"} {
   if {[env_var_equals CQE_ECO_REQUIRE 1]} {
     if {$setup < 0 || $hold < 0} {
       utl::error FLW 970 "$label misses timing in $mode at $corner: setup $setup ps, hold $hold ps"
+    }
+    if {$slew_pins > 0} {
+      utl::error FLW 974 [format "%s has %d pins over the slew limit in %s at %s, worst slack %.2f ps" \
+        $label $slew_pins $mode $corner $slew_slack]
     }
   }
   if {$corner eq "fast" && $fixed ne "-" && $fixed < $margin} {
@@ -426,15 +484,169 @@ record_figure eco_vt_swaps $swap_count
 record_figure eco_hold_endpoints_short $short
 record_figure eco_slew_pins [sta::max_slew_violation_count]
 
-# Hand-off files
-# Placement and wiring are those of the input, so the extraction gives the
-# input's parasitics again.
-set output $::env(RESULTS_DIR)/6_final
-write_db $output.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $output.def
-write_verilog $output.v -remove_cells [find_physical_only_masters]
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output.spef
+# Slew buffers
+# A long net can exceed the limit at its far loads however strong its driver
+# is, because the wire's own resistance sets the slew there. Pins within the
+# margin of the fast corner's limit are grouped by location, net by net, and
+# every load of the net inside a group's box moves to a buffer at the group's
+# centre. The rest of the lane stays where it was placed and routed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [regsub {_S?L$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
+set slew_margin 20.0
+set listed_max 2000
+set near_report $::env(REPORTS_DIR)/eco_slew_near.rpt
+report_check_types -max_slew -scenes fast -max_count $listed_max -no_line_splits -digits 2 > $near_report
+set channel [open $near_report]
+set slew_lines [split [read $channel] \n]
+close $channel
+set listed 0
+set near {}
+foreach line $slew_lines {
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> name limit slew slack]} {
+    continue
+  }
+  incr listed
+  if {$slack < $slew_margin} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "ECO: $name is within $slew_margin ps of its slew limit but is no cell pin"
+      continue
+    }
+    dict lappend near [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+if {$listed == 0} {
+  utl::error FLW 977 "no pin read from the slew report"
+}
+if {$listed == $listed_max && $slack < $slew_margin} {
+  utl::error FLW 978 "the slew report ends at $listed pins, still within $slew_margin ps of the limit"
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Pins within link_um of each other share a group.
+set link_um 10.0
+set halo_um 2.0
+set buffer_cell BUFx4f_ASAP7_75t_L
+set buffers 0
+dict for {name pins} $near {
+  set net [get_nets $name]
+  set groups {}
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set joined [list [list $pin $x $y]]
+    set apart {}
+    foreach group $groups {
+      set close 0
+      foreach member $group {
+        if {hypot([lindex $member 1] - $x, [lindex $member 2] - $y) <= $link_um} {
+          set close 1
+          break
+        }
+      }
+      if {$close} {
+        set joined [concat $joined $group]
+      } else {
+        lappend apart $group
+      }
+    }
+    set groups [linsert $apart end $joined]
+  }
+
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  foreach group $groups {
+    set xs [lmap member $group {lindex $member 1}]
+    set ys [lmap member $group {lindex $member 2}]
+    set left [expr {[tcl::mathfunc::min {*}$xs] - $halo_um}]
+    set right [expr {[tcl::mathfunc::max {*}$xs] + $halo_um}]
+    set bottom [expr {[tcl::mathfunc::min {*}$ys] - $halo_um}]
+    set top [expr {[tcl::mathfunc::max {*}$ys] + $halo_um}]
+    set moved {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        lappend moved $load
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $moved] == [llength $loads]} {
+      puts "ECO: every load of $name lies in one group, so a buffer would only add delay"
+      continue
+    }
+    set count [llength $moved]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    incr buffers
+    insert_buffer -buffer_cell $buffer_cell -load_pins $moved -location [list $x $y] \
+      -buffer_name eco_slew_$buffers -net_name eco_slew_${buffers}_net
+    # insert_buffer puts the cell in the loads' module and numbers its name.
+    set buffer [get_full_name [[get_pins -of_objects [get_nets -of_objects [lindex $moved 0]] \
+      -filter "direction == output"] instance]]
+    puts [format "ECO: %s takes %d of the %d loads of %s at (%.1f, %.1f) um, %d of them within %.0f ps of the limit" \
+      $buffer $count [llength $loads] $name $x $y [llength $group] $slew_margin]
+  }
+}
+puts "ECO: [dict size $near] nets within $slew_margin ps of the slew limit at the fast corner, $buffers buffers"
+record_figure eco_slew_buffers $buffers
+
+# Legalize the new cells alone
+# A Vt swap keeps the footprint, so a swapped cell counts as unchanged.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] &&
+      [dict get $placed $name] ne [list [regsub {_S?L$} [[$inst getMaster] getName] {}] [$inst getLocation]]} {
+    utl::error FLW 979 "$name moved or changed its footprint in legalization"
+  }
+}
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  puts [format "ECO: %s placed at (%.2f, %.2f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+
+# Wires of the changed nets
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $rerouted} {
+      lappend rerouted [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "ECO: [llength $rerouted] nets lose their wires: $rerouted"
+record_figure eco_rerouted_nets [llength $rerouted]
+write_db $::env(RESULTS_DIR)/5_eco.odb
