@@ -106,11 +106,13 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 # does so through a lock-up latch clocked by the branch it leaves. Its Q
 # reaches only the SI pin of the next flop in the chain, through repair
 # buffers at most, and that flop takes D while scan_en is low, so these
-# transfers carry no data in this mode. In shift
-# mode both branches run on scan_clk and the latches are timed there. The
-# latches exist from placement on.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+# transfers carry no data in this mode. They keep a bound of one core_clk
+# period and no hold check. In shift mode both branches run on scan_clk and
+# the latches are timed there. The latches exist from placement on.
+set lockup_outputs [get_pins scan_lockup_*/Q -quiet]
 if {[llength $lockup_outputs]} {
-  set_false_path -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
-  set_false_path -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
+  set_false_path -hold -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
 }

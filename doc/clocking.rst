@@ -313,26 +313,31 @@ every deal and configuration bit would miss hold into the lane (review
 finding R9).
 
 The placement and tree scripts carry the fixes that the top's ECO rounds
-made by hand. They are listed here with what each did in ``top-cts-14``.
+made by hand. They are listed here with what each did in ``top-cts-14`` and
+in ``top-cts-16``, the tree of the final top, as the two stages' logs report
+them.
 
-============================================================  ================
-step                                                          in top-cts-14
-============================================================  ================
-tap gates, enable registers, root gate and muxes placed       48 cells
-lane gate given an enable driver of its own (placement)       0 of 6 needed it
-stage gate enable drivers copied beside the gate (placement)  51 copies
-scan clock muxes held in place while the tree is built        2 muxes
-repeaters on far mux inputs                                   0
-lane spine buffers                                            6
-leaf buffers for far clock pins over 50 ps                    16 on 11 nets
-BUFx2 delay after the AXI4-Lite mux                           4
-delay buffers for early port registers                        2
-============================================================  ================
+============================================================  ============  ============
+step                                                          top-cts-14    top-cts-16
+============================================================  ============  ============
+tap gates, enable registers, root gate and muxes placed       48 cells      57 cells
+lane gate given an enable driver of its own (placement)       0 of 6        1 of 6
+stage gate enable drivers copied beside the gate (placement)  51 copies     60 copies
+scan clock muxes held in place while the tree is built        2 muxes       2 muxes
+repeaters on far mux inputs                                   0             0
+lane spine buffers                                            6             6
+leaf buffers for far clock pins over 50 ps                    16 on 11      28 on 19
+                                                              nets          nets
+BUFx2 delay after the AXI4-Lite mux                           4             6
+delay buffers for early port registers                        2             22
+============================================================  ============  ============
 
 The AXI4-Lite tree must keep a lead of about 143 ps over the mean of the
 ``core_clk`` registers, since the transfers between the two clocks were
-closed against that lead. It came out 210.9 ps ahead after the tree and
-137.6 ps after the four delay buffers.
+closed against that lead. In ``top-cts-16`` it came out 244.1 ps ahead after
+the tree and 133.6 ps after the six delay buffers. On the routed
+``top-eco-3`` the two means at SS are 656.0 ps and 507.3 ps, a lead of
+148.7 ps.
 
 Scan chains across branches
 ---------------------------
@@ -362,41 +367,87 @@ branches are left to the lane's hold repair.
 Figures
 -------
 
-Tree figures are from the tree stage of ``top-cts-14`` after repair, with
-placement parasitics, read in a timing session on a copy of its database
-(latest arrival, which is the SS one) and from the stage's own log and
-reports.
+The figures below were read on the final routed top, ``top-eco-3``, with its
+extracted SPEF and the lane views of ``lane-eco-4``. Each corner had an
+``openroad`` session of its own (one thread), which reads the libraries as
+the flow does, the functional SDC with ``scan_en`` held low, and propagated
+clocks. A figure at SS is the late arrival at the slow corner, so it carries
+the SDC's 5% late derate, and the FF figure is the early arrival at the fast
+corner. A register here is any flop or lock-up latch of the top, and the
+clock gates are not counted. The top was routed against the views of
+``lane-eco-1``, which differ from those of ``lane-eco-4`` by the two slew
+buffers that ``lane-eco-4`` adds inside the lane.
 
 ===================================================  ===================  ================
 figure                                               value                run
 ===================================================  ===================  ================
-insertion, ``core_clk`` registers of the top at SS   608.3 to 795.7 ps,   ``top-cts-14``
-                                                     mean 660.2 ps
-insertion, earliest ``core_clk`` register at FF      301.6 ps             ``top-cts-14``
-insertion, ``axil_clk`` registers at SS              469.9 to 718.9 ps,   ``top-cts-14``
-                                                     mean 525.1 ps
-root gate clock pin                                  124.0 ps             ``top-cts-14``
-lane gate clock pins                                 236.1 to 346.4 ps    ``top-cts-14``
-lane ``core_clk`` pins                               276.0 to 380.8 ps    ``top-cts-14``
-stage gate clock pins                                362.3 to 668.9 ps    ``top-cts-14``
-port registers on ``core_clk`` (650)                 mean 654.8 ps,       ``top-cts-14``
-                                                     -19.4 / +30.8 ps
-port registers on ``axil_clk`` (94)                  mean 507.5 ps,       ``top-cts-14``
-                                                     -28.7 / +14.2 ps
-top scan chains                                      2,005 / 2,005 /      ``top-cts-14``
-                                                     2,005 / 2,006
-clock branches and lock-up latches of the top        93 and 92            ``top-cts-14``
+insertion, ``core_clk`` registers of the top at SS   591.6 to 809.4 ps,   ``top-eco-3``
+                                                     mean 656.0 ps,
+                                                     7,756 registers
+insertion, earliest ``core_clk`` register at FF      303.2 ps             ``top-eco-3``
+insertion, ``axil_clk`` registers at SS              466.6 to 547.6 ps,   ``top-eco-3``
+                                                     mean 507.3 ps,
+                                                     370 registers
+root gate clock pin at SS                            104.4 ps             ``top-eco-3``
+lane gate clock pins at SS                           211.9 to 349.6 ps    ``top-eco-3``
+lane ``core_clk`` pins at SS                         253.3 to 385.1 ps    ``top-eco-3``
+stage gate clock pins at SS                          364.3 to 687.7 ps    ``top-eco-3``
+port registers on ``core_clk`` at SS (674)           mean 667.7 ps,       ``top-eco-3``
+                                                     -67.8 / +33.8 ps
+port registers on ``axil_clk`` at SS (111)           mean 491.6 ps,       ``top-eco-3``
+                                                     -24.1 / +35.5 ps
+clock gates of the top                               100 (7 ICGx4,        ``top-eco-3``
+                                                     71 ICGx2, 22 ICGx1)
+clock gates of a lane                                108 ICGx1            ``lane-eco-4``
+top scan chains                                      2,006 / 2,007 /      ``top-eco-3``
+                                                     2,007 / 2,007
+lock-up latches on the top's chains                  92 (12 / 45 / 18 /   ``top-eco-3``
+                                                     17)
 registers clocked in idle                            219 of 73,732        ``power-report-1``
                                                      (0.3%)
 registers clocked in partial load                    23,610 of 73,732     ``power-report-1``
                                                      (32.0%)
 registers clocked on the workload                    63,588 of 73,732     ``power-report-1``
                                                      (86.2%)
-idle and partial-load power against full load        0.9% and 34.3%       ``power-ratio-2``
+idle and partial-load power against full load        0.9% and 34.3%       ``power-ratio-3``
 ===================================================  ===================  ================
 
 The port register spread is given about the mean of each clock's port
-registers, which sign-off bounds at 5% of the clock period.
+registers, which sign-off bounds at 5% of the clock period (47.1 ps). A
+port register is a register of the top at the end of a timed path from a
+data input, or at the start of one to a data output. We found them with the
+timer's ``get_fanout -endpoints_only`` from the trace, quotient and
+AXI4-Lite inputs and ``get_fanin -startpoints_only`` from the outputs and
+``irq``. The clock, reset, test and scan ports were left out. On
+``core_clk`` this gives 518 registers in ``u_trace_rx``, 155 in
+``u_gather`` and the core reset synchronizer, and on ``axil_clk`` the three
+request slices, 46 registers of ``u_axil_regs`` and two synchronizers. At FF
+the spread is -47.4 / +33.8 ps on ``core_clk`` and -9.1 / +40.6 ps on
+``axil_clk``.
+
+The tree step picks its port registers differently, by a walk from each port
+through up to three cells of any kind and then through buffers and
+inverters, and it counted 650 on ``core_clk`` in ``top-cts-16``. The 25
+registers of ``u_gather/quotients_out`` are reached from ``quot_tready``
+through eight levels of cells, and that walk does not reach them on the
+final netlist or on the tree stage's database. So the tree's delay
+buffers were never aimed at them, and they set the early end of the
+``core_clk`` spread at 599.9 ps. Without them the other 649 lie within
+-45.7 / +31.3 ps of their own mean of 670.3 ps.
+
+The top's 100 gates are the 97 of the table in the gate hierarchy section,
+found in the final netlist by instance name in the same roles and cells,
+and three copies of inferred gates that the clock-tree stage made before
+it built the tree (two in ``axil_regs`` and one in the AXI4-Lite write
+address slice), which clock 8 to 16 registers each. The final lane netlist
+of ``lane-eco-4`` holds 108 gates (two of them SLVT) and 10,961 registers,
+as ``lane-eco-1`` did.
+
+The chains were traced in the SS session from each ``scan_in`` bit, through
+buffers and inverters, to the next scan input or lock-up latch, and each
+ends at its own ``scan_out`` bit. The 92 latches on them are the 92
+instances named ``scan_lockup_*``. Their flops hang below 96 clock sources,
+which are the 93 branches of the stitch and the three cloned gates.
 
 The clocked shares count the registers whose clock pin rose at least once
 in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on
@@ -405,16 +456,24 @@ on ``top-eco-2`` and six copies of ``lane-eco-1``. Weighted by edges, the
 registers received 0.2%, 13.7% and 39.8% of the ``core_clk`` edges. In idle
 only the top's ungated roots run, and in partial load each busy lane clocked
 9,752 of its 10,961 registers and each parked lane none. Those netlists are
-older than ``top-cts-14``, without the registered job setup and the
-AXI4-Lite request slices, so the top's part of these shares will move a
-little with the new netlist.
+older than ``top-eco-3``, without the registered job setup, the AXI4-Lite
+request slices and the reset hold chain along the taps, so the top's part of
+these shares will move a little with the final netlist.
 
 Open points
 -----------
 
-Nothing in ``top-cts-14`` has been routed or signed off, and its figures use
-placement parasitics. The tree stage left hold at -152.9 ps, worst from the
-AXI4-Lite write slice into the register file's write data, where the
-register file's leaves run up to about 200 ps later than the slice's. The
-clocked shares and power ratios have not been measured on the new netlist,
-and shift-mode timing was not read for this note.
+The figures above come from timing sessions and netlist traces on
+``top-eco-3``. The ``core_clk`` port registers reach 67.8 ps before their
+mean at SS, set by the 25 ``quotients_out`` registers, and 47.4 ps before it
+at FF, against a bound of 47.1 ps. Sign-off counts them too: its run
+``top-signoff-5`` finds 21 of 680 port registers over the bound at SS, the
+worst 51.1 ps before the mean. Adding them to the tree step's port
+registers would let its delay buffers cover them. The same run finds the
+clock-pin slew at TT over 60 ps on 32 pins of one deal-stage leaf net.
+
+The power ratios were measured again on the final netlists
+(``power-ratio-3``: idle 0.9%, partial 34.3% of 213.1 mW). The clocked
+shares were not counted again. The gate hierarchy tables and the registers
+behind each gate still come from the synthesized netlist of ``top-cts-14``
+and from ``lane-eco-1``.

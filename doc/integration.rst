@@ -8,10 +8,13 @@ beside the NTT and Merkle-hash engines, and streams out one GDS. The ports, regi
 the structure and budgets in :doc:`spec`, and the clock gates in
 :doc:`clocking`.
 
-The block is not signed off. The top misses setup at SS by 91.1 ps on three
-endpoints in ``func`` (run ``top-signoff-3``), so it does not yet meet
-941 ps at the slow corner. The other open items (slew on seven top pins, the
-lane's IR share and FF slew) are listed in the README and in
+The block is not signed off. The lane passes its own sign-off
+(``lane-signoff-5``). The top meets setup and hold at every corner in both
+modes through the lanes' views (``top-signoff-5``), but misses the clock-pin
+slew and port-register skew limits of its tree, the slew limit on the test
+enables of three cloned clock gates, and its RTL comparison, and the
+four-state reset simulation leaves ``trace_tready`` unknown after reset.
+Every open item is listed with its figure and cause in the README and in
 ``signoff/pending``.
 
 Hand-off views
@@ -45,18 +48,19 @@ lane-views`` and ``make top-views``), and ``make handoff`` rebuilds them
 first when any of their inputs changed. When they are known to be current,
 make's ``-o`` option on the two abstracts (``build/lane/views/cqe_lane.lef``
 and ``build/top/views/cqe.lef``, by their full paths) takes them as they are.
-Run ``handoff-1`` was made that way, in 3 minutes on one thread.
+Runs ``handoff-1`` and ``handoff-2`` were made that way, in about 3 minutes
+on one thread.
 
-The views of run ``handoff-1`` come from these databases:
+The views of run ``handoff-2`` come from these databases:
 
 =========  ===================================================  ==================================
 level      database                                             runs
 =========  ===================================================  ==================================
 lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``lane-final-3`` with the Vt swaps
-                                                                of ``lane-eco-1``
-top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-2``, the second ECO
-                                                                round, as checked in
-                                                                ``top-signoff-4``
+                                                                and slew buffers of ``lane-eco-4``
+top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-3``: ``top-route-4``
+                                                                with its ECO round and Vt swaps,
+                                                                as checked in ``top-signoff-5``
 =========  ===================================================  ==================================
 
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
@@ -238,7 +242,7 @@ SRAM of every lane with March C-. It overwrites the stores.
 What was checked
 ----------------
 
-``make handoff`` (run ``handoff-1``) fails unless every view is present and
+``make handoff`` (runs ``handoff-1`` and ``handoff-2``) fails unless every view is present and
 not empty, every copied view is identical to its source, every written view
 is newer than the database it was written from, each file holds the expected
 macro, library, module, design or mode clocks, the top's GDS contains the
@@ -248,9 +252,8 @@ each of these faults in a copy of the hand-off (``tests/cases/handoff``) and
 fails if the check lets one through.
 
 The layout, timing and power of the two databases were checked by their own
-sign-off runs (``lane-signoff-3`` for the lane, ``top-signoff-3`` and
-``top-signoff-4`` for the top), with the results and open items in the
-README.
+sign-off runs (``lane-signoff-5`` for the lane, ``top-signoff-5`` for the
+top), with the results and open items in the README.
 
 These were not checked:
 

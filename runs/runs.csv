@@ -56,3 +56,13 @@ lane-eco-3,2026-12-26,cqe_lane,ECO (slew buffers) failed,,,,,,,,four rounds of r
 lane-signoff-4,2026-12-26,cqe_lane,sign-off,35.1,,4.3,,0,96512,13282,27 checks pass under the new limits incl. ir 0.342%; electrical open on the FF slew of one u_deal net; recorded
 top-route-4,2026-12-26,top,detailed route,,,,0,0,,,detailed routing converged to no marker in 1 h 20 min at 8 threads (15.1 GB); final report and GDS started
 top-route-4,2026-12-26,top,routed (final report),-24.8,,-3.2,0,0,,,extracted func timing before the ECO: SS setup -24.8 ps on data paths (root_enable; gather stage 0); FF hold -3.2 ps; scan inputs timed in func -159.1 ps
+lane-eco-4,2026-12-27,cqe_lane,ECO (Vt swaps and slew buffers) routed,35.1,,4.8,,0,96514,13282,two slew buffers routed by the router in the repair's own database; no marker after 5 passes in 1 h 22 min at 4 threads (26.4 GB); every mode and corner passes setup hold and slew
+lane-signoff-5,2026-12-27,cqe_lane,sign-off,35.1,,4.8,,0,96514,13282,SIGNOFF PASS: 28 checks pass; ir 0.342%; slew worst 291.8 ps against 320; recorded
+top-eco-3,2026-12-27,top,ECO (repair and full reroute; Vt swaps),4.0,,0.8,,0,,,eco1: 602 hold buffers and setup repair then every net rerouted after DRT-1231 (1 h 18 min at 8 threads 14.4 GB); eco2: three capture clock buffers to SLVT for one FF hold miss (-4.86 to +0.77 ps); lock-up latch transfers between axil_clk and core_clk false in the func SDC
+handoff-2,2026-12-27,both,hand-off views,,,,,,,,18 views and the pin map pass on lane-eco-4 and top-eco-3 (eco2)
+bist-gate-2,2026-12-27,top with lanes,memory BIST (gate level),,,,,,,,clean run passes in 2584 cycles; stuck bits in a trace bank (lane 2) a challenge store (lane 5) and an operation store (lane 0) each flagged at their lane and memory; top-eco-3 with lane-eco-4
+reset-xcheck-1,2026-12-27,top with lanes,four-state reset (gate level),,,,,,,,FAIL: trace_tready unknown after reset (922 violations in 582 cycles); the request/taken toggles between u_axil_regs and u_job_seq never load a constant in reset
+flat-timing-5,2026-12-27,top with lanes,flat timing,-21.2,-21.2,0.8,,,,,func SS setup -21.2 ps on lane 5's reset input; hold out of the lanes +13.4 ps at FF; shift passes; top-eco-3 with lane-eco-4
+power-ratio-3,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 213.1 mW standard-cell power at TT; top-eco-3 and lane-eco-4 with their SPEF
+power-report-2,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 238.9 mW (213.1 cells 25.8 SRAM estimate); partial 0.343; idle 0.009; drop at 1.25x VDD 1.65% VSS 1.56% against 3%; top-eco-3 with lane-eco-4
+top-signoff-6,2026-12-27,top,sign-off timing group (partial),4.0,,0.8,,,,,lock-up latch crossings bounded: constrained passes; exceptions still counts those four lines as matching no path; clocks fails; not recorded

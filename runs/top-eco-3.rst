@@ -77,10 +77,14 @@ no data in func mode, where scan_en is low. The flow's repair steps had
 declared them false since ``top-cts-14``, but the func SDC had not, so it
 now does. Each of the 92 latches reaches exactly one SI pin, five of them
 through a repair buffer, which a session of ours on the database counted.
-The SDC is an input of synthesis, placement, the tree and the ECO, and
-these stages were not run again for it, since every repair step had
+The SDC is an input of synthesis, placement, the tree and both ECO rounds,
+and these stages were not run again for it, since every repair step had
 already applied the same exception; their stamps were rewritten by hand.
-A clean build runs them with the new file.
+The exception's form changed once more after ``top-signoff-5`` (a bound of
+one period and no hold check in place of the full false path, run
+``top-signoff-6``), which changes no hold check and only bounds paths that
+the flow never timed, and the stamps were rewritten again. A clean build
+runs every stage with the final file.
 
 Timing
 ------
