@@ -98,7 +98,8 @@ First review
        +4.5 ps before repair); flat timing ``flat-timing-1``: +107.2 ps at
        SS and +30.7 ps at FF, top wires from global routing; on the routed
        top after its first ECO round ``flat-timing-2``: +101.3 ps at SS and
-       +25.7 ps at FF
+       +25.7 ps at FF; on the final top ``flat-timing-5``: hold into the
+       lanes +98.6 ps at SS and +27.0 ps at FF
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.
@@ -113,7 +114,9 @@ First review
        0.3% share, within the 0.4% share that replaced it; on the routed
        top: 1.72% on VSS and 0.60% on VDD with the top's own power
        (``top-signoff-1``), 1.73% and 1.07% with the lanes' power as well
-       (``top-signoff-3``), within both the first 2.1% and the present 2.0%
+       (``top-signoff-3``), within both the first 2.1% and the present 2.0%;
+       on the final databases the lane 0.342% (``lane-signoff-5``) and the
+       top 1.45% on VSS and 1.04% on VDD with the lanes' power (``top-signoff-5``)
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

@@ -66,3 +66,4 @@ flat-timing-5,2026-12-27,top with lanes,flat timing,-21.2,-21.2,0.8,,,,,func SS 
 power-ratio-3,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 213.1 mW standard-cell power at TT; top-eco-3 and lane-eco-4 with their SPEF
 power-report-2,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 238.9 mW (213.1 cells 25.8 SRAM estimate); partial 0.343; idle 0.009; drop at 1.25x VDD 1.65% VSS 1.56% against 3%; top-eco-3 with lane-eco-4
 top-signoff-6,2026-12-27,top,sign-off timing group (partial),4.0,,0.8,,,,,lock-up latch crossings bounded: constrained passes; exceptions still counts those four lines as matching no path; clocks fails; not recorded
+top-signoff-5,2026-12-27,top,sign-off,4.0,,0.8,,0,50389,,SIGNOFF FAIL: 23 pass incl. slack drc lvs routing equiv gatesim ir 1.45% levels; clocks (port skew 51.1 ps and clock-pin slew on 32 pins) constrained and exceptions fail; electrical rtl mutants open; recorded

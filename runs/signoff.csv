@@ -1,29 +1,29 @@
 name,figure,value
-cqe,bench_cycles,3729
-cqe,bench_fewer_lanes_end_ns,4443.87
+cqe,bench_cycles,3748
+cqe,bench_fewer_lanes_end_ns,4691.36
 cqe,bench_fewer_lanes_lane_cycles_per_row,34
-cqe,bench_fewer_lanes_start_ns,1884.35
-cqe,bench_idle_end_ns,3743.77
-cqe,bench_idle_start_ns,1861.77
+cqe,bench_fewer_lanes_start_ns,2131.84
+cqe,bench_idle_end_ns,3916.91
+cqe,bench_idle_start_ns,2034.91
 cqe,bench_lane_cycles_per_row,34
-cqe,bench_partial_end_ns,3395.6
+cqe,bench_partial_end_ns,3643.08
 cqe,bench_partial_lane_cycles_per_row,34
-cqe,bench_partial_start_ns,1859.89
-cqe,bench_workload_end_ns,3960.2
-cqe,bench_workload_start_ns,1912.58
-cqe,cell_area_um2,7082.67
+cqe,bench_partial_start_ns,2107.37
+cqe,bench_workload_end_ns,4207.68
+cqe,bench_workload_start_ns,2160.07
+cqe,cell_area_um2,7087.24
 cqe,core_area_um2,247609
 cqe,die_area_um2,249823
 cqe,excepted_endpoints,28
-cqe,exceptions,14
-cqe,hold_slack_ns,0.006107
+cqe,exceptions,16
+cqe,hold_slack_ns,0.00077
 cqe,max_delays_ns,2.823
 cqe,period_ns,0.941
-cqe,power_mw,263.639
-cqe,setup_slack_ns,-0.09113
-cqe,synth_cells,35820
-cqe,timed_endpoints,35744
-cqe,wire_length_um,593180
+cqe,power_mw,257.148
+cqe,setup_slack_ns,0.004001
+cqe,synth_cells,36091
+cqe,timed_endpoints,36200
+cqe,wire_length_um,601560
 cqe_lane,bench_cycles,3748
 cqe_lane,bench_fewer_lanes_end_ns,4691.36
 cqe_lane,bench_fewer_lanes_lane_cycles_per_row,34

@@ -9,68 +9,82 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-2" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-3" width="420">
 
-*The routed block (run `top-eco-2`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-3`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: not signed off, and not released.** Release 1.0 waits for the
-closure below to land. The routed databases that carry sign-off figures
-are still the lane of `lane-eco-1` and the top of `top-eco-2`, and the
-table gives their figures where nothing newer was measured.
+**Status: the lane is signed off, the top is not, and the block is not
+released.** The lane's whole sign-off run is a SIGNOFF PASS
+(`lane-signoff-5`, commit `3909531`). The top's whole run on its final
+database (`top-signoff-5`, recorded) ends SIGNOFF FAIL: 23 checks pass,
+`clocks`, `constrained` and `exceptions` fail, and `electrical`, `rtl` and
+`mutants` are open on their rows. Setup and hold pass at every corner in
+both modes through the lanes' views, and so do drc, lvs, routing, equiv,
+gatesim, bench, coverage, ir, power and `levels`, which rests on the lane's
+PASS. What is open at the top, with
+figures and causes in `signoff/pending`:
 
-Since then the causes of the top's misses were fixed in the RTL and the
-flow, and a new top has been built from synthesis through global route
-(`top-route-4`, commit `7152451`): no overflow, setup -3.6 ps at SS on one
-endpoint (against -148.5 ps for the old flow at the same stage), hold
-+7.9 ps. Every clock-gate enable now comes from registers (the gather
-gates' job setup and the stage gates' reset hold are registered at each
-tap), the AXI4-Lite requests are registered at the south pins, the ECO
-rounds' tree fixes sit in placement and the clock tree, the scan chains
-follow the clock branches with 92 lock-up latches, and the top keeps its
-state encodings in synthesis. Its detailed routing converged to no marker
-in 1 h 20 min, and its extracted timing before any ECO misses by 24.8 ps
-at SS and 3.2 ps of hold at FF on a few data paths (`top-route-4`). The
-top's ECO round, its views and both levels' sign-off runs are the next
-work. Buffers at the far loads
-fix the lane's FF slew limit (`lane-eco-2`), but their route left
-corner-spacing markers (`lane-eco-3`), so the flow still gives the lane of
-`lane-eco-1`.
+- clock-pin slew at TT on 32 pins of a deal-stage leaf net (107.5 ps
+  against 60 ps) and port-register skew at SS (51.1 ps against 47.05 ps,
+  the 25 `quotients_out` registers that the tree step's port search does
+  not reach), row `cqe:clocks`;
+- slew over 0.32 ns on 11 pins at SS, the SE inputs of three clock gates
+  cloned in the tree stage, driven from 170 um away, row `cqe:electrical`;
+- the RTL comparison, 213 registers behind the same three cloned gates,
+  row `cqe:rtl`;
+- the lock-up latch crossings between `axil_clk` and `core_clk`: their
+  exceptions now give them a bound (`constrained` passes in the partial
+  run `top-signoff-6`), but sign-off counts them as matching no path where
+  our own timing session finds five, row `cqe:exceptions`;
+- the top's mutation bar, 24 of 30 against 26, row `cqe:mutants`;
+- flat timing, one path at SS (-21.2 ps into lane 5's reset input) that
+  the lane view hides, row `flat_timing` (`flat-timing-5`);
+- the four-state reset simulation of the routed netlists, in which
+  `trace_tready` stays unknown after reset, because the request and taken
+  toggles between the register file and the sequencer never load a
+  constant in reset (`reset-xcheck-1`, row `reset_xcheck`; the fix is in
+  the RTL and needs a new top build).
 
-Open items stand in `signoff/pending` with their figures: the top's setup
-and slew (on `top-eco-2`), the top's RTL comparison (all outputs now match
-on the new synthesis, `rtl-top-1`; the last difference is fixed in the RTL
-and waits for the routed build), the mutation bar (24 of 30 against 26:
-two survivors only hold clock gates open, and four change no port in any
-legal run, `mut-top-2`), flat timing (on `top-eco-2`; the lane views' late
-arcs are now covered by a margin in the top's repair, `flat-timing-4`),
-the lane's routing after its slew ECO, and `levels`, which needs a passing
-lane run.
+Each of the first three needs another ECO round with a route (about
+1 h 20 min) or a new tree, and none has been run. Release 1.0 is not
+declared: the top is open, and `make signoff` has not been run from a clean
+checkout, which would take about ten hours on this machine (both levels'
+builds with their detailed routes and ECO rounds, then the top's sign-off
+of about two hours).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `signoff` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top -91.1 ps on 3 endpoints (routed, old RTL); new top -3.6 ps on 1 endpoint at global route | `lane-signoff-4`, `top-signoff-3`, `top-route-4` |
-| hold at SS and FF | slack at least 0 | lane +4.3 ps at FF; top passes in both modes (routed, old RTL); new top +7.9 ps at global route | `lane-signoff-4`, `top-signoff-3`, `top-route-4` |
-| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,512 at global route | `lane-final-3` |
-| top cells | 72,000 (36,000 planned) | 36,254 synthesized, 49,716 at global route | `top-route-4` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `lane-signoff-5` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +4.0 ps | `lane-signoff-5`, `top-signoff-5` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +0.8 ps at FF | `lane-signoff-5`, `top-signoff-5` |
+| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-5` |
+| top cells | 72,000 (36,000 planned) | 36,254 synthesized, 50,389 placed | `top-signoff-5` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
-| lane utilization | 54% | 53.5% routed | `lane-final-3` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,830 um2 (632.0 x 395.3 um, 1.599:1) | `lane-final-3`, `top-route-4` |
+| lane utilization | 54% | 53.5% routed | `lane-signoff-5` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,830 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-5`, `top-signoff-5` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `lane-eco-1`, `top-eco-2` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342%; top 1.73% VSS, 1.07% VDD with the lanes' power | `lane-signoff-4`, `top-signoff-3` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own) | `power-report-1` |
-| power on the workload (typical) | | 239.7 mW: 213.1 mW of cells and 26.6 mW of SRAM at the specification's figures (an estimate) | `power-report-1` |
-| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-report-1` |
-| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-report-1` |
-| flat timing | slack at least 0 | func SS setup -91.1 ps; FF hold -2.6 ps (old routed top) | `flat-timing-3` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' (73,725 flops) | `scan-shift-top-1` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes; three planted faults reported | `bist-gate-1` |
-| coverage | 90% of lines and branches | passed at both levels | `mut-top-1`, `lane-signoff-3` |
-| mutants | 26 of 30, and 14 of 20 in control | top 24 of 30 (pending); lane passed | `mut-top-2`, `lane-signoff-3` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | passes at both levels | `top-signoff-3`, `lane-signoff-3` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 0.8% | `project-checks-1` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.45% VSS, 1.04% VDD with the lanes' power | `lane-signoff-5`, `top-signoff-5` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-2` |
+| power on the workload (typical) | | 238.9 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-2` |
+| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-report-2` |
+| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-report-2` |
+| flat timing | slack at least 0 | func SS setup -21.2 ps on 1 endpoint; hold at FF +0.8 ps; shift passes | `flat-timing-5` |
+| four-state reset of the routed netlists | no control output unknown | fails: `trace_tready` unknown after reset | `reset-xcheck-1` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-1` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes; three planted faults reported | `bist-gate-2` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-5`, `top-signoff-5` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-5`, `top-signoff-5` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top misses both (`cqe:clocks`) | `lane-signoff-5`, `top-signoff-5` |
+
+As built, the block holds 629,473 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 50,389 in the top, with 24 SRAM macros
+(four in each lane). `LANES` is 6, the least that the plan allows: the
+plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
+all, and at the first synthesis every count was above it (see
+`doc/spec.rst`, Size and lane count).
 
 The RTL was frozen at commit `ec1790d`. After it, an RTL change needs a
 reason from a report, a review or a failing test. The changes since then
@@ -80,8 +94,7 @@ registers, with x4 lane gates (`e5d34d4` and `1074af8`, runs `top-cts-2` to
 `top-cts-10`); the gather gates' job setup registered at each tap and the
 AXI4-Lite request slices (`ab0f04f`, run `top-signoff-3`); the write
 response from one register (`c13846d`, run `rtl-top-1`); and the stage
-gates' reset hold registered at each tap (`7152451`, run `top-route-3`). The lane is 94.6 x 331.6 um, the die 632.0 x 395.3 um
-(1.60:1), and the routed lane is at 53.5% utilization (run `lane-final-3`).
+gates' reset hold registered at each tap (`7152451`, run `top-route-3`).
 
 ## Building and testing
 
@@ -94,10 +107,11 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 |---|---|
 | `make ci` | the test command of CI (below) |
 | `make lane-gpl`, `make top-gpl` | each level through global placement, with its checks |
-| `make lane-final`, `make top-final` | each level to GDS and views, through the lane's Vt-swap ECO (`make lane-eco`) and the top's ECO round on its routed database |
+| `make lane-final`, `make top-final` | each level to GDS and views, through the lane's ECO (`make lane-eco`: Vt swaps and slew buffers) and the top's two ECO rounds on its routed database (repair with a full reroute, then Vt swaps) |
 | `make handoff` | the hand-off views of both levels with their manifest (`make handoff-faults` plants faults in a copy) |
 | `make top-eco-timing` | the top's routed database and its ECO round's result timed in both modes at SS and FF, a session each |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks |
+| `make project-checks` | the project's own checks alone, on the final results as they stand |
 | `python3 model/test_cqe_model.py` | the reference model's tests |
 
 The test command is `make ci`. It runs `signoff run --only
