@@ -54,6 +54,9 @@ checkout, which would take about ten hours on this machine (both levels'
 builds with their detailed routes and ECO rounds, then the top's sign-off
 of about two hours).
 
+The figures below come from the final databases of commit `3909531` (RTL
+of `7152451`), each from the run named beside it in `runs/`.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `lane-signoff-5` bench, run `workload` |
