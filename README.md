@@ -54,8 +54,10 @@ checkout, which would take about ten hours on this machine (both levels'
 builds with their detailed routes and ECO rounds, then the top's sign-off
 of about two hours).
 
-The figures below come from the final databases of commit `3909531` (RTL
-of `7152451`), each from the run named beside it in `runs/`.
+The figures below were measured on the final databases of commit
+`3909531` (RTL of `7152451`), each by the run named beside it in `runs/`,
+except the lane count and the channel width, which were fixed at
+`lane-gpl-2` and `top-gpl-2` and have not changed since.
 
 | target | limit | measured | run |
 |---|---|---|---|
