@@ -109,10 +109,34 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 # transfers carry no data in this mode. They keep a bound of one core_clk
 # period and no hold check. In shift mode both branches run on scan_clk and
 # the latches are timed there. The latches exist from placement on.
-set lockup_outputs [get_pins scan_lockup_*/Q -quiet]
-if {[llength $lockup_outputs]} {
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks axil_clk] -through $lockup_outputs -to [get_clocks core_clk]
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
-  set_false_path -hold -from [get_clocks core_clk] -through $lockup_outputs -to [get_clocks axil_clk]
+# The exceptions name the scan inputs on the other clock that the latches
+# reach, sorted by the clock that opens the latch: a path search from or through the latches
+# themselves did not finish in 15 minutes in a timing session with scan_en
+# held low, where one to the scan inputs takes seconds.
+set from_axil {}
+set from_core {}
+foreach latch [get_cells -quiet scan_lockup_*] {
+  set name [get_full_name $latch]
+  set latch_clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_full_name $clock}]
+  foreach input [get_fanout -from [get_pins $name/Q] -endpoints_only -flat] {
+    set flop [get_full_name [get_cells -of_objects $input]]
+    set flop_clocks [lmap clock [get_property [get_pins $flop/CLK] clocks] {get_full_name $clock}]
+    if {"axil_clk" in $latch_clocks && "core_clk" in $flop_clocks} {
+      lappend from_axil $input
+    } elseif {"core_clk" in $latch_clocks && "axil_clk" in $flop_clocks} {
+      lappend from_core $input
+    }
+  }
+}
+if {[llength $from_axil]} {
+  # scan inputs behind a lock-up latch of an axil_clk branch, on core_clk: one period
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks axil_clk] -to $from_axil
+  # and no hold check, these scan inputs taking no data in this mode
+  set_false_path -hold -from [get_clocks axil_clk] -to $from_axil
+}
+if {[llength $from_core]} {
+  # scan inputs behind a lock-up latch of a core_clk branch, on axil_clk: one period
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $from_core
+  # and no hold check, these scan inputs taking no data in this mode
+  set_false_path -hold -from [get_clocks core_clk] -to $from_core
 }

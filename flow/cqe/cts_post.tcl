@@ -4,6 +4,19 @@ source $::env(CQE_TOP_TIMING_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cloned clock gates
+# The tree builder copies a clock gate whose registers form groups further
+# apart than its longest buffered wire; cts_pre.tcl keeps each gate's
+# registers together so that it finds none. A copy would be a state element
+# that sign-off's RTL comparison cannot pair (213 registers in run
+# top-signoff-5), and merging it back after the tree put its registers
+# 290 ps late, so any copy stops the stage.
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    utl::error FLW 949 "the tree builder copied a clock gate: [$inst getName]"
+  }
+}
+
 # Lane spine
 # The lanes' port registers sit behind the lane's own tree (its view gives
 # about 250 to 430 ps at SS), so a lane pin must be clocked well ahead of
@@ -81,15 +94,43 @@ estimate_parasitics -placement
 # group gets a buffer at its centre. A copy of the leaf's own buffer on the
 # level above, tried instead, loaded that level and left 63 ps of hold
 # unrepaired at FF (run top-cts-11).
+# The estimate misses long leaves: one of four flops spread over 155 um of
+# the band from a BUFx12f read 107.5 ps at TT after routing (run
+# top-signoff-5). A register leaf whose sinks span more than 80 um (half
+# the perimeter of their box) is therefore split the same way, all pins.
 set leaf_buffer BUFx6f_ASAP7_75t_L
 set slow_pins {}
+set leaf_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isBlock] && [get_property $pin slew_max] > 50.0} {
-    lassign [$inst getLocation] x y
-    dict lappend slow_pins [get_full_name [$pin net]] [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set entry [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set net [get_full_name [$pin net]]
+  if {[get_property $pin slew_max] > 50.0} {
+    dict lappend slow_pins $net $entry
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend leaf_pins $net $entry
   }
 }
+set wide_leaves 0
+dict for {net entries} $leaf_pins {
+  if {[llength $entries] < 2} {
+    continue
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 80.0} {
+    dict set slow_pins $net $entries
+    incr wide_leaves
+  }
+}
+puts "Clock: $wide_leaves register leaves spanning over 80 um"
 set leaf_buffers 0
 dict for {net entries} $slow_pins {
   set groups {}
@@ -162,57 +203,42 @@ record_figure cts_axil_delay_buffers $axil_delays
 
 # Port register skew
 # Sign-off bounds the spread of the port registers' clock arrival about
-# their mean at 5% of the period. The quotient output registers came 62 ps
-# early at SS (run top-route-2), and u_gather/port_last, which reaches
-# quot_tlast through an AND gate, 61 ps (run top-eco-1). A port register is
-# found from each port through up to three cells of any kind, or through
-# buffers and inverters alone. Those more than 25 ps ahead of the mean take
-# a delay buffer on their clock, one for each leaf net, for up to six rounds.
+# their mean at 5% of the period. It takes as port registers every register
+# that an input reaches through any depth of logic, and every register in
+# an output's fan-in. The quotient output registers came 62 ps early at SS
+# (run top-route-2); a search through three cells or buffers alone missed
+# the 25 u_gather/quotients_out registers, eight cells from quot_tready,
+# which then came 51 ps early (run top-signoff-5). The search follows the
+# timing graph as sign-off does, from every data input and to every output.
+# The clock, reset, test_mode and scan_en inputs are left out: sign-off
+# holds the last two constant and gives the resets a delay bound, so none
+# of them has a port register there. Registers more than 25 ps ahead of the
+# mean take a delay buffer on their clock, one for each leaf net, for up to
+# six rounds.
 proc clocked_register {inst} {
   return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
 }
 
-proc port_registers {net direction depth} {
-  set found {}
-  if {$depth > 8} {
-    return $found
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(core_clk|axil_clk|scan_clk|core_rst_n|axil_rst_n|test_mode|scan_en)$} [get_name $port]]} {
+    lappend data_inputs $port
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set toward [expr {$direction eq "back" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
-    if {!$toward || [[$inst getMaster] isBlock] || [string match ICG* $master]} {
-      continue
-    }
-    if {[clocked_register $inst]} {
-      if {$direction eq "back" || [[$iterm getMTerm] getName] in {D SI}} {
-        lappend found $inst
-      }
-      continue
-    }
-    if {$depth > 2 && ![regexp {^(BUF|INV|HB)} $master]} {
-      continue
-    }
-    foreach other [$inst getITerms] {
-      set onward [expr {$direction eq "back" ? [$other isInputSignal] : [$other isOutputSignal]}]
-      if {$onward && [$other getNet] ne "NULL"} {
-        lappend found {*}[port_registers [$other getNet] $direction [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
 }
-
 set registers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getIoType] in {INPUT OUTPUT}} {
-    lappend registers {*}[port_registers $net [expr {[$bterm getIoType] eq "OUTPUT" ? "back" : "ahead"}] 0]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[clocked_register $inst]} {
+    dict set registers [$inst getName] 1
   }
 }
 set port_pins {}
-foreach inst [lsort -unique $registers] {
-  set pin [get_pins "[$inst getName]/CLK"]
+foreach name [dict keys $registers] {
+  set pin [get_pins "$name/CLK"]
   if {"core_clk" in [lmap found [get_property $pin clocks] {get_name $found}]} {
     lappend port_pins $pin
   }
@@ -267,6 +293,14 @@ set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
 # lanes' early arcs by a further 6%, about 15 ps on their clock-to-output,
 # so that it leaves that margin. Sign-off reads the views as they are.
 set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == cqe_lane" *]
+
+# The views' setup checks at the lane inputs are scalars taken at a sharp
+# data edge, so a slow edge at the pin costs setup that they don't show:
+# flat timing read 21.2 ps less on lane 5's reset input, after four wire
+# repeaters across the band, than the top did through the view (run
+# flat-timing-5). Repair keeps 25 ps more setup at every lane input (the
+# clock's 30 ps of uncertainty, and 25 on top, at the lanes' clock pins).
+set_clock_uncertainty -setup 55 [get_pins -filter "direction == input" gen_lane*/core_clk]
 
 # A chain that passes between the AXI4-Lite and core branches does so
 # through a lock-up latch. Only scan_clk ever shifts it, on both branches,

@@ -93,3 +93,169 @@ foreach inst $mux_cells {
 }
 global_connect
 puts "Clock: [llength $::cqe_held_muxes] scan clock muxes held in place, $repeaters repeaters on their inputs"
+
+# Clock gate registers kept together
+# The tree builder splits a clock gate's registers into groups that lie
+# further apart than its longest buffered wire (172.6 um here) and copies
+# the gate for each group. It copied three AXI4-Lite gates, whose write
+# address and data registers placement had pulled 170 um apart towards
+# their loads (runs top-cts-14 to top-signoff-5); the copies' SE pins were
+# left far from their drivers, and sign-off's RTL comparison cannot pair a
+# copied gate. Registers are grouped as the builder does, at a 150 um gap
+# for margin, and each register of a smaller group moves towards the
+# nearest register of the largest, to 100 um from it, before the tree is
+# built; detailed placement then legalizes them.
+set gap [expr {150.0 * $dbu}]
+set moved 0
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set master [$sink getMaster]
+      if {$sink ne $inst && ![$master isBlock] && [$sink findITerm GCLK] eq "NULL" &&
+          [$sink findITerm CLK] ne "NULL"} {
+        lappend sinks $sink
+      }
+    }
+  }
+  set count [llength $sinks]
+  if {$count < 2} {
+    continue
+  }
+  # single-linkage groups by union-find
+  set points {}
+  foreach sink $sinks {
+    lappend points [$sink getLocation]
+  }
+  set parent {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend parent $i
+  }
+  proc ::cqe_root {parent i} {
+    while {[lindex $parent $i] != $i} {
+      set i [lindex $parent $i]
+    }
+    return $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $points $j] xj yj
+      if {abs($xi - $xj) + abs($yi - $yj) <= $gap} {
+        set ri [::cqe_root $parent $i]
+        set rj [::cqe_root $parent $j]
+        if {$ri != $rj} {
+          lset parent $ri $rj
+        }
+      }
+    }
+  }
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend groups [::cqe_root $parent $i] $i
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  set largest {}
+  dict for {root members} $groups {
+    if {[llength $members] > [llength $largest]} {
+      set largest $members
+    }
+  }
+  dict for {root members} $groups {
+    if {$members eq $largest} {
+      continue
+    }
+    foreach i $members {
+      set sink [lindex $sinks $i]
+      if {[$sink getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+      }
+      # towards the nearest register of the largest group, to 100 um from it
+      lassign [lindex $points $i] x y
+      set nearest ""
+      foreach j $largest {
+        lassign [lindex $points $j] xj yj
+        set distance [expr {abs($x - $xj) + abs($y - $yj)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $xj $yj]
+        }
+      }
+      lassign $nearest distance xj yj
+      set keep [expr {100.0 * $dbu / $distance}]
+      $sink setLocation [expr {round($xj + ($x - $xj) * $keep)}] [expr {round($yj + ($y - $yj) * $keep)}]
+      $sink setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  incr gates_joined
+  puts "Clock: [$inst getName] had [dict size $groups] register groups, [expr {$count - [llength $largest]}] registers moved towards the largest"
+}
+if {$moved} {
+  detailed_placement
+  check_placement -verbose
+}
+puts "Clock: $gates_joined clock gates with registers apart, $moved registers moved"
+
+# Lane gate enables behind repair buffers
+# placement gives each lane gate's enable inverter the register's QN at the
+# tap, but repair_design then buffered that net for its far loads (the root
+# enable and the gather gate's register) and left the inverter at the end of
+# the chain: seven buffers out along the band and back, -80.5 ps at SS at
+# global route on tap 0's lane gate (run top-cts-17). The inverter takes the
+# register's output again, ahead of the buffers.
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clock_ctrl/gen_tap\\?\[([0-9]+)\\?\]\.u_lane_gate/} [$inst getName]] ||
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm ENA] getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inverter [$driver getInst]
+  set input [$inverter findITerm A]
+  if {![string match INV* [[$inverter getMaster] getName]] || $input eq "NULL"} {
+    continue
+  }
+  set source [net_driver [$input getNet]]
+  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  while {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+    set source [net_driver [[[$source getInst] findITerm A] getNet]]
+  }
+  if {$source eq "NULL"} {
+    continue
+  }
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect [$source getNet]
+  incr rejoined
+  # the buffers that served the inverter alone go
+  while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set buffer [[lindex [$old_net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set before [[$buffer findITerm A] getNet]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $before
+  }
+}
+puts "Clock: $rejoined lane gate enable inverters taken back ahead of repair buffers"

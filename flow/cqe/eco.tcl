@@ -122,6 +122,14 @@ set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
 # views' late clock-to-output (run flat-timing-4).
 set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == cqe_lane" *]
 
+# The views' setup checks at the lane inputs are scalars taken at a sharp
+# data edge, so a slow edge at the pin costs setup that they don't show:
+# flat timing read 21.2 ps less on lane 5's reset input, after four wire
+# repeaters across the band, than the top did through the view (run
+# flat-timing-5). Repair keeps 25 ps more setup at every lane input (the
+# clock's 30 ps of uncertainty, and 25 on top, at the lanes' clock pins).
+set_clock_uncertainty -setup 55 [get_pins -filter "direction == input" gen_lane*/core_clk]
+
 # Lock-up latches between the AXI4-Lite and core branches only ever shift
 # on scan_clk, as in the tree step.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]

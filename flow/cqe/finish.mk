@@ -8,9 +8,15 @@ export CQE_SDC_FILE = $(SDC_FILE)
 export CQE_TOP_TIMING_TCL = $(TOP_FLOW)/timing.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN = 10
-# Gate cloning copied an AXI4-Lite clock gate after the tree, and the copy's
-# clock came 200 um unbalanced, 108 ps late for hold (run top-cts-14).
+# Extracted timing after detailed routing read 21.2 ps worse setup than
+# global route (-24.8 against -3.6 ps) and 3.2 ps of hold short at FF after
+# a 10 ps margin (run top-route-4), so repair keeps 20 ps of setup and 15 ps
+# of hold in hand.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+# Repair does not copy gates. (The AXI4-Lite clock gate copies seen in runs
+# top-cts-14 to top-signoff-5 came from the tree builder itself, which
+# cts_post.tcl undoes.)
 export SKIP_GATE_CLONING = 1
 export TNS_END_PERCENT = 20
 

@@ -75,9 +75,10 @@ puts "Clock: $placed gates and enable registers placed at the taps and the root"
 # Trace stream control
 # trace_tvalid arrives 470 ps into the cycle. Left to itself the placer put
 # trace_rx's ready register 330 um east, next to the sequencer, which cost
-# 150 ps of wire (run top-cts-6). The gates that the pin drives, up to three
-# levels, and the registers that they end on (ready_q, accept_q and the
-# queue's valid bits and pointers) go next to the pin. The counters behind
+# 150 ps of wire (run top-cts-6). The gates that the pin drives, up to four
+# levels of gates (buffers not counted), and the registers that they end on
+# (ready_q, accept_q and the queue's valid bits and write pointer) go next
+# to the pin. The counters behind
 # them stay where the placer put them: moving them as well took the core
 # reset and the job's state across the band (run top-cts-8).
 proc trace_cone {net depth} {
@@ -85,7 +86,8 @@ proc trace_cone {net depth} {
   set frontier [list $net]
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
     set next {}
-    foreach current $frontier {
+    for {set at 0} {$at < [llength $frontier]} {incr at} {
+      set current [lindex $frontier $at]
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
         set inside [expr {[string match u_trace_rx/* [$inst getName]] ||
@@ -97,9 +99,18 @@ proc trace_cone {net depth} {
         if {[is_register [$inst getMaster]]} {
           continue
         }
+        # A buffer takes no level of its own: the port's and synthesis's
+        # buffers had used up the three levels before the gates, so that
+        # ready_q stood 320 um from the pin (-55.2 ps at global route in
+        # run top-cts-17).
+        set same_level [string match BUF* [[$inst getMaster] getName]]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
+            if {$same_level} {
+              lappend frontier [$output getNet]
+            } else {
+              lappend next [$output getNet]
+            }
           }
         }
       }
@@ -111,11 +122,41 @@ proc trace_cone {net depth} {
 
 source $::env(CQE_COMMON_FLOW)/scan.tcl
 set valid_box [[$block findBTerm trace_tvalid] getBBox]
-set cone [trace_cone [[$block findBTerm trace_tvalid] getNet] 3]
+set cone [trace_cone [[$block findBTerm trace_tvalid] getNet] 4]
 foreach inst $cone {
   $inst setLocation [expr {[$valid_box xMax] + round(6.0 * $dbu)}] [$valid_box yMin]
 }
 puts "Trace: [llength $cone] cells of the trace_tvalid cone moved beside its pin"
+
+# The gates between ready_q and the trace_tready pin go there too: left
+# where the placer put them, 300 um east beside the sequencer, ready_q at
+# the pin reached trace_tready through 500 um of wire (-110.0 ps at SS after
+# the tree, run top-cts-18). Registers in that fan-in stay put.
+proc gates_before {net depth} {
+  set found {}
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || $depth == 0} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[is_register [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+    return $found
+  }
+  lappend found $inst
+  set deeper [expr {[string match BUF* [[$inst getMaster] getName]] ? $depth : $depth - 1}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[gates_before [$iterm getNet] $deeper]
+    }
+  }
+  return $found
+}
+set ready_box [[$block findBTerm trace_tready] getBBox]
+set ready_gates [lsort -unique [gates_before [[$block findBTerm trace_tready] getNet] 2]]
+foreach inst $ready_gates {
+  $inst setLocation [expr {[$ready_box xMax] + round(6.0 * $dbu)}] [$ready_box yMin]
+}
+puts "Trace: [llength $ready_gates] gates before trace_tready moved beside its pin"
 
 # Gate enables
 # The placer left the enable logic of the outer taps' gates near the root,

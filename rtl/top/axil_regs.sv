@@ -223,10 +223,17 @@ module axil_regs #(
     end
   end
 
-  // Toggles follow the core side during a reset here, so nothing pending
+  // While the core is in reset, the request toggles clear, and the core
+  // side copies them: if each side copied the other, neither would ever
+  // load a constant from power-up (run reset-xcheck-1). During a reset of
+  // this side alone, the toggles follow the core side, so nothing pending
   // is left for the core to act on.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!core_rst_sync_n) begin
+      start_request <= 1'b0;
+      bist_request <= 1'b0;
+      load_request <= 1'b0;
+    end else if (reset) begin
       start_request <= start_taken;
       bist_request <= bist_taken;
       load_request <= load_done;
