@@ -9,8 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 # apart than its longest buffered wire; cts_pre.tcl keeps each gate's
 # registers together so that it finds none. A copy would be a state element
 # that sign-off's RTL comparison cannot pair (213 registers in run
-# top-signoff-5), and merging it back after the tree put its registers
-# 290 ps late, so any copy stops the stage.
+# top-signoff-5), and merging it back after the tree left hold at
+# -426.9 ps (run top-cts-17), so any copy stops the stage.
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     utl::error FLW 949 "the tree builder copied a clock gate: [$inst getName]"

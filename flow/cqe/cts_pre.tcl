@@ -212,7 +212,7 @@ puts "Clock: $gates_joined clock gates with registers apart, $moved registers mo
 # tap, but repair_design then buffered that net for its far loads (the root
 # enable and the gather gate's register) and left the inverter at the end of
 # the chain: seven buffers out along the band and back, -80.5 ps at SS at
-# global route on tap 0's lane gate (run top-cts-17). The inverter takes the
+# global route on tap 0's lane gate (run top-cts-18). The inverter takes the
 # register's output again, ahead of the buffers.
 set rejoined 0
 foreach inst [$block getInsts] {

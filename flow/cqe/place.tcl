@@ -102,7 +102,7 @@ proc trace_cone {net depth} {
         # A buffer takes no level of its own: the port's and synthesis's
         # buffers had used up the three levels before the gates, so that
         # ready_q stood 320 um from the pin (-55.2 ps at global route in
-        # run top-cts-17).
+        # run top-cts-19).
         set same_level [string match BUF* [[$inst getMaster] getName]]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -131,7 +131,7 @@ puts "Trace: [llength $cone] cells of the trace_tvalid cone moved beside its pin
 # The gates between ready_q and the trace_tready pin go there too: left
 # where the placer put them, 300 um east beside the sequencer, ready_q at
 # the pin reached trace_tready through 500 um of wire (-110.0 ps at SS after
-# the tree, run top-cts-18). Registers in that fan-in stay put.
+# the tree, run top-cts-20). Registers in that fan-in stay put.
 proc gates_before {net depth} {
   set found {}
   set driver [net_driver $net]
