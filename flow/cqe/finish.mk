@@ -8,12 +8,13 @@ export CQE_SDC_FILE = $(SDC_FILE)
 export CQE_TOP_TIMING_TCL = $(TOP_FLOW)/timing.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 export SKIP_REPORT_METRICS = 1
-# Extracted timing after detailed routing read 21.2 ps worse setup than
-# global route (-24.8 against -3.6 ps) and 3.2 ps of hold short at FF after
-# a 10 ps margin (run top-route-4), so repair keeps 20 ps of setup and 15 ps
-# of hold in hand.
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
+# A setup margin of 20 ps and a hold margin of 15 ps, tried for the gap
+# between global route and extracted timing (run top-route-4), sent hold
+# repair after the tree into 9,049 buffers without moving its worst
+# endpoint (an AXI4-Lite configuration register into the sequencer, which
+# the setup margin held), until RSZ-0060 stopped it (run top-cts-21). The
+# ECO round on the routed database takes that gap instead.
+export HOLD_SLACK_MARGIN = 10
 # Repair does not copy gates. (The AXI4-Lite clock gate copies seen in runs
 # top-cts-14 to top-signoff-5 came from the tree builder itself, which
 # cts_post.tcl undoes.)

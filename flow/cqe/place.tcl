@@ -123,15 +123,43 @@ proc trace_cone {net depth} {
 source $::env(CQE_COMMON_FLOW)/scan.tcl
 set valid_box [[$block findBTerm trace_tvalid] getBBox]
 set cone [trace_cone [[$block findBTerm trace_tvalid] getNet] 4]
-foreach inst $cone {
-  $inst setLocation [expr {[$valid_box xMax] + round(6.0 * $dbu)}] [$valid_box yMin]
-}
-puts "Trace: [llength $cone] cells of the trace_tvalid cone moved beside its pin"
 
-# The gates between ready_q and the trace_tready pin go there too: left
-# where the placer put them, 300 um east beside the sequencer, ready_q at
-# the pin reached trace_tready through 500 um of wire (-110.0 ps at SS after
-# the tree, run top-cts-20). Registers in that fan-in stay put.
+# Where the cone goes: ready_q's next state reads the trace receiver's row
+# and beat counters, which the placer puts beside the sequencer. With the
+# cone at the pin, accept_q reached ready_q through the counters and back,
+# 500 um of wire (-41.4 ps at SS at global route, run top-cts-22); left by
+# the counters, the pin reached ready_q across 320 um (-55.2 ps, run
+# top-cts-19). The cone therefore goes halfway between the pin and the
+# centre of the receiver's other control registers.
+set counters_x 0.0
+set counters_y 0.0
+set counters 0
+set in_cone [lmap inst $cone {$inst getName}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_trace_rx/* $name] && ![string match *value* $name] &&
+      [is_register [$inst getMaster]] && $name ni $in_cone} {
+    lassign [$inst getLocation] x y
+    set counters_x [expr {$counters_x + $x}]
+    set counters_y [expr {$counters_y + $y}]
+    incr counters
+  }
+}
+if {$counters == 0} {
+  utl::error FLW 950 "no trace receiver control register found"
+}
+set trace_x [expr {round(([$valid_box xMax] + $counters_x / $counters) / 2.0)}]
+set trace_y [expr {round(([$valid_box yMin] + $counters_y / $counters) / 2.0)}]
+foreach inst $cone {
+  $inst setLocation $trace_x $trace_y
+}
+puts [format "Trace: %d cells of the trace_tvalid cone moved to (%.1f, %.1f) um, halfway to %d control registers" \
+  [llength $cone] [expr {double($trace_x) / $dbu}] [expr {double($trace_y) / $dbu}] $counters]
+
+# The gates between ready_q and the trace_tready pin go with the cone:
+# left where the placer put them, 300 um east beside the sequencer, ready_q
+# at the pin reached trace_tready through 500 um of wire (-110.0 ps at SS
+# after the tree, run top-cts-20). Registers in that fan-in stay put.
 proc gates_before {net depth} {
   set found {}
   set driver [net_driver $net]
@@ -151,12 +179,11 @@ proc gates_before {net depth} {
   }
   return $found
 }
-set ready_box [[$block findBTerm trace_tready] getBBox]
 set ready_gates [lsort -unique [gates_before [[$block findBTerm trace_tready] getNet] 2]]
 foreach inst $ready_gates {
-  $inst setLocation [expr {[$ready_box xMax] + round(6.0 * $dbu)}] [$ready_box yMin]
+  $inst setLocation $trace_x $trace_y
 }
-puts "Trace: [llength $ready_gates] gates before trace_tready moved beside its pin"
+puts "Trace: [llength $ready_gates] gates before trace_tready moved with the cone"
 
 # Gate enables
 # The placer left the enable logic of the outer taps' gates near the root,

@@ -99,13 +99,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_CHECK_LOG) $(TOP_LOGS)/4_1_cts.log
 
 # Global route, detailed route and fill cells
+# Detailed routing runs at 12 threads (about 20 GB); the other stages at 4.
+TOP_ROUTE_THREADS = 12
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
 	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/route_check.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ORFS_FINISH) do-5_1_grt
 	$(TOP_CHECK_LOG) $(TOP_LOGS)/5_1_grt.log
-	$(TOP_ORFS_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_FINISH) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and parasitics, then the GDS merge as a stage of its own,
 # so that a new lane GDS (a lane metal ECO) merges again without repeating
