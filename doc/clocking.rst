@@ -472,6 +472,16 @@ worst 51.1 ps before the mean. Adding them to the tree step's port
 registers would let its delay buffers cover them. The same run finds the
 clock-pin slew at TT over 60 ps on 32 pins of one deal-stage leaf net.
 
+The new top of ``top-route-5`` (RTL of ``f800937``) takes these up in its
+tree step: the port registers are found as sign-off finds them (680 on
+``core_clk``, the ``quotients_out`` registers among them), register leaves
+that span over 80 um are split, and the registers of a clock gate are kept
+within the tree builder's cloning distance, so that no gate is copied. Part
+of sign-off on its routed database before the ECO round (``top-signoff-7``)
+passes the port-register bound at every corner and still finds clock-pin
+slew over 60 ps at TT on 56 pins, the worst at a lock-up latch. This note's
+figures move to that top once its ECO round and sign-off have run.
+
 The power ratios were measured again on the final netlists
 (``power-ratio-3``: idle 0.9%, partial 34.3% of 213.1 mW). The clocked
 shares were not counted again. The gate hierarchy tables and the registers

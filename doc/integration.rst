@@ -17,6 +17,12 @@ four-state reset simulation leaves ``trace_tready`` unknown after reset.
 Every open item is listed with its figure and cause in the README and in
 ``signoff/pending``.
 
+The views and figures in this note are those of the old top (commit
+``3909531``, hand-off run ``handoff-2``). The committed flow builds a new top
+(RTL of ``f800937``: the request toggles clear in core reset; no copied clock
+gate; every port register balanced), which is routed (``top-route-5``); its
+ECO round, views and sign-off follow, and this note takes their figures then.
+
 Hand-off views
 --------------
 

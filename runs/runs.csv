@@ -67,3 +67,13 @@ power-ratio-3,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% a
 power-report-2,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 238.9 mW (213.1 cells 25.8 SRAM estimate); partial 0.343; idle 0.009; drop at 1.25x VDD 1.65% VSS 1.56% against 3%; top-eco-3 with lane-eco-4
 top-signoff-6,2026-12-27,top,sign-off timing group (partial),4.0,,0.8,,,,,lock-up latch crossings bounded: constrained passes; exceptions still counts those four lines as matching no path; clocks fails; not recorded
 top-signoff-5,2026-12-27,top,sign-off,4.0,,0.8,,0,50389,,SIGNOFF FAIL: 23 pass incl. slack drc lvs routing equiv gatesim ir 1.45% levels; clocks (port skew 51.1 ps and clock-pin slew on 32 pins) constrained and exceptions fail; electrical rtl mutants open; recorded
+top-cts-17,2026-12-27,top,clock tree,,,-426.9,,,,,copied clock gates merged back after the tree; their registers' clock 577 ps later; stopped in hold repair
+top-cts-18,2026-12-27,top,global route,-80.5,,,,,,,registers of split clock gates moved to the largest group before the tree (no copy); tap 0 lane gate enable behind seven repair buffers; stopped
+top-cts-19,2026-12-27,top,global route,-55.2,,,,,,,moves limited to 100 um; lane gate enable inverters ahead of repair buffers; trace_tvalid to ready_q across 320 um; detailed route stopped
+top-cts-20,2026-12-27,top,clock tree,-110.0,-110.0,-67.6,,,48374,,trace_tvalid cone in gates (20 cells) at the pin; gates before trace_tready 300 um east; stopped in global route
+top-cts-21,2026-12-27,top,clock tree,,,,,,,,repair margins 20 ps setup 15 ps hold: hold repair put in 9049 buffers without moving its worst endpoint; RSZ-0060
+top-cts-22,2026-12-27,top,global route,-41.4,-42.0,-15.6,0,,49108,,margins back (hold 10 ps); accept_q at the pin reached ready_q through the receiver's counters and back; detailed route stopped after 40 minutes
+top-cts-23,2026-12-27,top,global route,-2.6,-3.2,0.7,0,,48464,,trace cone halfway between the pin and the receiver's counters; lane-input setup margin 25 ps in repair; taken to detailed route
+top-route-5,2026-12-27,top,detailed route and extraction,-14.4,,-23.1,,0,,,top-cts-23 routed at 12 threads in 50.6 min (16.8 GB) to no marker; func SS setup -14.4 ps on 13 endpoints; FF hold -23.1 ps on 110 (lane 5 deal_data inputs); before ECO
+reset-xcheck-2,2026-12-27,top with lanes,four-state reset (gate level),,,,,,,,PASS: 0 violations in 1730 cycles (both core axil) on top-route-5's routed netlist before ECO with lane-eco-4; the request toggles clear in core reset (f800937)
+top-signoff-7,2026-12-27,top,sign-off parts (partial),,,,,,,,on top-route-5 before ECO: exceptions and constrained pass; clocks fails clock-pin slew only (56 pins at TT; port registers pass); rtl 236 registers (load_select named apart); electrical 171 slew pins at SS; not recorded

@@ -7,10 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Cloned clock gates
 # The tree builder copies a clock gate whose registers form groups further
 # apart than its longest buffered wire; cts_pre.tcl keeps each gate's
-# registers together so that it finds none. A copy would be a state element
-# that sign-off's RTL comparison cannot pair (213 registers in run
-# top-signoff-5), and merging it back after the tree left hold at
-# -426.9 ps (run top-cts-17), so any copy stops the stage.
+# registers together so that it finds none. A copy is a state element that
+# the RTL does not have (sign-off's RTL comparison listed one as found only
+# in the netlist, run top-signoff-5), its SE pin was left 170 um from its
+# driver, and merging it back after the tree left hold at -426.9 ps (run
+# top-cts-17), so any copy stops the stage.
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     utl::error FLW 949 "the tree builder copied a clock gate: [$inst getName]"

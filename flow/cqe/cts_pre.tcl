@@ -100,8 +100,8 @@ puts "Clock: [llength $::cqe_held_muxes] scan clock muxes held in place, $repeat
 # the gate for each group. It copied three AXI4-Lite gates, whose write
 # address and data registers placement had pulled 170 um apart towards
 # their loads (runs top-cts-14 to top-signoff-5); the copies' SE pins were
-# left far from their drivers, and sign-off's RTL comparison cannot pair a
-# copied gate. Registers are grouped as the builder does, at a 150 um gap
+# left far from their drivers, and a copy is a state element that the RTL
+# does not have. Registers are grouped as the builder does, at a 150 um gap
 # for margin, and each register of a smaller group moves towards the
 # nearest register of the largest, to 100 um from it, before the tree is
 # built; detailed placement then legalizes them.

@@ -146,7 +146,7 @@ TOP_FINAL_VARIANT = eco2
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/$(TOP_FINAL_VARIANT)
 TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
-  CQE_ECO_CONSTRAINTS=$(TOP_PROJECT)/constraints CQE_ECO_ROUTE_THREADS=8
+  CQE_ECO_CONSTRAINTS=$(TOP_PROJECT)/constraints CQE_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 
 define top_eco_round
 $(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.odb FORCE
@@ -180,7 +180,7 @@ $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 # After the reroute of eco1, one data path into the last deal stage missed
 # hold at FF by 4.9 ps (run top-eco-3). The swap round changes no cell
 # outline and no wire, so the flow's report extracts the same wiring again.
-TOP_SWAP_INPUT = $(TOP_WORK)/results/asap7/cqe/eco1
+TOP_SWAP_INPUT = $(if $(TOP_ECO_ROUNDS),$(TOP_WORK)/results/asap7/cqe/$(lastword $(TOP_ECO_ROUNDS)),$(TOP_RESULTS))
 TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/cqe/eco2
 
 $(TOP_STAMPS)/eco2: $(TOP_SWAP_INPUT)/6_final.odb FORCE

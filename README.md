@@ -17,44 +17,41 @@ north edge, with the 40 x 40 um keep-out a third of the way in.*
 
 **Status: the lane is signed off, the top is not, and the block is not
 released.** The lane's whole sign-off run is a SIGNOFF PASS
-(`lane-signoff-5`, commit `3909531`). The top's whole run on its final
-database (`top-signoff-5`, recorded) ends SIGNOFF FAIL: 23 checks pass,
-`clocks`, `constrained` and `exceptions` fail, and `electrical`, `rtl` and
-`mutants` are open on their rows. Setup and hold pass at every corner in
-both modes through the lanes' views, and so do drc, lvs, routing, equiv,
-gatesim, bench, coverage, ir, power and `levels`, which rests on the lane's
-PASS. What is open at the top, with
-figures and causes in `signoff/pending`:
+(`lane-signoff-5`, commit `3909531`). The top is being rebuilt: the
+committed RTL and flow (commit `f800937` onwards) give a new top whose
+request toggles clear in core reset and whose tree step copies no clock
+gate and balances every port register that sign-off judges. It is routed
+to no marker (`top-route-5`), and its ECO round had not finished when
+these figures were written. The last whole sign-off run of a top is
+`top-signoff-5` on the old top (commit `3909531`), SIGNOFF FAIL with 23
+checks passing. On the new top before its ECO round, part of sign-off
+(`top-signoff-7`, not recorded) and the project's reset check show:
 
-- clock-pin slew at TT on 32 pins of a deal-stage leaf net (107.5 ps
-  against 60 ps) and port-register skew at SS (51.1 ps against 47.05 ps,
-  the 25 `quotients_out` registers that the tree step's port search does
-  not reach), row `cqe:clocks`;
-- slew over 0.32 ns on 11 pins at SS, the SE inputs of three clock gates
-  cloned in the tree stage, driven from 170 um away, row `cqe:electrical`;
-- the RTL comparison, 213 registers behind the same three cloned gates,
-  row `cqe:rtl`;
-- the lock-up latch crossings between `axil_clk` and `core_clk`: their
-  exceptions now give them a bound (`constrained` passes in the partial
-  run `top-signoff-6`), but sign-off counts them as matching no path where
-  our own timing session finds five, row `cqe:exceptions`;
-- the top's mutation bar, 24 of 30 against 26, row `cqe:mutants`;
-- flat timing, one path at SS (-21.2 ps into lane 5's reset input) that
-  the lane view hides, row `flat_timing` (`flat-timing-5`);
-- the four-state reset simulation of the routed netlists, in which
-  `trace_tready` stays unknown after reset, because the request and taken
-  toggles between the register file and the sequencer never load a
-  constant in reset (`reset-xcheck-1`, row `reset_xcheck`; the fix is in
-  the RTL and needs a new top build).
+- `exceptions` and `constrained` pass: the lock-up latch exceptions now
+  name the scan inputs that the latches reach, and match their paths;
+- the port registers pass the `clocks` bound at every corner; clock-pin
+  slew at TT misses on 56 pins, worst 106.4 ps at a lock-up latch, against
+  60 ps, row `cqe:clocks`;
+- the four-state reset simulation of the routed netlists passes
+  (`reset-xcheck-2`, 0 violations in 1,730 cycles), where `reset-xcheck-1`
+  had left `trace_tready` unknown; the row `reset_xcheck` stays until the
+  final netlists pass in a whole run;
+- the RTL comparison still fails on 236 registers with no copied gate: it
+  pairs the RTL's `load_select` with no netlist register, and the registers
+  that read it follow; the earlier attribution to the copied gates is
+  withdrawn, row `cqe:rtl`;
+- slew misses on 171 pins at SS before the ECO round's repair, row
+  `cqe:electrical`;
+- the top's mutation bar, 24 of 30 against 26, unchanged with the new RTL,
+  row `cqe:mutants`;
+- flat timing has not run on the new top (row `flat_timing`); its repair
+  keeps 25 ps of setup at every lane input for the miss of `flat-timing-5`.
 
-Each of the first three needs another ECO round with a route (about
-1 h 20 min) or a new tree, and none has been run. Release 1.0 is not
-declared: the top is open, and `make signoff` has not been run from a clean
-checkout, which would take about ten hours on this machine (both levels'
-builds with their detailed routes and ECO rounds, then the top's sign-off
-of about two hours).
+Release 1.0 is not declared: the top is open, and `make signoff` has not
+been run from a clean checkout. The new top's ECO round, views, whole
+sign-off and project checks come next.
 
-The figures below were measured on the final databases of commit
+The figures below were measured on the old top's final databases, commit
 `3909531` (RTL of `7152451`), each by the run named beside it in `runs/`,
 except the lane count and the channel width, which were fixed at
 `lane-gpl-2` and `top-gpl-2` and have not changed since.
@@ -77,7 +74,7 @@ except the lane count and the channel width, which were fixed at
 | idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-report-2` |
 | partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-report-2` |
 | flat timing | slack at least 0 | func SS setup -21.2 ps on 1 endpoint; hold at FF +0.8 ps; shift passes | `flat-timing-5` |
-| four-state reset of the routed netlists | no control output unknown | fails: `trace_tready` unknown after reset | `reset-xcheck-1` |
+| four-state reset of the routed netlists | no control output unknown | old top fails: `trace_tready` unknown after reset; new top's routed netlist (before its ECO) passes, 0 violations in 1,730 cycles | `reset-xcheck-1`, `reset-xcheck-2` |
 | scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-1` |
 | memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes; three planted faults reported | `bist-gate-2` |
 | coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-5`, `top-signoff-5` |
@@ -99,7 +96,9 @@ registers, with x4 lane gates (`e5d34d4` and `1074af8`, runs `top-cts-2` to
 `top-cts-10`); the gather gates' job setup registered at each tap and the
 AXI4-Lite request slices (`ab0f04f`, run `top-signoff-3`); the write
 response from one register (`c13846d`, run `rtl-top-1`); and the stage
-gates' reset hold registered at each tap (`7152451`, run `top-route-3`).
+gates' reset hold registered at each tap (`7152451`, run `top-route-3`);
+and the request toggles of the register file cleared while the core reset
+is asserted (`f800937`, run `reset-xcheck-1`).
 
 ## Building and testing
 
