@@ -31,7 +31,8 @@ checks passing. On the new top before its ECO round, part of sign-off
   name the scan inputs that the latches reach, and match their paths;
 - the port registers pass the `clocks` bound at every corner; clock-pin
   slew at TT misses on 56 pins, worst 106.4 ps at a lock-up latch, against
-  60 ps, row `cqe:clocks`;
+  60 ps, because the tree step's leaf split groups a leaf's pins by x alone
+  and left a column of sinks 142 um tall on one buffer, row `cqe:clocks`;
 - the four-state reset simulation of the routed netlists passes
   (`reset-xcheck-2`, 0 violations in 1,730 cycles), where `reset-xcheck-1`
   had left `trace_tready` unknown; the row `reset_xcheck` stays until the
