@@ -55,10 +55,11 @@ the copied gates', ``top-signoff-7``); no command changed, and the tree
 stage's stamp was written again from the new contents rather than the stage
 run again.
 
-The ECO round (``eco1``) started on this database: its repair session read
-the same misses (SS setup -14.4 ps, hold -34.4 ps against its 10 ps margin
-at SS and -15.1 ps at FF), found nothing to do for the port registers or
-the pins, and left setup +3.8 ps at SS and hold +10.0 ps at both corners
-with 1,006 new or resized cells, all in its own session's timing before the
-route. Its full reroute was in its third pass when this record was written;
+The ECO round (``eco1``) started on this database. Its repair session,
+with its own additions to the SDC (the lanes' early derate, the extra hold
+uncertainty on the crossings, the lane-input setup margin), read setup
+-14.4 ps and hold -34.4 ps at SS and hold -15.1 ps at FF; it found nothing
+to do for the port registers or the pins, and left setup +3.8 ps at SS and
+hold +10.0 ps (its margin) at both corners with 1,006 new or resized cells,
+in its own timing before the route. Its full reroute was in its third pass when this record was written;
 its result, the swap round and the views are not recorded here.
