@@ -5,8 +5,9 @@
 # routed and their wires removed; a detailed route with fill, which writes
 # 6_1_fill.odb for the flow's do-6_report and do-gds; and a timing session of
 # one mode at one corner. CQE_ECO_EDITS names the round's own edits, made
-# ahead of the repair: ports (port registers behind gates) and slew (test
-# and clock inputs). The tree's own fixes sit in the clock tree step.
+# ahead of the repair: ports (port register clock balance), slew (test and
+# clock inputs) and leaves (clock pins at the end of long leaf wires). The
+# tree's own fixes sit in the clock tree step.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(CQE_COMMON_FLOW)/report.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -186,81 +187,34 @@ proc location_of {pin} {
   return [[sta::sta_to_db_inst [$pin instance]] getLocation]
 }
 # Port registers
-# A port register reaches its pin through buffers and inverters, or with
-# through set to logic, through up to three cells of any kind.
+# As in the tree step and in sign-off, a port register is any register that
+# a data input reaches through logic of any depth, or that starts a path to
+# an output; the clock, reset, test_mode and scan_en inputs are left out.
+# The three-level search that this replaced found 146 of the 680 registers
+# that sign-off counts on core_clk (run top-route-5).
 proc is_register {inst} {
   return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"
                 && [$inst findITerm GCLK] eq "NULL"}]
 }
-proc is_passing {inst through} {
-  set master [[$inst getMaster] getName]
-  if {$through eq "repeaters"} {
-    return [regexp {^(BUF|INV|HB)} $master]
-  }
-  return [expr {![[$inst getMaster] isBlock] && ![is_register $inst] && ![string match ICG* $master]}]
-}
-proc registers_behind {net through depth} {
-  set found {}
-  if {$depth > ($through eq "logic" ? 2 : 8)} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found $inst
-    } elseif {[is_passing $inst $through]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set found [concat $found [registers_behind [$input getNet] $through [expr {$depth + 1}]]]
-        }
-      }
+proc port_registers {} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(core_clk|axil_clk|scan_clk|core_rst_n|axil_rst_n|test_mode|scan_en)$} [get_name $port]]} {
+      lappend data_inputs $port
     }
   }
-  return $found
-}
-proc registers_ahead {net through depth} {
-  set found {}
-  if {$depth > ($through eq "logic" ? 2 : 8)} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
-      lappend found $inst
-    } elseif {![is_register $inst] && [is_passing $inst $through]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set found [concat $found [registers_ahead [$output getNet] $through [expr {$depth + 1}]]]
-        }
-      }
-    }
-  }
-  return $found
-}
-proc port_registers {through} {
   set registers {}
-  foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-      continue
-    }
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      set registers [concat $registers [registers_behind $net $through 0]]
-    } elseif {[$bterm getIoType] eq "INPUT"} {
-      set registers [concat $registers [registers_ahead $net $through 0]]
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port] && [is_register [sta::sta_to_db_inst [$pin instance]]]} {
+      dict set registers [get_full_name [$pin instance]] 1
     }
   }
   set pins {}
-  foreach inst [lsort -unique $registers] {
-    set pin [get_pins -quiet "[$inst getName]/CLK"]
+  foreach name [dict keys $registers] {
+    set pin [get_pins -quiet "$name/CLK"]
     if {[llength $pin] != 1} {
-      utl::error FLW 983 "no clock pin found for [$inst getName]"
+      utl::error FLW 983 "no clock pin found for $name"
     }
     lappend pins $pin
   }
@@ -270,15 +224,15 @@ proc port_registers {through} {
 # Port registers more than 25 ps ahead of the port registers' mean arrival
 # take a delay buffer on their clock, a group per leaf net, for up to six
 # rounds
-proc balance_ports {through} {
+proc balance_ports {} {
   set delay_buffer BUFx4f_ASAP7_75t_SL
-  set ports [port_registers $through]
-  eco_note "[llength $ports] port registers, reached through $through"
+  set ports [port_registers]
+  eco_note "[llength $ports] port registers"
   set skew_buffers 0
   for {set round 1} {$round <= 6} {incr round} {
     set arrivals {}
     foreach pin $ports {
-      if {[get_name [get_property $pin clocks]] ne "core_clk"} {
+      if {"core_clk" ni [lmap found [get_property $pin clocks] {get_name $found}]} {
         continue
       }
       dict set arrivals $pin [get_property $pin arrival_max_rise]
@@ -327,7 +281,7 @@ if {"ports" in $edits} {
   # Sign-off also counts registers that reach a port through gates, and
   # u_gather/port_last, which drives quot_tlast through an AND gate, was 61 ps
   # early at SS after the first round (run top-eco-1).
-  balance_ports logic
+  balance_ports
   timing_line "after the port edits"
 }
 
@@ -384,6 +338,53 @@ if {"slew" in $edits} {
   }
   eco_note "ports buffered at the pin: [llength $ported] ($ported); buffers sized up: [llength $upsized]"
   timing_line "after the slew edits"
+}
+
+if {"leaves" in $edits} {
+
+  # Clock pin slew as routed
+  # Sign-off bounds the slew at every clock pin at 60 ps at TT. On the
+  # routed top-route-5 database, read at TT with its parasitics, 59 clock
+  # pins on 7 nets were over it: cfg_bus stage registers clustered 10 um
+  # across but 30 to 40 um from their leaf buffer (11 ps at its output,
+  # 71 to 95 ps at the pins after the wire), two tap gates 68 and 78 um
+  # from theirs, and a lock-up latch 109 um from a leaf buffer that the
+  # tree step's split had placed for a column of registers, since that split
+  # groups pins by x alone. Read at SS, each of these pins is 1 to 10 ps
+  # slower than at TT. Here every register, latch or gate clock pin over
+  # 50 ps at SS with the routed parasitics is grouped on its net in cells of
+  # 24 by 24 um, at most ten pins a group, and each group gets a buffer at
+  # its centre, so that no pin is left at the end of a long leaf wire.
+  set leaf_buffer BUFx6f_ASAP7_75t_L
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= 50.0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set cell [list [expr {int($x / $dbu / 24.0)}] [expr {int($y / $dbu / 24.0)}]]
+    dict lappend slow_pins [list [$net getName] $cell] [list $pin [um $x] [um $y]]
+  }
+  set leaf_buffers 0
+  dict for {key entries} $slow_pins {
+    set entries [lsort -real -index 1 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first 10} {
+      set group [lrange $entries $first [expr {$first + 9}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set name [eco_name leaf]
+      insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      incr leaf_buffers
+    }
+  }
+  set nets [lsort -unique [lmap key [dict keys $slow_pins] {lindex $key 0}]]
+  eco_note "[llength [concat {*}[dict values $slow_pins]]] clock pins over 50 ps at SS on\
+    [llength $nets] nets: $leaf_buffers leaf buffers"
+  record_figure eco_leaf_buffers $leaf_buffers
+  timing_line "after the leaf edits"
 }
 
 # Slew, setup and hold

@@ -139,7 +139,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 # rounds tried so (top-eco-1, top-eco-3). The round therefore strips every
 # signal net at once.
 TOP_ECO_ROUNDS = eco1
-TOP_ECO_EDITS_eco1 = ports slew
+TOP_ECO_EDITS_eco1 = slew leaves
 TOP_ECO_REROUTE_eco1 = all
 TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
 TOP_FINAL_VARIANT = eco2
