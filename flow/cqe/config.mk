@@ -51,7 +51,7 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export CQE_CLOCK_GATE = ICGx1_ASAP7_75t_L
-export CQE_SYNTH_KEEP_FSM = 1
+export CQE_SYNTH_KEEP_REGISTERS = 1
 
 # Floorplan
 # outline.tcl solves the die from the lane's abstract, floorplan.tcl places

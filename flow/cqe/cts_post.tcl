@@ -91,68 +91,15 @@ estimate_parasitics -placement
 # The stage gates' nets are too small for the builder's sink clustering, and
 # some leaves reached registers up to 140 um apart along the bus stages,
 # whose far pins saw 180 ps at TT against the kit's 60 (run top-route-2).
-# Clock pins over 50 ps at SS are grouped by location on their net, and each
-# group gets a buffer at its centre. A copy of the leaf's own buffer on the
-# level above, tried instead, loaded that level and left 63 ps of hold
-# unrepaired at FF (run top-cts-11).
-# The estimate misses long leaves: one of four flops spread over 155 um of
-# the band from a BUFx12f read 107.5 ps at TT after routing (run
-# top-signoff-5). A register leaf whose sinks span more than 80 um (half
-# the perimeter of their box) is therefore split the same way, all pins.
-set leaf_buffer BUFx6f_ASAP7_75t_L
-set slow_pins {}
-set leaf_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set entry [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set net [get_full_name [$pin net]]
-  if {[get_property $pin slew_max] > 50.0} {
-    dict lappend slow_pins $net $entry
-  }
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    dict lappend leaf_pins $net $entry
-  }
-}
-set wide_leaves 0
-dict for {net entries} $leaf_pins {
-  if {[llength $entries] < 2} {
-    continue
-  }
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span > 80.0} {
-    dict set slow_pins $net $entries
-    incr wide_leaves
-  }
-}
-puts "Clock: $wide_leaves register leaves spanning over 80 um"
-set leaf_buffers 0
-dict for {net entries} $slow_pins {
-  set groups {}
-  set group {}
-  foreach entry [lsort -real -index 1 $entries] {
-    if {[llength $group] && ([lindex $entry 1] - [lindex $group 0 1] > 24.0 || [llength $group] >= 10)} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $entry
-  }
-  lappend groups $group
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap entry $group {lindex $entry 0}] \
-      -location [list $x $y] -buffer_name leaf_buffer -net_name leaf_buffer_net
-    incr leaf_buffers
-  }
-}
-puts "Clock: [dict size $slow_pins] leaf nets with a clock pin over 50 ps, $leaf_buffers leaf buffers"
+# A copy of the leaf's own buffer on the level above, tried instead, loaded
+# that level and left 63 ps of hold unrepaired at FF (run top-cts-11). The
+# estimate misses long leaf wires, so pins far from their driver are split
+# off as well as slow ones (clock_leaves.tcl).
+source $::env(CQE_TOP_FLOW)/clock_leaves.tcl
+set leaf_pins [clock_leaf_pins $dbu 50.0 25.0]
+set leaf_buffers [split_clock_leaves $leaf_pins leaf_buffer]
+puts "Clock: [llength [concat {*}[dict values $leaf_pins]]] clock pins over 50 ps at SS or 25 um from\
+  their driver on [dict size $leaf_pins] nets, $leaf_buffers leaf buffers"
 record_figure cts_leaf_buffers $leaf_buffers
 
 # AXI4-Lite tree latency

@@ -343,46 +343,15 @@ if {"slew" in $edits} {
 if {"leaves" in $edits} {
 
   # Clock pin slew as routed
-  # Sign-off bounds the slew at every clock pin at 60 ps at TT. On the
-  # routed top-route-5 database, read at TT with its parasitics, 59 clock
-  # pins on 7 nets were over it: cfg_bus stage registers clustered 10 um
-  # across but 30 to 40 um from their leaf buffer (11 ps at its output,
-  # 71 to 95 ps at the pins after the wire), two tap gates 68 and 78 um
-  # from theirs, and a lock-up latch 109 um from a leaf buffer that the
-  # tree step's split had placed for a column of registers, since that split
-  # groups pins by x alone. Read at SS, each of these pins is 1 to 10 ps
-  # slower than at TT. Here every register, latch or gate clock pin over
-  # 50 ps at SS with the routed parasitics is grouped on its net in cells of
-  # 24 by 24 um, at most ten pins a group, and each group gets a buffer at
-  # its centre, so that no pin is left at the end of a long leaf wire.
-  set leaf_buffer BUFx6f_ASAP7_75t_L
-  set slow_pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= 50.0} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set cell [list [expr {int($x / $dbu / 24.0)}] [expr {int($y / $dbu / 24.0)}]]
-    dict lappend slow_pins [list [$net getName] $cell] [list $pin [um $x] [um $y]]
-  }
-  set leaf_buffers 0
-  dict for {key entries} $slow_pins {
-    set entries [lsort -real -index 1 $entries]
-    for {set first 0} {$first < [llength $entries]} {incr first 10} {
-      set group [lrange $entries $first [expr {$first + 9}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-      set name [eco_name leaf]
-      insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap entry $group {lindex $entry 0}] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      incr leaf_buffers
-    }
-  }
-  set nets [lsort -unique [lmap key [dict keys $slow_pins] {lindex $key 0}]]
-  eco_note "[llength [concat {*}[dict values $slow_pins]]] clock pins over 50 ps at SS on\
-    [llength $nets] nets: $leaf_buffers leaf buffers"
+  # The tree step splits leaves on estimated slews and distances; here the
+  # same rule (clock_leaves.tcl) reads the routed parasitics. On the
+  # top-route-5 database, with the tree step's earlier x-only split, it
+  # found 85 clock pins on 13 nets over 50 ps at SS (run top-route-5).
+  source $::env(CQE_TOP_FLOW)/clock_leaves.tcl
+  set leaf_pins [clock_leaf_pins $dbu 50.0 25.0]
+  set leaf_buffers [split_clock_leaves $leaf_pins eco_leaf]
+  eco_note "[llength [concat {*}[dict values $leaf_pins]]] clock pins over 50 ps at SS or 25 um\
+    from their driver on [dict size $leaf_pins] nets: $leaf_buffers leaf buffers"
   record_figure eco_leaf_buffers $leaf_buffers
   timing_line "after the leaf edits"
 }

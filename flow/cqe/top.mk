@@ -92,7 +92,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/detail
 
 # Clock tree, with the SDC read again and repair after it
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl clock_leaves.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ORFS_FINISH) do-4_1_cts do-4_cts
@@ -151,7 +151,7 @@ TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
 define top_eco_round
 $(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.odb FORCE
 	@$$(TOP_STAMP) $$@ $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
-	  $(TOP_ECO_INPUT_$(1))/6_final.spef $$(TOP_SDC) $$(TOP_FLOW_DIR)/eco.tcl
+	  $(TOP_ECO_INPUT_$(1))/6_final.spef $$(TOP_SDC) $$(TOP_FLOW_DIR)/eco.tcl $$(TOP_FLOW_DIR)/clock_leaves.tcl
 
 $(TOP_WORK)/results/asap7/cqe/$(1)/6_final.odb: $(TOP_STAMPS)/$(1)
 	rm -f $(TOP_WORK)/results/asap7/cqe/$(1)/*

@@ -17,13 +17,20 @@ set abc_mapping_args [list -script $abc_script {*}$mapping_libs {*}$lib_dont_use
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
-# The fsm pass recoded the top's AXI4-Lite write state from two bits to
-# four and folded axil_bresp into it, so the netlist's registers no longer
-# matched the RTL's (run top-signoff-1). The top keeps every state encoding.
+# The top keeps its registers as the RTL has them, so that the RTL
+# comparison pairs them by name:
+# - The fsm pass recoded the top's AXI4-Lite write state from two bits to
+#   four and folded axil_bresp into it (run top-signoff-1): no fsm pass.
+# - proc_rom made the register file's write decode (write_mapped) a ROM, and
+#   memory_dff merged a copy of the write address register into its read
+#   port, which memory_map then built as an unnamed register on the
+#   decode's output. The RTL has no such register, and the comparison could
+#   not pair the 236 registers behind the decode (run top-signoff-7): no
+#   registers merged into memory read ports.
 set coarse_args {}
-if {[env_var_equals CQE_SYNTH_KEEP_FSM 1]} {
-  lappend coarse_args -nofsm
-  lappend synth_args -nofsm
+if {[env_var_equals CQE_SYNTH_KEEP_REGISTERS 1]} {
+  lappend coarse_args -nofsm -nordff
+  lappend synth_args -nofsm -nordff
 }
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 synth -run :fine {*}$coarse_args
