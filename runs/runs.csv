@@ -77,3 +77,5 @@ top-cts-23,2026-12-27,top,global route,-2.6,-3.2,0.7,0,,48464,,trace cone halfwa
 top-route-5,2026-12-27,top,detailed route and extraction,-14.4,,-23.1,,0,,,top-cts-23 routed at 12 threads in 50.6 min (16.8 GB) to no marker; func SS setup -14.4 ps on 13 endpoints; FF hold -23.1 ps on 110 (lane 5 deal_data inputs); before ECO
 reset-xcheck-2,2026-12-27,top with lanes,four-state reset (gate level),,,,,,,,PASS: 0 violations in 1730 cycles (both core axil) on top-route-5's routed netlist before ECO with lane-eco-4; the request toggles clear in core reset (f800937)
 top-signoff-7,2026-12-27,top,sign-off parts (partial),,,,,,,,on top-route-5 before ECO: exceptions and constrained pass; clocks fails clock-pin slew only (56 pins at TT; port registers pass); rtl 236 registers (load_select named apart); electrical 171 slew pins at SS; not recorded
+rtl-top-2,2026-12-27,top,rtl comparison,,,,,,,,cause of the 236-register miss: proc_rom made the write decode a ROM and memory_dff merged a write address register copy into it (unnamed u_axil_regs._2910_); top synthesis with -nordff; rtl PASS on the t14 clock-tree database
+top-cts-24,2026-12-27,top,global route (stopped),-10.5,,-131.3,,,46316,,f80884c: synthesis -nordff (rtl passes on the tree database) and 2-D leaf split by slew and distance (106 leaf buffers); an AXI4-Lite tree branch buffer 245 um from its leaves gave hold -108 ps at FF at global route; stopped in hold repair

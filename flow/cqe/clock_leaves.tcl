@@ -13,7 +13,7 @@
 # grouped pins by x alone gave one buffer to a lock-up latch and five
 # registers in a column 142 um tall.
 
-set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set ::clock_leaf_buffer BUFx6f_ASAP7_75t_L
 
 # Register, latch and gate clock pins to split, as a dict from a net name to
 # a list of {pin x y} in um
