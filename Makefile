@@ -194,6 +194,7 @@ FORCE:
 # Top level
 include flow/cqe/top.mk
 include flow/handoff.mk
+include flow/clocking.mk
 
 # Sign-off
 # Both levels are built to their views, then the signoff command runs on each

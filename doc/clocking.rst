@@ -367,87 +367,105 @@ branches are left to the lane's hold repair.
 Figures
 -------
 
-The figures below were read on the final routed top, ``top-eco-3``, with its
-extracted SPEF and the lane views of ``lane-eco-4``. Each corner had an
-``openroad`` session of its own (one thread), which reads the libraries as
-the flow does, the functional SDC with ``scan_en`` held low, and propagated
-clocks. A figure at SS is the late arrival at the slow corner, so it carries
-the SDC's 5% late derate, and the FF figure is the early arrival at the fast
-corner. A register here is any flop or lock-up latch of the top, and the
-clock gates are not counted. The top was routed against the views of
-``lane-eco-1``, which differ from those of ``lane-eco-4`` by the two slew
-buffers that ``lane-eco-4`` adds inside the lane.
+The figures below were read on the routed top of ``top-eco-4`` with its
+extracted SPEF and the lane views of ``lane-eco-4``, by run
+``clock-figures-1``. They come from ``make clock-figures``, which runs
+``scripts/clock_figures.py``. That driver starts an ``openroad`` session of
+one thread for each of SS, FF and TT (``scripts/clock_figures.tcl``), two at
+a time. Each session reads the libraries of its corner as the flow does, the
+functional SDC with ``scan_en`` held low, and propagated clocks. A figure at
+SS is the late arrival at the slow corner, so it carries the SDC's 5% late
+derate, and the earliest register at FF is the early arrival at the fast
+corner. The port register figures take the late arrival at both corners. A
+register here is any flop or lock-up latch of the top, and the clock gates
+are not counted. The target writes every figure as a name and a value, one
+per line, to ``build/clock-figures/figures.txt`` (for example
+``ss_core_clk_insertion_late_mean``), with a short table beside it. It fails
+when an input file is missing, a clock, a kind of register or a clock pin is
+not found, or a line of a session's output cannot be read.
 
-===================================================  ===================  ================
-figure                                               value                run
-===================================================  ===================  ================
-insertion, ``core_clk`` registers of the top at SS   591.6 to 809.4 ps,   ``top-eco-3``
-                                                     mean 656.0 ps,
-                                                     7,756 registers
-insertion, earliest ``core_clk`` register at FF      303.2 ps             ``top-eco-3``
-insertion, ``axil_clk`` registers at SS              466.6 to 547.6 ps,   ``top-eco-3``
-                                                     mean 507.3 ps,
-                                                     370 registers
-root gate clock pin at SS                            104.4 ps             ``top-eco-3``
-lane gate clock pins at SS                           211.9 to 349.6 ps    ``top-eco-3``
-lane ``core_clk`` pins at SS                         253.3 to 385.1 ps    ``top-eco-3``
-stage gate clock pins at SS                          364.3 to 687.7 ps    ``top-eco-3``
-port registers on ``core_clk`` at SS (674)           mean 667.7 ps,       ``top-eco-3``
-                                                     -67.8 / +33.8 ps
-port registers on ``axil_clk`` at SS (111)           mean 491.6 ps,       ``top-eco-3``
-                                                     -24.1 / +35.5 ps
-clock gates of the top                               100 (7 ICGx4,        ``top-eco-3``
-                                                     71 ICGx2, 22 ICGx1)
-clock gates of a lane                                108 ICGx1            ``lane-eco-4``
-top scan chains                                      2,006 / 2,007 /      ``top-eco-3``
-                                                     2,007 / 2,007
-lock-up latches on the top's chains                  92 (12 / 45 / 18 /   ``top-eco-3``
-                                                     17)
-registers clocked in idle                            219 of 73,732        ``power-report-1``
-                                                     (0.3%)
-registers clocked in partial load                    23,610 of 73,732     ``power-report-1``
-                                                     (32.0%)
-registers clocked on the workload                    63,588 of 73,732     ``power-report-1``
-                                                     (86.2%)
-idle and partial-load power against full load        0.9% and 34.3%       ``power-ratio-3``
-===================================================  ===================  ================
+==================================================  ===================  ===================
+figure                                              value                run
+==================================================  ===================  ===================
+insertion, ``core_clk`` registers of the top at SS  562.8 to 798.0 ps,   ``clock-figures-1``
+                                                    mean 631.6 ps,
+                                                    7,756 registers
+insertion, earliest ``core_clk`` register at FF     288.1 ps             ``clock-figures-1``
+insertion, ``axil_clk`` registers at SS             421.9 to 535.4 ps,   ``clock-figures-1``
+                                                    mean 488.3 ps,
+                                                    370 registers
+root gate clock pin at SS                           105.4 ps             ``clock-figures-1``
+lane gate clock pins at SS                          209.4 to 382.0 ps    ``clock-figures-1``
+lane ``core_clk`` pins at SS                        251.5 to 417.7 ps    ``clock-figures-1``
+stage gate clock pins at SS                         327.8 to 577.5 ps    ``clock-figures-1``
+port registers on ``core_clk`` at SS (680)          mean 641.4 ps,       ``clock-figures-1``
+                                                    -48.1 / +21.9 ps
+port registers on ``core_clk`` at FF (680)          mean 386.5 ps,       ``clock-figures-1``
+                                                    -31.6 / +13.6 ps
+port registers on ``axil_clk`` at SS (111)          mean 463.0 ps,       ``clock-figures-1``
+                                                    -15.2 / +72.4 ps
+port registers on ``axil_clk`` at FF (111)          mean 302.8 ps,       ``clock-figures-1``
+                                                    -18.9 / +72.9 ps
+register clock-pin slew at TT                       worst 35.1 ps,       ``clock-figures-1``
+                                                    0 of 8,126 pins
+                                                    over 60 ps
+clock gates of the top                              97 (7 ICGx4,         ``clock-figures-1``
+                                                    71 ICGx2, 19 ICGx1)
+clock gates of a lane                               108 ICGx1            ``lane-eco-4``
+top scan chains                                     2,006 / 2,007 /      ``clock-figures-1``
+                                                    2,007 / 2,007
+lock-up latches on the top's chains                 92 (12 / 48 /        ``clock-figures-1``
+                                                    13 / 19)
+registers clocked in idle                           219 of 73,732        ``power-report-1``
+                                                    (0.3%)
+registers clocked in partial load                   23,610 of 73,732     ``power-report-1``
+                                                    (32.0%)
+registers clocked on the workload                   63,588 of 73,732     ``power-report-1``
+                                                    (86.2%)
+idle and partial-load power against full load       0.9% and 34.3%       ``power-ratio-3``
+==================================================  ===================  ===================
 
 The port register spread is given about the mean of each clock's port
-registers, which sign-off bounds at 5% of the clock period (47.1 ps). A
-port register is a register of the top at the end of a timed path from a
-data input, or at the start of one to a data output. We found them with the
-timer's ``get_fanout -endpoints_only`` from the trace, quotient and
-AXI4-Lite inputs and ``get_fanin -startpoints_only`` from the outputs and
-``irq``. The clock, reset, test and scan ports were left out. On
-``core_clk`` this gives 518 registers in ``u_trace_rx``, 155 in
-``u_gather`` and the core reset synchronizer, and on ``axil_clk`` the three
-request slices, 46 registers of ``u_axil_regs`` and two synchronizers. At FF
-the spread is -47.4 / +33.8 ps on ``core_clk`` and -9.1 / +40.6 ps on
-``axil_clk``.
+registers. A port register is a register of the top at the end of a timed
+path from a data input, or at the start of one to an output. The script
+finds them as the tree step does (``flow/cqe/cts_post.tcl``), with the
+timer's ``get_fanout -endpoints_only`` from every input except the clocks,
+the resets, ``test_mode`` and ``scan_en``, and ``get_fanin
+-startpoints_only`` to every output. The scan ports count as data ports
+here, so the first and last flop of each of the top's chains are among
+them. On ``core_clk`` the early end is set by the ``u_gather/quot_tdata``
+registers at the east pins (593.3 ps at SS) and the late end by the trace
+receiver's ``ready_q``, ``accept_q`` and skid queue valid bits (663.3 ps).
+On ``axil_clk`` the early end at SS is the ``out_valid`` register of the
+three request slices. The late end is the second stage of the two reset
+synchronizers in ``u_clock_ctrl`` (``u_axil_sync`` and ``u_core_axil_sync``,
+533.8 and 535.4 ps), which reach the ready outputs. Sign-off bounds the
+spread at 5% of the period (47.1 ps on ``core_clk``) with its own reading of
+the arrivals, so these figures describe the tree and give no verdict.
 
-The tree step picks its port registers differently, by a walk from each port
-through up to three cells of any kind and then through buffers and
-inverters, and it counted 650 on ``core_clk`` in ``top-cts-16``. The 25
-registers of ``u_gather/quotients_out`` are reached from ``quot_tready``
-through eight levels of cells, and that walk does not reach them on the
-final netlist or on the tree stage's database. So the tree's delay
-buffers were never aimed at them, and they set the early end of the
-``core_clk`` spread at 599.9 ps. Without them the other 649 lie within
--45.7 / +31.3 ps of their own mean of 670.3 ps.
+The two means at SS put the AXI4-Lite tree 143.3 ps ahead of the
+``core_clk`` registers, which is the lead of about 143 ps that the
+transfers between the two clocks were closed against.
 
-The top's 100 gates are the 97 of the table in the gate hierarchy section,
-found in the final netlist by instance name in the same roles and cells,
-and three copies of inferred gates that the clock-tree stage made before
-it built the tree (two in ``axil_regs`` and one in the AXI4-Lite write
-address slice), which clock 8 to 16 registers each. The final lane netlist
-of ``lane-eco-4`` holds 108 gates (two of them SLVT) and 10,961 registers,
-as ``lane-eco-1`` did.
+The top's 97 gates are the 97 of the table in the gate hierarchy section,
+and their counts by cell agree with it (7 ICGx4 for the root and lane
+gates, 71 ICGx2 and 19 ICGx1). None of them is a copy made by the tree
+builder (an instance named ``clone_*``), where ``top-eco-3`` had three. The
+Vt swaps of the last ECO round made one inferred gate of ``u_axil_regs``
+SLVT. The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
+SLVT) and 10,961 registers. It was not read again.
 
-The chains were traced in the SS session from each ``scan_in`` bit, through
-buffers and inverters, to the next scan input or lock-up latch, and each
-ends at its own ``scan_out`` bit. The 92 latches on them are the 92
-instances named ``scan_lockup_*``. Their flops hang below 96 clock sources,
-which are the 93 branches of the stitch and the three cloned gates.
+The chains were traced in the SS session from each ``scan_in`` bit of the
+top, through buffers and inverters, to the next scan input or lock-up
+latch, and each ends at a ``scan_out`` bit. A bit that leads straight to a
+lane pin carries a lane's chain and is passed over. The 92 latches on the
+chains are the 92 instances named ``scan_lockup_*``.
+
+The clock-pin slew is the larger of the rising and falling slew at the
+clock pin of each register of the top. At TT the worst is 35.1 ps, at a
+flop of the trace skid queue (``u_trace_rx/u_skid``), against the kit's
+60 ps. The ECO round had put 71 leaf buffers on 43 clock nets, for the pins
+over 50 ps at SS or 25 um from their driver (its repair log).
 
 The clocked shares count the registers whose clock pin rose at least once
 in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on
@@ -463,27 +481,23 @@ these shares will move a little with the final netlist.
 Open points
 -----------
 
-The figures above come from timing sessions and netlist traces on
-``top-eco-3``. The ``core_clk`` port registers reach 67.8 ps before their
-mean at SS, set by the 25 ``quotients_out`` registers, and 47.4 ps before it
-at FF, against a bound of 47.1 ps. Sign-off counts them too: its run
-``top-signoff-5`` finds 21 of 680 port registers over the bound at SS, the
-worst 51.1 ps before the mean. Adding them to the tree step's port
-registers would let its delay buffers cover them. The same run finds the
-clock-pin slew at TT over 60 ps on 32 pins of one deal-stage leaf net.
+The figures above come from ``clock-figures-1`` on ``top-eco-4``. On the
+routed top of ``top-route-5``, before the ECO round, the same script read
+the register clock-pin slew at TT over 60 ps on 56 pins (worst 106.4 ps at
+``scan_lockup_3_4``), as ``top-signoff-7`` did, and none is over on
+``top-eco-4``.
 
-The new top of ``top-route-5`` (RTL of ``f800937``) takes these up in its
-tree step: the port registers are found as sign-off finds them (680 on
-``core_clk``, the ``quotients_out`` registers among them), register leaves
-that span over 80 um are split, and the registers of a clock gate are kept
-within the tree builder's cloning distance, so that no gate is copied. Part
-of sign-off on its routed database before the ECO round (``top-signoff-7``)
-passes the port-register bound at every corner and still finds clock-pin
-slew over 60 ps at TT on 56 pins, the worst at a lock-up latch. This note's
-figures move to that top once its ECO round and sign-off have run.
+The ``core_clk`` port registers reach 48.1 ps before their mean at SS and
+31.6 ps at FF, set by the ``quot_tdata`` registers. At SS that is just over
+47.1 ps as we read it. On ``top-route-5`` this script reads 56.5 ps there,
+yet ``top-signoff-7`` found every port register within its bound, so
+sign-off reads the arrivals differently, and sign-off on ``top-eco-4``
+decides the bound. It has not been run on ``top-eco-4`` yet.
 
-The power ratios were measured again on the final netlists
-(``power-ratio-3``: idle 0.9%, partial 34.3% of 213.1 mW). The clocked
-shares were not counted again. The gate hierarchy tables and the registers
-behind each gate still come from the synthesized netlist of ``top-cts-14``
-and from ``lane-eco-1``.
+Some figures were not read again on ``top-eco-4``. The clocked shares still
+come from ``power-report-1`` on ``top-eco-2``, and the power ratios from
+``power-ratio-3`` on ``top-eco-3``. The gate hierarchy tables and the
+registers behind each gate come from the synthesized netlist of
+``top-cts-14`` and from ``lane-eco-1``, and the lane's gate count from
+``lane-eco-4``. The two means quoted in the clock tree section are those of
+``top-eco-3``.
