@@ -10,18 +10,11 @@ the structure and budgets in :doc:`spec`, and the clock gates in
 
 The block is not signed off. The lane passes its own sign-off
 (``lane-signoff-5``). The top meets setup and hold at every corner in both
-modes through the lanes' views (``top-signoff-5``), but misses the clock-pin
-slew and port-register skew limits of its tree, the slew limit on the test
-enables of three cloned clock gates, and its RTL comparison, and the
-four-state reset simulation leaves ``trace_tready`` unknown after reset.
-Every open item is listed with its figure and cause in the README and in
-``signoff/pending``.
-
-The views and figures in this note are those of the old top (commit
-``3909531``, hand-off run ``handoff-2``). The committed flow builds a new top
-(RTL of ``f800937``: the request toggles clear in core reset; no copied clock
-gate; every port register balanced), which is routed (``top-route-5``); its
-ECO round, views and sign-off follow, and this note takes their figures then.
+modes through the lanes' views, and its clock tree, LVS and DRC pass
+(``top-signoff-8``), but its static VSS drop is over its share, one pin is
+over the slew limit, its RTL comparison and mutation score are short, and
+flat timing misses hold at FF by 2.1 ps into lane 5. Every open item is
+listed with its figure and cause in the README and in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -54,19 +47,19 @@ lane-views`` and ``make top-views``), and ``make handoff`` rebuilds them
 first when any of their inputs changed. When they are known to be current,
 make's ``-o`` option on the two abstracts (``build/lane/views/cqe_lane.lef``
 and ``build/top/views/cqe.lef``, by their full paths) takes them as they are.
-Runs ``handoff-1`` and ``handoff-2`` were made that way, in about 3 minutes
+Runs ``handoff-1`` to ``handoff-3`` were made that way, in about 4 minutes
 on one thread.
 
-The views of run ``handoff-2`` come from these databases:
+The views of run ``handoff-3`` come from these databases:
 
 =========  ===================================================  ==================================
 level      database                                             runs
 =========  ===================================================  ==================================
 lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``lane-final-3`` with the Vt swaps
                                                                 and slew buffers of ``lane-eco-4``
-top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-3``: ``top-route-4``
+top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-4``: ``top-route-5``
                                                                 with its ECO round and Vt swaps,
-                                                                as checked in ``top-signoff-5``
+                                                                as checked in ``top-signoff-8``
 =========  ===================================================  ==================================
 
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
@@ -248,7 +241,7 @@ SRAM of every lane with March C-. It overwrites the stores.
 What was checked
 ----------------
 
-``make handoff`` (runs ``handoff-1`` and ``handoff-2``) fails unless every view is present and
+``make handoff`` (runs ``handoff-1`` to ``handoff-3``) fails unless every view is present and
 not empty, every copied view is identical to its source, every written view
 is newer than the database it was written from, each file holds the expected
 macro, library, module, design or mode clocks, the top's GDS contains the
@@ -258,7 +251,7 @@ each of these faults in a copy of the hand-off (``tests/cases/handoff``) and
 fails if the check lets one through.
 
 The layout, timing and power of the two databases were checked by their own
-sign-off runs (``lane-signoff-5`` for the lane, ``top-signoff-5`` for the
+sign-off runs (``lane-signoff-5`` for the lane, ``top-signoff-8`` for the
 top), with the results and open items in the README.
 
 These were not checked:

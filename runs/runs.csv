@@ -79,3 +79,6 @@ reset-xcheck-2,2026-12-27,top with lanes,four-state reset (gate level),,,,,,,,PA
 top-signoff-7,2026-12-27,top,sign-off parts (partial),,,,,,,,on top-route-5 before ECO: exceptions and constrained pass; clocks fails clock-pin slew only (56 pins at TT; port registers pass); rtl 236 registers (load_select named apart); electrical 171 slew pins at SS; not recorded
 rtl-top-2,2026-12-27,top,rtl comparison,,,,,,,,cause of the 236-register miss: proc_rom made the write decode a ROM and memory_dff merged a write address register copy into it (unnamed u_axil_regs._2910_); top synthesis with -nordff; rtl PASS on the t14 clock-tree database
 top-cts-24,2026-12-27,top,global route (stopped),-10.5,,-131.3,,,46316,,f80884c: synthesis -nordff (rtl passes on the tree database) and 2-D leaf split by slew and distance (106 leaf buffers); an AXI4-Lite tree branch buffer 245 um from its leaves gave hold -108 ps at FF at global route; stopped in hold repair
+top-eco-4,2026-12-27,top,ECO repair with reroute and Vt swaps,13.3,,0.5,,0,,,top-route-5 with eco1 (71 leaf buffers; 79 slew and 824 hold buffers; full reroute at 12 threads in 63 min to no marker) and eco2 (8 Vt swaps: hold; setup -3.8 to +13.3 ps; slew); func SS setup +13.3 ps and FF hold +0.5 ps; one pin over 0.32 ns slew at SS
+clock-figures-1,2026-12-27,top,clock figures (timing sessions),,,,,,,,make clock-figures on top-eco-4: 0 of 8126 clock pins over 60 ps at TT (worst 35.1 ps); core_clk insertion at SS 562.8 to 798.0 ps
+top-signoff-8,2026-12-27,top,whole sign-off (recorded),13.3,,0.5,,0,49438,6999.6,SIGNOFF FAIL on top-eco-4: 24 pass; ir VSS 2.87% (first band row's lower rail barely tied to the grid) and levels (lane run older than axil_regs.sv) fail; rtl mutants electrical open; clocks pass (35.1 ps TT slew)

@@ -9,81 +9,85 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-3" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-4" width="420">
 
-*The routed block (run `top-eco-3`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-4`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
 **Status: the lane is signed off, the top is not, and the block is not
 released.** The lane's whole sign-off run is a SIGNOFF PASS
-(`lane-signoff-5`, commit `3909531`). The top is being rebuilt: the
-committed RTL and flow (commit `f800937` onwards) give a new top whose
-request toggles clear in core reset and whose tree step copies no clock
-gate and balances every port register that sign-off judges. It is routed
-to no marker (`top-route-5`), and its ECO round had not finished when
-these figures were written. The last whole sign-off run of a top is
-`top-signoff-5` on the old top (commit `3909531`), SIGNOFF FAIL with 23
-checks passing. On the new top before its ECO round, part of sign-off
-(`top-signoff-7`, not recorded) and the project's reset check show:
+(`lane-signoff-5`, commit `3909531`, on the lane that is delivered). The
+top's whole sign-off run on the delivered top, `top-signoff-8` (commit
+`ee5e522`), is SIGNOFF FAIL: 24 checks pass, among them slack, clocks,
+equiv, gatesim, lvs and drc, three are open with rows in `signoff/pending`,
+and two fail:
 
-- `exceptions` and `constrained` pass: the lock-up latch exceptions now
-  name the scan inputs that the latches reach, and match their paths;
-- the port registers pass the `clocks` bound at every corner; clock-pin
-  slew at TT misses on 56 pins, worst 106.4 ps at a lock-up latch, against
-  60 ps, because the tree step's leaf split groups a leaf's pins by x alone
-  and left a column of sinks 142 um tall on one buffer, row `cqe:clocks`;
-- the four-state reset simulation of the routed netlists passes
-  (`reset-xcheck-2`, 0 violations in 1,730 cycles), where `reset-xcheck-1`
-  had left `trace_tready` unknown; the row `reset_xcheck` stays until the
-  final netlists pass in a whole run;
-- the RTL comparison still fails on 236 registers with no copied gate: it
-  pairs the RTL's `load_select` with no netlist register, and the registers
-  that read it follow; the earlier attribution to the copied gates is
-  withdrawn, row `cqe:rtl`;
-- slew misses on 171 pins at SS before the ECO round's repair, row
-  `cqe:electrical`;
-- the top's mutation bar, 24 of 30 against 26, unchanged with the new RTL,
-  row `cqe:mutants`;
-- flat timing has not run on the new top (row `flat_timing`); its repair
-  keeps 25 ps of setup at every lane input for the miss of `flat-timing-5`.
+- `ir` fails: static VSS drop 2.87% against the top's 2.0%. The worst nodes
+  lie on the lower VSS rail of the first standard-cell row above the lanes,
+  which the band's straps do not reach (it lands on the grid at 12 points
+  across the die, every other band rail at 117), and the ECO round put
+  buffers in that row. The grid fix changes the floorplan stage. Row
+  `cqe:ir`, added after the run had started.
+- `levels` fails because the lane's last whole run predates a change to
+  `rtl/top/axil_regs.sv`, which the lane's run also reads; the lane did not
+  change, and its whole run was repeated (`lane-signoff-6`).
+- `rtl` is open: 236 registers differ, all behind an unnamed register that
+  Yosys built when it merged a copy of the write address register into a
+  ROM made of the write decode (`rtl-top-2`). The top's synthesis now runs
+  without that merging (`f80884c`), and the RTL comparison passes on a top
+  built so (`top-cts-24`), which was stopped at global route on an AXI4-Lite
+  tree branch 245 um from its leaves. Row `cqe:rtl`.
+- `electrical` is open on one pin over the 0.32 ns slew limit at SS
+  (0.335 ns, a flop driving a long wire). Row `cqe:electrical`.
+- `mutants` is open at 24 of 30 against 26, unchanged with the RTL of
+  `f800937`. Row `cqe:mutants`.
 
-Release 1.0 is not declared: the top is open, and `make signoff` has not
-been run from a clean checkout. The new top's ECO round, views, whole
-sign-off and project checks come next.
+Of the project's own checks on the delivered databases
+(`project-checks-2`), the memory BIST, the four-state reset simulation,
+both scan shifts, the SLVT shares, the outline, the power ratios and the
+power report pass. Flat timing passes at SS and misses hold at FF by
+2.1 ps on 8 of lane 5's inputs, row `flat_timing`.
 
-The figures below were measured on the old top's final databases, commit
-`3909531` (RTL of `7152451`), each by the run named beside it in `runs/`,
-except the lane count and the channel width, which were fixed at
-`lane-gpl-2` and `top-gpl-2` and have not changed since.
+The delivered top (`top-eco-4`) is `top-route-5`, built through detailed
+route by the flow of `ed483be`, with the ECO rounds of the present flow.
+The committed synthesis and tree step (`f80884c`) have not yet given a
+routed top, so `make top-final` from a clean build does not rebuild this
+database. Release 1.0 is not declared: the top is open and `make signoff`
+has not run from a clean checkout.
+
+The figures below were measured on the delivered databases, each by the
+run named beside it in `runs/`; the lane's come from its own runs, and
+the lane count and the channel width were fixed at `lane-gpl-2` and
+`top-gpl-2` and have not changed since.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `lane-signoff-5` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +4.0 ps | `lane-signoff-5`, `top-signoff-5` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +0.8 ps at FF | `lane-signoff-5`, `top-signoff-5` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-8` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +13.3 ps | `lane-signoff-5`, `top-signoff-8` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +0.5 ps at FF | `lane-signoff-5`, `top-signoff-8` |
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-5` |
-| top cells | 72,000 (36,000 planned) | 36,254 synthesized, 50,389 placed | `top-signoff-5` |
+| top cells | 72,000 (36,000 planned) | 36,006 synthesized, 49,438 placed | `top-signoff-8` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-signoff-5` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,830 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-5`, `top-signoff-5` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-5`, `top-signoff-8` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 0.8% | `project-checks-1` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.45% VSS, 1.04% VDD with the lanes' power | `lane-signoff-5`, `top-signoff-5` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-2` |
-| power on the workload (typical) | | 238.9 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-2` |
-| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-report-2` |
-| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-report-2` |
-| flat timing | slack at least 0 | func SS setup -21.2 ps on 1 endpoint; hold at FF +0.8 ps; shift passes | `flat-timing-5` |
-| four-state reset of the routed netlists | no control output unknown | old top fails: `trace_tready` unknown after reset; new top's routed netlist (before its ECO) passes, 0 violations in 1,730 cycles | `reset-xcheck-1`, `reset-xcheck-2` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-1` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes; three planted faults reported | `bist-gate-2` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-5`, `top-signoff-5` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-5`, `top-signoff-5` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top misses both (`cqe:clocks`) | `lane-signoff-5`, `top-signoff-5` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.0% | `project-checks-2` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 2.87% VSS with the lanes' power (fails, `cqe:ir`) | `lane-signoff-5`, `top-signoff-8` |
+| IR at 1.25 times full load, both levels | 3% per rail | POWER_IR | `power-report-3` |
+| power on the workload (typical) | | POWER_TOTAL | `power-report-3` |
+| idle power | at most 15% of full load | POWER_IDLE | `power-report-3` |
+| partial-load power | at most 40% of full load | POWER_PARTIAL | `power-report-3` |
+| flat timing | slack at least 0 | SS setup +1.7 ps, hold +10.4 ps; FF hold -2.1 ps on 8 endpoints (`flat_timing`) | `flat-timing-6` |
+| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-2` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-2` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-2` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-5`, `top-signoff-8` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-5`, `top-signoff-8` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | both levels pass (top clock-pin slew 35.1 ps at TT) | `lane-signoff-5`, `top-signoff-8` |
 
-As built, the block holds 629,473 standard cells besides fill, tap and decap
-cells: six lanes of 96,514 and 50,389 in the top, with 24 SRAM macros
+As built, the block holds 628,522 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 49,438 in the top, with 24 SRAM macros
 (four in each lane). `LANES` is 6, the least that the plan allows: the
 plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
 all, and at the first synthesis every count was above it (see
@@ -99,7 +103,8 @@ AXI4-Lite request slices (`ab0f04f`, run `top-signoff-3`); the write
 response from one register (`c13846d`, run `rtl-top-1`); and the stage
 gates' reset hold registered at each tap (`7152451`, run `top-route-3`);
 and the request toggles of the register file cleared while the core reset
-is asserted (`f800937`, run `reset-xcheck-1`).
+is asserted (`f800937`, run `reset-xcheck-1`). The top's synthesis script
+changed after that without an RTL change (`f80884c`, run `rtl-top-2`).
 
 ## Building and testing
 
@@ -117,6 +122,7 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 | `make top-eco-timing` | the top's routed database and its ECO round's result timed in both modes at SS and FF, a session each |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks |
 | `make project-checks` | the project's own checks alone, on the final results as they stand |
+| `make clock-figures` | the clocking note's figures of the final top, one timing session a corner |
 | `python3 model/test_cqe_model.py` | the reference model's tests |
 
 The test command is `make ci`. It runs `signoff run --only
@@ -129,8 +135,11 @@ closes with a line such as `7 passed, 0 failed`. It took 24 minutes on 15
 cores from a clean clone, beside a routing run. `.ci/run` calls it.
 
 Make `build/` a link to a folder outside the checkout (for example under
-`/var/cache`) before a long run. Every result is rebuilt from committed
-files.
+`/var/cache`) before a long run. Every stage follows the contents of its
+inputs, so a changed script rebuilds its stage and everything after it.
+To make views, timing sessions or the hand-off from a database that is
+known to be current, name its final GDS (or the views' abstracts) with
+make's `-o` option, as the runs `top-eco-4` and `handoff-3` did.
 
 ## Layout of the repository
 
