@@ -115,8 +115,12 @@ First review
        top: 1.72% on VSS and 0.60% on VDD with the top's own power
        (``top-signoff-1``), 1.73% and 1.07% with the lanes' power as well
        (``top-signoff-3``), within both the first 2.1% and the present 2.0%;
-       on the final databases the lane 0.342% (``lane-signoff-5``) and the
-       top 1.45% on VSS and 1.04% on VDD with the lanes' power (``top-signoff-5``)
+       on the old top's final databases the lane 0.342% (``lane-signoff-5``)
+       and the top 1.45% on VSS and 1.04% on VDD with the lanes' power
+       (``top-signoff-5``); on the delivered top 2.87% on VSS
+       (``top-signoff-8``), over the share, from the first row above the
+       lanes, whose lower rail the band's straps do not reach (open, row
+       ``cqe:ir``)
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

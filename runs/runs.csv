@@ -82,3 +82,9 @@ top-cts-24,2026-12-27,top,global route (stopped),-10.5,,-131.3,,,46316,,f80884c:
 top-eco-4,2026-12-27,top,ECO repair with reroute and Vt swaps,13.3,,0.5,,0,,,top-route-5 with eco1 (71 leaf buffers; 79 slew and 824 hold buffers; full reroute at 12 threads in 63 min to no marker) and eco2 (8 Vt swaps: hold; setup -3.8 to +13.3 ps; slew); func SS setup +13.3 ps and FF hold +0.5 ps; one pin over 0.32 ns slew at SS
 clock-figures-1,2026-12-27,top,clock figures (timing sessions),,,,,,,,make clock-figures on top-eco-4: 0 of 8126 clock pins over 60 ps at TT (worst 35.1 ps); core_clk insertion at SS 562.8 to 798.0 ps
 top-signoff-8,2026-12-27,top,whole sign-off (recorded),13.3,,0.5,,0,49438,6999.6,SIGNOFF FAIL on top-eco-4: 24 pass; ir VSS 2.87% (first band row's lower rail barely tied to the grid) and levels (lane run older than axil_regs.sv) fail; rtl mutants electrical open; clocks pass (35.1 ps TT slew)
+lane-signoff-6,2026-12-27,cqe_lane,whole sign-off (recorded),,,,,,,,SIGNOFF PASS (28 checks) on lane-eco-4, repeated because lane-signoff-5 predates a change to rtl/top/axil_regs.sv that the lane run reads; the top's levels check then passes (partial run)
+project-checks-2,2026-12-27,top with lanes,project checks on the delivered databases,,,,,,,,make project-checks on top-eco-4 and lane-eco-4: all pass but flat_timing (FF hold -2.1 ps on 8 lane 5 inputs)
+flat-timing-6,2026-12-27,top with lanes,flat timing (routed),1.7,,-2.1,,,,,top-eco-4 with six lanes of lane-eco-4: SS passes in both modes; FF hold -2.1 ps on 8 lane 5 deal_data_in endpoints
+handoff-3,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-4 and lane-eco-4: every view present and checked; manifest in build/handoff
+power-ratio-4,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.4% of 213.1 mW standard-cell power at TT; top-eco-4 and lane-eco-4 with their SPEF
+power-report-3,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.1 cells 25.8 SRAM estimate); combined drop at 1.25x VDD 1.65% VSS 1.56% against 3%; the top's own worst VSS node 2.91% (workload) and 2.69% (idle) on the first band row's rail; top-eco-4 with lane-eco-4

@@ -48,9 +48,9 @@ the routed database's special wires, the VSS rails of the band's rows
 each land on M3 at 117 points, but the rail at 333.17 um lands at 12
 across the whole die, and the VDD rail at 332.90 um at 10: the band's M5
 straps start at y = 333.70 um, so the first row's lower rails reach the
-grid only through the few stacks near the lane pins. The ECO round put
-repair and clock buffers into that row (``wire11831``, 19 uW; ``wire11825``,
-11 uW), whose current runs 12 um along the rail each way. The fix is in
+grid only through the few stacks near the lane pins. Two clock repeaters
+sit in that row (``wire11831``, 19 uW; ``wire11825``, 11 uW), and their
+current runs along the rail to the few stacks. The fix is in
 the grid (``flow/cqe/pdn.tcl``): the straps and their via stacks must
 cover the first row above the lanes, or that row must be kept free of
 cells. Both change the floorplan stage, so they wait for the next top

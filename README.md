@@ -17,7 +17,8 @@ north edge, with the 40 x 40 um keep-out a third of the way in.*
 
 **Status: the lane is signed off, the top is not, and the block is not
 released.** The lane's whole sign-off run is a SIGNOFF PASS
-(`lane-signoff-5`, commit `3909531`, on the lane that is delivered). The
+(`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered, as
+`lane-signoff-5` was). The
 top's whole sign-off run on the delivered top, `top-signoff-8` (commit
 `ee5e522`), is SIGNOFF FAIL: 24 checks pass, among them slack, clocks,
 equiv, gatesim, lvs and drc, three are open with rows in `signoff/pending`,
@@ -26,12 +27,14 @@ and two fail:
 - `ir` fails: static VSS drop 2.87% against the top's 2.0%. The worst nodes
   lie on the lower VSS rail of the first standard-cell row above the lanes,
   which the band's straps do not reach (it lands on the grid at 12 points
-  across the die, every other band rail at 117), and the ECO round put
-  buffers in that row. The grid fix changes the floorplan stage. Row
-  `cqe:ir`, added after the run had started.
-- `levels` fails because the lane's last whole run predates a change to
-  `rtl/top/axil_regs.sv`, which the lane's run also reads; the lane did not
-  change, and its whole run was repeated (`lane-signoff-6`).
+  across the die, every other band rail at 117), and two clock repeaters
+  in that row draw their current along it. The grid fix changes the
+  floorplan stage. Row `cqe:ir`, added after the run had started.
+- `levels` fails because the lane's last whole run predated a change to
+  `rtl/top/axil_regs.sv`, which the lane's run also reads. The lane did not
+  change. Its whole run was repeated (`lane-signoff-6`, SIGNOFF PASS), and
+  `levels` then passes in a partial run of the top; the top's whole run has
+  not been repeated since.
 - `rtl` is open: 236 registers differ, all behind an unnamed register that
   Yosys built when it merged a copy of the write address register into a
   ROM made of the write decode (`rtl-top-2`). The top's synthesis now runs
@@ -64,27 +67,27 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-8` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +13.3 ps | `lane-signoff-5`, `top-signoff-8` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +0.5 ps at FF | `lane-signoff-5`, `top-signoff-8` |
-| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-5` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +13.3 ps | `lane-signoff-6`, `top-signoff-8` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +0.5 ps at FF | `lane-signoff-6`, `top-signoff-8` |
+| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-6` |
 | top cells | 72,000 (36,000 planned) | 36,006 synthesized, 49,438 placed | `top-signoff-8` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
-| lane utilization | 54% | 53.5% routed | `lane-signoff-5` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-5`, `top-signoff-8` |
+| lane utilization | 54% | 53.5% routed | `lane-signoff-6` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-8` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
 | SLVT share | at most 25% of cells | lane 1.8%, top 1.0% | `project-checks-2` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 2.87% VSS with the lanes' power (fails, `cqe:ir`) | `lane-signoff-5`, `top-signoff-8` |
-| IR at 1.25 times full load, both levels | 3% per rail | POWER_IR | `power-report-3` |
-| power on the workload (typical) | | POWER_TOTAL | `power-report-3` |
-| idle power | at most 15% of full load | POWER_IDLE | `power-report-3` |
-| partial-load power | at most 40% of full load | POWER_PARTIAL | `power-report-3` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 2.87% VSS with the lanes' power (fails, `cqe:ir`) | `lane-signoff-6`, `top-signoff-8` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate); the top's own worst VSS node reads 3.63% at 1.25 times, on the rail of `cqe:ir` | `power-report-3` |
+| power on the workload (typical) | | 239.0 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-3` |
+| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-ratio-4`, `power-report-3` |
+| partial-load power | at most 40% of full load | 34.4% (two of six lanes busy) | `power-ratio-4`, `power-report-3` |
 | flat timing | slack at least 0 | SS setup +1.7 ps, hold +10.4 ps; FF hold -2.1 ps on 8 endpoints (`flat_timing`) | `flat-timing-6` |
 | four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-2` |
 | scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-2` |
 | memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-2` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-5`, `top-signoff-8` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-5`, `top-signoff-8` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | both levels pass (top clock-pin slew 35.1 ps at TT) | `lane-signoff-5`, `top-signoff-8` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-8` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-8` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | both levels pass (top clock-pin slew 35.1 ps at TT) | `lane-signoff-6`, `top-signoff-8` |
 
 As built, the block holds 628,522 standard cells besides fill, tap and decap
 cells: six lanes of 96,514 and 49,438 in the top, with 24 SRAM macros
