@@ -60,3 +60,10 @@ This build is not routed. The top of this session is the routed
 and ``f80884c``. Before the next top build the tree step needs a guard
 against a branch buffer placed far from the sinks that it drives (its
 clock leaves' box), or the AXI4-Lite tree built in two parts.
+
+A probe on this build's tree database (after the tree step's repair) moved
+every clock buffer that stood over 60 um from its sinks' centre and nearer
+to it than its driver, two of them ``clkbuf_1_1_0_axil_root_clk_regs`` and
+``clkbuf_regs_9_axil_clk``, then routed globally: hold fell to -382.7 ps at
+FF, on the AXI4-Lite request slices, because the repair's hold buffers had
+been sized for the old branch. A guard must act before the repair.

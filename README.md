@@ -143,6 +143,9 @@ inputs, so a changed script rebuilds its stage and everything after it.
 To make views, timing sessions or the hand-off from a database that is
 known to be current, name its final GDS (or the views' abstracts) with
 make's `-o` option, as the runs `top-eco-4` and `handoff-3` did.
+Note that the floorplan stage's stamp includes `1_synth.sdc`, and
+`write_sdc` does not always write its derate lines in the same order, so
+a rerun of synthesis can rebuild a level whose netlist did not change.
 
 ## Layout of the repository
 
