@@ -70,8 +70,16 @@ export CQE_AXIL_CHANNEL = 3
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
+# Rows stop 0.81 um above the lanes and the lanes' grid halo is 0.54 um. With
+# both at 0.54 the first band row's lower rail (VSS) lay on the halo's edge,
+# where pdngen puts no via, so the band's M5 straps began one rail higher
+# and that rail reached the grid only in the channels, 12 points across the
+# die: the top's worst static drop, 2.87% on VSS (top-signoff-8). The first
+# row is now the one whose rails both meet the straps.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 0.81
+export CQE_LANE_GRID_HALO_X = 1.08
+export CQE_LANE_GRID_HALO_Y = 0.54
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

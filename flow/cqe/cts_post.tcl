@@ -82,6 +82,77 @@ foreach name $::cqe_held_muxes {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+# Detoured tree buffers
+# A tree buffer belongs on the way from its driver to its loads. On the
+# AXI4-Lite register tree the builder left a level-1 buffer 238 um away from
+# both: its driver stood 8 um from the one load it fed, so the clock ran
+# about 475 um out and back, which placement's estimate did not show, and
+# global route read -108 ps of hold at FF (run top-cts-24). Repair must see
+# the real tree, so this runs before it: a buffer or inverter on a clock net
+# whose detour (driver to buffer to its loads' centre, less driver to that
+# centre) exceeds 100 um moves to its loads' centre, and legalisation at
+# the end of the stage finds it a site. A chain of repeaters along a wire
+# has no detour and stays.
+proc clock_buffer_detour {inst dbu} {
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    return {}
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set driver {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [[$input getNet] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+  }
+  if {![llength $loads] || ![llength $driver]} {
+    return {}
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+  lassign [$inst getLocation] x y
+  lassign $driver driver_x driver_y
+  set detour [expr {(abs($driver_x - $x) + abs($driver_y - $y) + abs($x - $centre_x) + abs($y - $centre_y)
+    - abs($driver_x - $centre_x) - abs($driver_y - $centre_y)) / double($dbu)}]
+  return [list $detour [expr {round($centre_x)}] [expr {round($centre_y)}]]
+}
+
+set detour_moves 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set detour [clock_buffer_detour $inst $dbu]
+    if {[llength $detour] && [lindex $detour 0] > 100.0} {
+      lassign $detour length centre_x centre_y
+      puts [format "Clock: %s moved to its loads' centre, %.1f um of detour" [$inst getName] $length]
+      $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] $centre_y
+      incr moved
+    }
+  }
+  incr detour_moves $moved
+  if {$moved == 0} {
+    break
+  }
+}
+record_figure cts_detour_moves $detour_moves
+
 # The edits below read the built tree before the SDC's port budgets do, so
 # that the budgets count from the edited arrivals.
 set_propagated_clock [all_clocks]
@@ -249,6 +320,14 @@ set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == cqe_la
 # flat-timing-5). Repair keeps 25 ps more setup at every lane input (the
 # clock's 30 ps of uncertainty, and 25 on top, at the lanes' clock pins).
 set_clock_uncertainty -setup 55 [get_pins -filter "direction == input" gen_lane*/core_clk]
+
+# Hold into the lanes reads worse flat than through the views too: on
+# top-eco-4, whose own timing through the fast view had no hold miss (worst
+# +0.5 ps), flat timing missed hold at FF by up to 2.1 ps on 8 of lane 5's
+# deal_data_in registers (run flat-timing-6), and a block's inner hold
+# reads 4 to 6 ps worse flat than alone. Repair keeps 10 ps more hold at
+# every lane input (the clock's 8 ps of uncertainty and 10 on top).
+set_clock_uncertainty -hold 18 [get_pins -filter "direction == input" gen_lane*/core_clk]
 
 # A chain that passes between the AXI4-Lite and core branches does so
 # through a lock-up latch. Only scan_clk ever shifts it, on both branches,

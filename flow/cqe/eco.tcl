@@ -131,6 +131,14 @@ set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == cqe_la
 # clock's 30 ps of uncertainty, and 25 on top, at the lanes' clock pins).
 set_clock_uncertainty -setup 55 [get_pins -filter "direction == input" gen_lane*/core_clk]
 
+# Hold into the lanes reads worse flat than through the views too: on
+# top-eco-4, whose own timing through the fast view had no hold miss (worst
+# +0.5 ps), flat timing missed hold at FF by up to 2.1 ps on 8 of lane 5's
+# deal_data_in registers (run flat-timing-6), and a block's inner hold
+# reads 4 to 6 ps worse flat than alone. Repair keeps 10 ps more hold at
+# every lane input (the clock's 8 ps of uncertainty and 10 on top).
+set_clock_uncertainty -hold 18 [get_pins -filter "direction == input" gen_lane*/core_clk]
+
 # Lock-up latches between the AXI4-Lite and core branches only ever shift
 # on scan_clk, as in the tree step.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]

@@ -60,6 +60,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes
 # A lane's supply pins are its M6 straps, which the top's M7 straps cross.
+# The halo is smaller than the rows' (config.mk), so that the first row's
+# rails both meet the band's M5 straps.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells cqe_lane \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(CQE_LANE_GRID_HALO_X) $::env(CQE_LANE_GRID_HALO_Y) $::env(CQE_LANE_GRID_HALO_X) $::env(CQE_LANE_GRID_HALO_Y)"
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
