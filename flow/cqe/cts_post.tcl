@@ -90,9 +90,9 @@ foreach name $::cqe_held_muxes {
 # global route read -108 ps of hold at FF (run top-cts-24). Repair must see
 # the real tree, so this runs before it: a buffer or inverter on a clock net
 # whose detour (driver to buffer to its loads' centre, less driver to that
-# centre) exceeds 100 um moves to its loads' centre, and legalisation at
-# the end of the stage finds it a site. A chain of repeaters along a wire
-# has no detour and stays.
+# centre) exceeds 100 um moves to the nearest point with no detour, and
+# legalisation at the end of the stage finds it a site. A chain of
+# repeaters along a wire has no detour and stays.
 proc clock_buffer_detour {inst dbu} {
   set output [$inst findITerm Y]
   set input [$inst findITerm A]
@@ -128,7 +128,11 @@ proc clock_buffer_detour {inst dbu} {
   lassign $driver driver_x driver_y
   set detour [expr {(abs($driver_x - $x) + abs($driver_y - $y) + abs($x - $centre_x) + abs($y - $centre_y)
     - abs($driver_x - $centre_x) - abs($driver_y - $centre_y)) / double($dbu)}]
-  return [list $detour [expr {round($centre_x)}] [expr {round($centre_y)}]]
+  # The nearest point of the box spanned by the driver and the loads' centre
+  # has no detour, and is the smallest move that removes it.
+  set target_x [expr {min(max($x, min($driver_x, $centre_x)), max($driver_x, $centre_x))}]
+  set target_y [expr {min(max($y, min($driver_y, $centre_y)), max($driver_y, $centre_y))}]
+  return [list $detour [expr {round($target_x)}] [expr {round($target_y)}]]
 }
 
 set detour_moves 0
@@ -140,9 +144,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set detour [clock_buffer_detour $inst $dbu]
     if {[llength $detour] && [lindex $detour 0] > 100.0} {
-      lassign $detour length centre_x centre_y
-      puts [format "Clock: %s moved to its loads' centre, %.1f um of detour" [$inst getName] $length]
-      $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] $centre_y
+      lassign $detour length target_x target_y
+      puts [format "Clock: %s moved onto the way from its driver to its loads, %.1f um of detour" \
+        [$inst getName] $length]
+      $inst setLocation [expr {$target_x - [[$inst getMaster] getWidth] / 2}] $target_y
       incr moved
     }
   }

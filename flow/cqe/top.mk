@@ -102,10 +102,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 # Detailed routing runs at 12 threads (about 20 GB); the other stages at 4.
 TOP_ROUTE_THREADS = 12
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/route_check.tcl
+	@$(TOP_STAMP) $@ $(TOP_FINISH_INPUTS) $(TOP_RESULTS)/4_cts.odb $(addprefix $(TOP_FLOW_DIR)/,route_pre.tcl route_check.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ORFS_FINISH) do-5_1_grt
+	$(TOP_ORFS_FINISH) PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW_DIR)/route_pre.tcl do-5_1_grt
 	$(TOP_CHECK_LOG) $(TOP_LOGS)/5_1_grt.log
 	$(TOP_ORFS_FINISH) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
