@@ -88,3 +88,4 @@ flat-timing-6,2026-12-27,top with lanes,flat timing (routed),1.7,,-2.1,,,,,top-e
 handoff-3,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-4 and lane-eco-4: every view present and checked; manifest in build/handoff
 power-ratio-4,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.4% of 213.1 mW standard-cell power at TT; top-eco-4 and lane-eco-4 with their SPEF
 power-report-3,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.1 cells 25.8 SRAM estimate); combined drop at 1.25x VDD 1.65% VSS 1.56% against 3%; the top's own worst VSS node 2.91% (workload) and 2.69% (idle) on the first band row's rail; top-eco-4 with lane-eco-4
+mut-top-3,2026-12-27,top,mutants,,,,,,,,24 of 30 at patience 200 (scratch configuration); each proof still runs under prlimit --cpu=20 and the two gate-enable proofs end undecided with empty logs
