@@ -89,3 +89,4 @@ handoff-3,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o 
 power-ratio-4,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.4% of 213.1 mW standard-cell power at TT; top-eco-4 and lane-eco-4 with their SPEF
 power-report-3,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.1 cells 25.8 SRAM estimate); combined drop at 1.25x VDD 1.65% VSS 1.56% against 3%; the top's own worst VSS node 2.91% (workload) and 2.69% (idle) on the first band row's rail; top-eco-4 with lane-eco-4
 mut-top-3,2026-12-27,top,mutants,,,,,,,,24 of 30 at patience 200 (scratch configuration); each proof still runs under prlimit --cpu=20 and the two gate-enable proofs end undecided with empty logs
+top-route-6,2026-12-27,top,detailed route and extraction,-3.7,,-13.7,0,0,48834,,a07ee64..e828dc9: first band row on the grid, detour guard (2 AXI4-Lite buffers moved), 22% route reserve; DRT 55.4 min to no marker; before ECO: SS setup -3.7 ps (6 endpoints), FF hold -13.7 ps (6), 136 slew pins at SS; partial sign-off: rtl passes, ir VDD 1.04% VSS 0.86%
