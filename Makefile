@@ -225,9 +225,16 @@ PROJECT_CHECKS = \
 signoff: lane-final top-final
 	@$(MAKE) --no-print-directory signoff-checks
 
-# The project's own checks alone, on the final results as they stand
+# The project's own checks alone, on the final results as they stand.
+# PROJECT_CHECK_NAMES picks some of them by name, so that independent
+# groups can run side by side (power_report reads power_ratio's activity,
+# so those two stay in one group, in that order).
+PROJECT_CHECK_NAMES ?=
 project-checks:
-	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_STEPS="$(PROJECT_CHECKS)"
+	@for name in $(PROJECT_CHECK_NAMES); do \
+	  case " $(PROJECT_CHECKS)" in *" $$name:"*) ;; *) echo "project-checks: no check named $$name"; exit 1 ;; esac; \
+	done
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_STEPS="$(if $(PROJECT_CHECK_NAMES),$(foreach name,$(PROJECT_CHECK_NAMES),$(filter $(name):%,$(PROJECT_CHECKS))),$(PROJECT_CHECKS))"
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECKS)
