@@ -367,9 +367,9 @@ branches are left to the lane's hold repair.
 Figures
 -------
 
-The figures below were read on the routed top of ``top-eco-4`` with its
+The figures below were read on the routed top of ``top-eco-5`` with its
 extracted SPEF and the lane views of ``lane-eco-4``, by run
-``clock-figures-1``. They come from ``make clock-figures``, which runs
+``clock-figures-2``. They come from ``make clock-figures``, which runs
 ``scripts/clock_figures.py``. That driver starts an ``openroad`` session of
 one thread for each of SS, FF and TT (``scripts/clock_figures.tcl``), two at
 a time. Each session reads the libraries of its corner as the flow does, the
@@ -387,35 +387,35 @@ not found, or a line of a session's output cannot be read.
 ==================================================  ===================  ===================
 figure                                              value                run
 ==================================================  ===================  ===================
-insertion, ``core_clk`` registers of the top at SS  562.8 to 798.0 ps,   ``clock-figures-1``
-                                                    mean 631.6 ps,
-                                                    7,756 registers
-insertion, earliest ``core_clk`` register at FF     288.1 ps             ``clock-figures-1``
-insertion, ``axil_clk`` registers at SS             421.9 to 535.4 ps,   ``clock-figures-1``
-                                                    mean 488.3 ps,
-                                                    370 registers
-root gate clock pin at SS                           105.4 ps             ``clock-figures-1``
-lane gate clock pins at SS                          209.4 to 382.0 ps    ``clock-figures-1``
-lane ``core_clk`` pins at SS                        251.5 to 417.7 ps    ``clock-figures-1``
-stage gate clock pins at SS                         327.8 to 577.5 ps    ``clock-figures-1``
-port registers on ``core_clk`` at SS (680)          mean 641.4 ps,       ``clock-figures-1``
-                                                    -48.1 / +21.9 ps
-port registers on ``core_clk`` at FF (680)          mean 386.5 ps,       ``clock-figures-1``
-                                                    -31.6 / +13.6 ps
-port registers on ``axil_clk`` at SS (111)          mean 463.0 ps,       ``clock-figures-1``
-                                                    -15.2 / +72.4 ps
-port registers on ``axil_clk`` at FF (111)          mean 302.8 ps,       ``clock-figures-1``
-                                                    -18.9 / +72.9 ps
-register clock-pin slew at TT                       worst 35.1 ps,       ``clock-figures-1``
-                                                    0 of 8,126 pins
+insertion, ``core_clk`` registers of the top at SS  584.3 to 831.0 ps,   ``clock-figures-2``
+                                                    mean 656.9 ps,
+                                                    7,754 registers
+insertion, earliest ``core_clk`` register at FF     296.9 ps             ``clock-figures-2``
+insertion, ``axil_clk`` registers at SS             518.1 to 717.3 ps,   ``clock-figures-2``
+                                                    mean 553.9 ps,
+                                                    369 registers
+root gate clock pin at SS                           104.3 ps             ``clock-figures-2``
+lane gate clock pins at SS                          213.1 to 357.0 ps    ``clock-figures-2``
+lane ``core_clk`` pins at SS                        255.9 to 392.1 ps    ``clock-figures-2``
+stage gate clock pins at SS                         347.9 to 672.9 ps    ``clock-figures-2``
+port registers on ``core_clk`` at SS (680)          mean 673.7 ps,       ``clock-figures-2``
+                                                    -39.3 / +84.0 ps
+port registers on ``core_clk`` at FF (680)          mean 399.8 ps,       ``clock-figures-2``
+                                                    -25.4 / +59.7 ps
+port registers on ``axil_clk`` at SS (111)          mean 563.9 ps,       ``clock-figures-2``
+                                                    -45.7 / +153.4 ps
+port registers on ``axil_clk`` at FF (111)          mean 357.2 ps,       ``clock-figures-2``
+                                                    -51.1 / +144.0 ps
+register clock-pin slew at TT                       worst 56.1 ps,       ``clock-figures-2``
+                                                    0 of 8,123 pins
                                                     over 60 ps
-clock gates of the top                              97 (7 ICGx4,         ``clock-figures-1``
+clock gates of the top                              97 (7 ICGx4,         ``clock-figures-2``
                                                     71 ICGx2, 19 ICGx1)
 clock gates of a lane                               108 ICGx1            ``lane-eco-4``
-top scan chains                                     2,006 / 2,007 /      ``clock-figures-1``
+top scan chains                                     2,006 / 2,005 /      ``clock-figures-2``
                                                     2,007 / 2,007
-lock-up latches on the top's chains                 92 (12 / 48 /        ``clock-figures-1``
-                                                    13 / 19)
+lock-up latches on the top's chains                 91 (12 / 48 /        ``clock-figures-2``
+                                                    12 / 19)
 registers clocked in idle                           219 of 73,732        ``power-report-1``
                                                     (0.3%)
 registers clocked in partial load                   23,610 of 73,732     ``power-report-1``
@@ -433,39 +433,42 @@ timer's ``get_fanout -endpoints_only`` from every input except the clocks,
 the resets, ``test_mode`` and ``scan_en``, and ``get_fanin
 -startpoints_only`` to every output. The scan ports count as data ports
 here, so the first and last flop of each of the top's chains are among
-them. On ``core_clk`` the early end is set by the ``u_gather/quot_tdata``
-registers at the east pins (593.3 ps at SS) and the late end by the trace
-receiver's ``ready_q``, ``accept_q`` and skid queue valid bits (663.3 ps).
-On ``axil_clk`` the early end at SS is the ``out_valid`` register of the
-three request slices. The late end is the second stage of the two reset
-synchronizers in ``u_clock_ctrl`` (``u_axil_sync`` and ``u_core_axil_sync``,
-533.8 and 535.4 ps), which reach the ready outputs. Sign-off bounds the
-spread at 5% of the period (47.1 ps on ``core_clk``) with its own reading of
-the arrivals, so these figures describe the tree and give no verdict.
+them. On ``top-eco-5`` the ``core_clk`` port registers lie from 39.3 ps
+before to 84.0 ps after their mean at SS, and the ``axil_clk`` port
+registers from 45.7 ps before to 153.4 ps after theirs. The script gives no
+names for the registers at the ends, and they were not traced for this
+build (``clock-figures-1`` named them on ``top-eco-4``). Sign-off bounds
+the spread at 5% of the period (47.1 ps on ``core_clk``) with its own
+reading of the arrivals, so these figures describe the tree and give no
+verdict.
 
-The two means at SS put the AXI4-Lite tree 143.3 ps ahead of the
-``core_clk`` registers, which is the lead of about 143 ps that the
-transfers between the two clocks were closed against.
+The two means at SS put the AXI4-Lite tree 103.0 ps ahead of the
+``core_clk`` registers on the routed top. The tree step sets a lead of
+about 143 ps on its placement estimate (138.6 ps after six delay buffers
+on ``top-route-6``), and the transfers between the two clocks were closed
+against the routed lead by the ECO round's repair.
 
 The top's 97 gates are the 97 of the table in the gate hierarchy section,
 and their counts by cell agree with it (7 ICGx4 for the root and lane
 gates, 71 ICGx2 and 19 ICGx1). None of them is a copy made by the tree
 builder (an instance named ``clone_*``), where ``top-eco-3`` had three. The
-Vt swaps of the last ECO round made one inferred gate of ``u_axil_regs``
-SLVT. The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
+last ECO round of ``top-eco-5`` swapped no gate's Vt (its one hold swap is a
+leaf buffer). The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
 SLVT) and 10,961 registers. It was not read again.
 
 The chains were traced in the SS session from each ``scan_in`` bit of the
 top, through buffers and inverters, to the next scan input or lock-up
 latch, and each ends at a ``scan_out`` bit. A bit that leads straight to a
-lane pin carries a lane's chain and is passed over. The 92 latches on the
-chains are the 92 instances named ``scan_lockup_*``.
+lane pin carries a lane's chain and is passed over. The 91 latches on the
+chains are the 91 instances named ``scan_lockup_*``.
 
 The clock-pin slew is the larger of the rising and falling slew at the
-clock pin of each register of the top. At TT the worst is 35.1 ps, at a
-flop of the trace skid queue (``u_trace_rx/u_skid``), against the kit's
-60 ps. The ECO round had put 71 leaf buffers on 43 clock nets, for the pins
-over 50 ps at SS or 25 um from their driver (its repair log).
+clock pin of each register of the top. At TT the worst is 56.1 ps against
+the kit's 60 ps (62.4 ps at SS and 53.6 ps at FF, one pin over 60 ps at
+SS, where the kit sets no bound). The tree step split 262 clock pins on 54
+nets off to 91 leaf buffers, and the ECO round added 7 more leaf buffers on
+6 nets, for the pins still over 50 ps at SS or 25 um from their driver
+(``top-route-6`` and ``top-eco-5``).
 
 The clocked shares count the registers whose clock pin rose at least once
 in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on

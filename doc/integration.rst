@@ -47,19 +47,19 @@ lane-views`` and ``make top-views``), and ``make handoff`` rebuilds them
 first when any of their inputs changed. When they are known to be current,
 make's ``-o`` option on the two abstracts (``build/lane/views/cqe_lane.lef``
 and ``build/top/views/cqe.lef``, by their full paths) takes them as they are.
-Runs ``handoff-1`` to ``handoff-3`` were made that way, in about 4 minutes
+Runs ``handoff-1`` to ``handoff-4`` were made that way, in about 4 minutes
 on one thread.
 
-The views of run ``handoff-3`` come from these databases:
+The views of run ``handoff-4`` come from these databases:
 
 =========  ===================================================  ==================================
 level      database                                             runs
 =========  ===================================================  ==================================
 lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``lane-final-3`` with the Vt swaps
                                                                 and slew buffers of ``lane-eco-4``
-top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-4``: ``top-route-5``
+top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-5``: ``top-route-6``
                                                                 with its ECO round and Vt swaps,
-                                                                as checked in ``top-signoff-8``
+                                                                as checked in ``top-signoff-9``
 =========  ===================================================  ==================================
 
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
@@ -241,7 +241,7 @@ SRAM of every lane with March C-. It overwrites the stores.
 What was checked
 ----------------
 
-``make handoff`` (runs ``handoff-1`` to ``handoff-3``) fails unless every view is present and
+``make handoff`` (runs ``handoff-1`` to ``handoff-4``) fails unless every view is present and
 not empty, every copied view is identical to its source, every written view
 is newer than the database it was written from, each file holds the expected
 macro, library, module, design or mode clocks, the top's GDS contains the
@@ -251,7 +251,7 @@ each of these faults in a copy of the hand-off (``tests/cases/handoff``) and
 fails if the check lets one through.
 
 The layout, timing and power of the two databases were checked by their own
-sign-off runs (``lane-signoff-5`` for the lane, ``top-signoff-8`` for the
+sign-off runs (``lane-signoff-6`` for the lane, ``top-signoff-9`` for the
 top), with the results and open items in the README.
 
 These were not checked:

@@ -90,3 +90,7 @@ power-ratio-4,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% a
 power-report-3,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.1 cells 25.8 SRAM estimate); combined drop at 1.25x VDD 1.65% VSS 1.56% against 3%; the top's own worst VSS node 2.91% (workload) and 2.69% (idle) on the first band row's rail; top-eco-4 with lane-eco-4
 mut-top-3,2026-12-27,top,mutants,,,,,,,,24 of 30 at patience 200 (scratch configuration); each proof still runs under prlimit --cpu=20 and the two gate-enable proofs end undecided with empty logs
 top-route-6,2026-12-27,top,detailed route and extraction,-3.7,,-13.7,0,0,48834,,a07ee64..e828dc9: first band row on the grid, detour guard (2 AXI4-Lite buffers moved), 22% route reserve; DRT 55.4 min to no marker; before ECO: SS setup -3.7 ps (6 endpoints), FF hold -13.7 ps (6), 136 slew pins at SS; partial sign-off: rtl passes, ir VDD 1.04% VSS 0.86%
+top-eco-5,2026-12-27,top,ECO repair with reroute and Vt swaps,19.9,,3.4,,0,49458,,top-route-6 with eco1 (7 leaf buffers; 67 slew and 516 hold buffers; full reroute at 12 threads in 50.6 min to no marker) and eco2 (1 hold and 8 slew Vt swaps); flow extraction: SS setup +19.9 ps and FF hold +3.4 ps; three pins over 0.32 ns slew at SS
+handoff-4,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-5 and lane-eco-4: 18 views and the pin map pass; a first start without -o began rebuilding the lane's floorplan and placement in the cache (stamps with another work path) and was stopped at the lane's tree step; the lane's final databases and views were not touched
+clock-figures-2,2026-12-27,top,clock figures,,,,,,,,make clock-figures on top-eco-5: core_clk SS insertion 584.3 to 831.0 ps (mean 656.9); port registers core -39.3/+84.0 ps and axil -45.7/+153.4 ps about their means at SS; clock-pin slew 56.1 ps at TT, 0 of 8123 over 60 ps
+flat-timing-7,2026-12-27,top with lanes,flat timing,19.9,,3.4,,,,,top-eco-5 with six copies of lane-eco-4: func SS setup +19.9 ps hold +10.4 ps; func FF hold +3.4 ps; shift passes; PASS
