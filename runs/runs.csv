@@ -94,3 +94,7 @@ top-eco-5,2026-12-27,top,ECO repair with reroute and Vt swaps,19.9,,3.4,,0,49458
 handoff-4,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-5 and lane-eco-4: 18 views and the pin map pass; a first start without -o began rebuilding the lane's floorplan and placement in the cache (stamps with another work path) and was stopped at the lane's tree step; the lane's final databases and views were not touched
 clock-figures-2,2026-12-27,top,clock figures,,,,,,,,make clock-figures on top-eco-5: core_clk SS insertion 584.3 to 831.0 ps (mean 656.9); port registers core -39.3/+84.0 ps and axil -45.7/+153.4 ps about their means at SS; clock-pin slew 56.1 ps at TT, 0 of 8123 over 60 ps
 flat-timing-7,2026-12-27,top with lanes,flat timing,19.9,,3.4,,,,,top-eco-5 with six copies of lane-eco-4: func SS setup +19.9 ps hold +10.4 ps; func FF hold +3.4 ps; shift passes; PASS
+project-checks-3,2026-12-27,top with lanes,project checks,,,,,,,,make project-checks in three groups on top-eco-5 and lane-eco-4: all ten pass (BIST with three planted faults; reset 0 violations; scan shift both levels; SLVT 1.0% top and 1.8% lane; outline; flat timing; power ratios; power report)
+bist-gate-4,2026-12-27,top with lanes,memory BIST (gate level),,,,,,,,PASS on top-eco-5: clean run 2584 core cycles BIST_RESULT 0; three planted faults reported at their lane and memory
+power-ratio-5,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 212.9 mW standard-cell power on top-eco-5
+power-report-4,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 238.8 mW (213.0 cells 25.8 SRAM estimate); top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.65% VDD 1.56% VSS
