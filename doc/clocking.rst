@@ -422,7 +422,7 @@ registers clocked in partial load                   23,610 of 73,732     ``power
                                                     (32.0%)
 registers clocked on the workload                   63,588 of 73,732     ``power-report-1``
                                                     (86.2%)
-idle and partial-load power against full load       0.9% and 34.3%       ``power-ratio-3``
+idle and partial-load power against full load       0.9% and 34.3%       ``power-ratio-5``
 ==================================================  ===================  ===================
 
 The port register spread is given about the mean of each clock's port
@@ -484,22 +484,27 @@ these shares will move a little with the final netlist.
 Open points
 -----------
 
-The figures above come from ``clock-figures-1`` on ``top-eco-4``. On the
-routed top of ``top-route-5``, before the ECO round, the same script read
-the register clock-pin slew at TT over 60 ps on 56 pins (worst 106.4 ps at
-``scan_lockup_3_4``), as ``top-signoff-7`` did, and none is over on
-``top-eco-4``.
+The figures above come from ``clock-figures-2`` on ``top-eco-5``. The
+register clock-pin slew at TT is within 60 ps on every pin (worst 56.1 ps),
+and sign-off's clock-pin slew items pass (``top-signoff-9``).
 
-The ``core_clk`` port registers reach 48.1 ps before their mean at SS and
-31.6 ps at FF, set by the ``quot_tdata`` registers. At SS that is just over
-47.1 ps as we read it. On ``top-route-5`` this script reads 56.5 ps there,
-yet ``top-signoff-7`` found every port register within its bound, so
-sign-off reads the arrivals differently, and sign-off on ``top-eco-4``
-decides the bound. It has not been run on ``top-eco-4`` yet.
+The port registers do not meet sign-off's skew bound on this top
+(``top-signoff-9``, row ``cqe:clocks``). Sign-off finds 6 of the 680
+``core_clk`` port registers over 47.05 ps from their mean at SS, the worst
+``u_clock_ctrl/lane_rst_n[4]`` 98.0 ps after it, and 2 of the 111
+``axil_clk`` port registers over 94.1 ps, the worst
+``u_w_slice/out_data[7]`` 153.5 ps after it, at every corner. The tree
+step's port skew balance only delays registers that come early. The W
+channel slice's registers hang behind their gate, whose clock runs from the
+channel up to the branch buffer ``clkbuf_1_1_0_axil_root_clk`` in the band,
+where the tree step's detour guard had moved it, and back down
+(``top-route-6``). Late port registers need a place on an earlier point of
+their tree, in the tree step or in an ECO round with a reroute; neither was
+run. ``top-signoff-8`` on the older top passed this check.
 
-Some figures were not read again on ``top-eco-4``. The clocked shares still
-come from ``power-report-1`` on ``top-eco-2``, and the power ratios from
-``power-ratio-3`` on ``top-eco-3``. The gate hierarchy tables and the
+Some figures were not read again on ``top-eco-5``. The clocked shares still
+come from ``power-report-1`` on ``top-eco-2``; the power ratios are those
+of ``power-ratio-5`` on ``top-eco-5``. The gate hierarchy tables and the
 registers behind each gate come from the synthesized netlist of
 ``top-cts-14`` and from ``lane-eco-1``, and the lane's gate count from
 ``lane-eco-4``. The two means quoted in the clock tree section are those of
