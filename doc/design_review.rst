@@ -119,8 +119,12 @@ First review
        and the top 1.45% on VSS and 1.04% on VDD with the lanes' power
        (``top-signoff-5``); on the delivered top 2.87% on VSS
        (``top-signoff-8``), over the share, from the first row above the
-       lanes, whose lower rail the band's straps do not reach (open, row
-       ``cqe:ir``)
+       lanes, whose lower rail the band's straps did not reach; with the
+       rows stopped one row higher than the lanes' grid halo, on the
+       delivered top of ``top-eco-5`` 0.864% on VSS and 1.044% on VDD
+       with the lanes' power (``top-signoff-9``), and at 1.25 times full
+       load 1.65% on VDD and 1.56% on VSS, top and lane together
+       (``power-report-4``, an estimate)
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

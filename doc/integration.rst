@@ -9,12 +9,13 @@ the structure and budgets in :doc:`spec`, and the clock gates in
 :doc:`clocking`.
 
 The block is not signed off. The lane passes its own sign-off
-(``lane-signoff-5``). The top meets setup and hold at every corner in both
-modes through the lanes' views, and its clock tree, LVS and DRC pass
-(``top-signoff-8``), but its static VSS drop is over its share, one pin is
-over the slew limit, its RTL comparison and mutation score are short, and
-flat timing misses hold at FF by 2.1 ps into lane 5. Every open item is
-listed with its figure and cause in the README and in ``signoff/pending``.
+(``lane-signoff-6``). The top meets setup and hold at every corner in both
+modes through the lanes' views, flat timing passes, and its static drop,
+RTL comparison, LVS and DRC pass (``top-signoff-9``, ``flat-timing-7``),
+but three pins are over the slew limit, eight port registers come later
+than the port skew bound allows, and its mutation score is short. Every
+open item is listed with its figure and cause in the README and in
+``signoff/pending``.
 
 Hand-off views
 --------------

@@ -98,3 +98,5 @@ project-checks-3,2026-12-27,top with lanes,project checks,,,,,,,,make project-ch
 bist-gate-4,2026-12-27,top with lanes,memory BIST (gate level),,,,,,,,PASS on top-eco-5: clean run 2584 core cycles BIST_RESULT 0; three planted faults reported at their lane and memory
 power-ratio-5,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 212.9 mW standard-cell power on top-eco-5
 power-report-4,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 238.8 mW (213.0 cells 25.8 SRAM estimate); top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.65% VDD 1.56% VSS
+top-signoff-9,2026-12-27,top,whole sign-off (recorded),19.9,,3.4,,0,49458,6996.2,SIGNOFF FAIL on top-eco-5: 26 pass incl. slack ir (VDD 1.04% VSS 0.86%) rtl equiv gatesim lvs drc levels; clocks fails on port skew (8 late port registers); electrical (3 slew pins) and mutants (tool:) open; a first start was OOM-killed and does not count
+ci-8,2026-12-27,both,CI from a clean clone,,,,,,,,.ci/run at 9730379 with an empty HOME beside the top's sign-off: 7 passed 0 failed in about 20 minutes

@@ -9,55 +9,60 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-4" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-5" width="420">
 
-*The routed block (run `top-eco-4`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-5`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
 **Status: the lane is signed off, the top is not, and the block is not
 released.** The lane's whole sign-off run is a SIGNOFF PASS
-(`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered, as
-`lane-signoff-5` was). The
-top's whole sign-off run on the delivered top, `top-signoff-8` (commit
-`ee5e522`), is SIGNOFF FAIL: 24 checks pass, among them slack, clocks,
-equiv, gatesim, lvs and drc, three are open with rows in `signoff/pending`,
-and two fail:
+(`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered). The
+top's whole sign-off run on the delivered top, `top-signoff-9` (commit
+`7a9bf27`), is SIGNOFF FAIL: 26 checks pass, among them slack, ir, rtl,
+equiv, gatesim, lvs and drc; `clocks` fails, and `electrical` and
+`mutants` are open with rows in `signoff/pending`:
 
-- `ir` fails: static VSS drop 2.87% against the top's 2.0%. The worst nodes
-  lie on the lower VSS rail of the first standard-cell row above the lanes,
-  which the band's straps do not reach (it lands on the grid at 12 points
-  across the die, every other band rail at 117), and two clock repeaters
-  in that row draw their current along it. The grid fix changes the
-  floorplan stage. Row `cqe:ir`, added after the run had started.
-- `levels` fails because the lane's last whole run predated a change to
-  `rtl/top/axil_regs.sv`, which the lane's run also reads. The lane did not
-  change. Its whole run was repeated (`lane-signoff-6`, SIGNOFF PASS), and
-  `levels` then passes in a partial run of the top; the top's whole run has
-  not been repeated since.
-- `rtl` is open: 236 registers differ, all behind an unnamed register that
-  Yosys built when it merged a copy of the write address register into a
-  ROM made of the write decode (`rtl-top-2`). The top's synthesis now runs
-  without that merging (`f80884c`), and the RTL comparison passes on a top
-  built so (`top-cts-24`), which was stopped at global route on an AXI4-Lite
-  tree branch 245 um from its leaves. Row `cqe:rtl`.
-- `electrical` is open on one pin over the 0.32 ns slew limit at SS
-  (0.335 ns, a flop driving a long wire). Row `cqe:electrical`.
-- `mutants` is open at 24 of 30 against 26, unchanged with the RTL of
-  `f800937`. Row `cqe:mutants`.
+- `clocks` fails on port register skew: 6 of 680 `core_clk` port
+  registers are over the 47.05 ps bound at SS, the worst
+  `u_clock_ctrl/lane_rst_n[4]` 98.0 ps after the mean, and 2 of 111
+  `axil_clk` port registers over 94.1 ps, `u_w_slice/out_data[7]` 153.5 ps
+  after it, at every corner. The clock-pin slew passes (56.1 ps at TT).
+  The tree step's port skew balance only delays early registers, and these
+  come late: the W slice's gate is fed through an AXI4-Lite branch buffer
+  that the tree step's new detour guard moved up into the band
+  (`top-route-6`). The older top passed this check (`top-signoff-8`). Row
+  `cqe:clocks`, added after the run had started.
+- `electrical` is open on three pins over the 0.32 ns slew limit at SS
+  (worst 0.455 ns at `u_ar_slice/out_data[6]/SE`, then 0.433 ns at
+  `place8902/A` and 0.348 ns at a deal stage flop). Each is the far end of
+  a long wire from a small driver, which the ECO round's slew repair on the
+  routed parasitics did not buffer, and two of the drivers have no SLVT
+  variant. A repeater on each wire needs another ECO route. Row
+  `cqe:electrical`.
+- `mutants` is open at 24 of 30 against 26 (`tool:` row `cqe:mutants`).
+  Two survivors only hold a clock gate open, which the command's own rule
+  for power-saving enables would set aside, but its proofs run under a
+  fixed 20 s CPU limit at every `patience` setting and end undecided
+  (`mut-top-3`, at patience 200). The other four change nothing that the
+  ports can see in any legal run (`mut-top-2`). The bench may not reach
+  inside the design.
 
-Of the project's own checks on the delivered databases
-(`project-checks-2`), the memory BIST, the four-state reset simulation,
-both scan shifts, the SLVT shares, the outline, the power ratios and the
-power report pass. Flat timing passes at SS and misses hold at FF by
-2.1 ps on 8 of lane 5's inputs, row `flat_timing`.
+Every project check passes on the delivered databases (`project-checks-3`):
+the memory BIST, the four-state reset simulation, both scan shifts, the
+SLVT shares, the outline, flat timing, the power ratios and the power
+report.
 
-The delivered top (`top-eco-4`) is `top-route-5`, built through detailed
-route by the flow of `ed483be`, with the ECO rounds of the present flow.
-The committed synthesis and tree step (`f80884c`) have not yet given a
-routed top, so `make top-final` from a clean build does not rebuild this
-database. Release 1.0 is not declared: the top is open and `make signoff`
-has not run from a clean checkout.
+The delivered top was built by the committed flow through make from
+synthesis to its views (`top-route-6`, `top-eco-5`): the flow of commit
+`a07ee64` to `e828dc9` ties the first band row to the grid (the static
+VSS drop fell from 2.87% to 0.864%), moves detoured clock tree buffers
+before the tree's repair, keeps 10 ps more hold at the lane inputs and
+reserves 22% of each layer in global route. The RTL comparison, the static
+drop and flat timing, which were open or failed on the older top, pass on
+this one.
+Release 1.0 is not declared: the top has the three open rows above, and
+`make signoff` has not run from a clean checkout.
 
 The figures below were measured on the delivered databases, each by the
 run named beside it in `runs/`; the lane's come from its own runs, and
@@ -66,31 +71,32 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-8` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +13.3 ps | `lane-signoff-6`, `top-signoff-8` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +0.5 ps at FF | `lane-signoff-6`, `top-signoff-8` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-9` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +19.9 ps | `lane-signoff-6`, `top-signoff-9` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +3.4 ps at FF | `lane-signoff-6`, `top-signoff-9` |
+| slew at every pin | at most 0.32 ns | lane passes; top 3 pins over at SS, worst 0.455 ns (`cqe:electrical`) | `lane-signoff-6`, `top-signoff-9` |
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-6` |
-| top cells | 72,000 (36,000 planned) | 36,006 synthesized, 49,438 placed | `top-signoff-8` |
+| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 49,458 placed | `top-signoff-9`, `project-checks-3` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-signoff-6` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-8` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-9` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.0% | `project-checks-2` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 2.87% VSS with the lanes' power (fails, `cqe:ir`) | `lane-signoff-6`, `top-signoff-8` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate); the top's own worst VSS node reads 3.63% at 1.25 times, on the rail of `cqe:ir` | `power-report-3` |
-| power on the workload (typical) | | 239.0 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-3` |
-| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-ratio-4`, `power-report-3` |
-| partial-load power | at most 40% of full load | 34.4% (two of six lanes busy) | `power-ratio-4`, `power-report-3` |
-| flat timing | slack at least 0 | SS setup +1.7 ps, hold +10.4 ps; FF hold -2.1 ps on 8 endpoints (`flat_timing`) | `flat-timing-6` |
-| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-2` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-2` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-2` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-8` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-8` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | both levels pass (top clock-pin slew 35.1 ps at TT) | `lane-signoff-6`, `top-signoff-8` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.0% | `project-checks-3` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.044% VDD and 0.864% VSS with the lanes' power | `lane-signoff-6`, `top-signoff-9` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-4` |
+| power on the workload (typical) | | 238.8 mW: 213.0 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-4` |
+| idle power | at most 15% of full load | 0.9% of 212.9 mW | `power-ratio-5`, `power-report-4` |
+| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-ratio-5`, `power-report-4` |
+| flat timing | slack at least 0 | SS setup +19.9 ps, hold +10.4 ps; FF hold +3.4 ps; shift passes | `flat-timing-7` |
+| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-3` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-3` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-3` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-9` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-9` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top clock-pin slew passes (56.1 ps at TT), port register skew fails on 8 registers (`cqe:clocks`) | `lane-signoff-6`, `top-signoff-9` |
 
-As built, the block holds 628,522 standard cells besides fill, tap and decap
-cells: six lanes of 96,514 and 49,438 in the top, with 24 SRAM macros
+As built, the block holds 628,542 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 49,458 in the top, with 24 SRAM macros
 (four in each lane). `LANES` is 6, the least that the plan allows: the
 plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
 all, and at the first synthesis every count was above it (see
@@ -134,15 +140,20 @@ placement with its floorplan checks, `signoff run --early` at both levels,
 the reference model's tests, the four-state reset simulation and the scan
 shift bench on its broken-chain and stuck lock-up latch cases, which must
 fail on those chains, and
-closes with a line such as `7 passed, 0 failed`. It took 24 minutes on 15
-cores from a clean clone, beside a routing run. `.ci/run` calls it.
+closes with a line such as `7 passed, 0 failed`. It took about 20 minutes
+on 15 cores from a clean clone, beside the top's sign-off run (`ci-8`). `.ci/run` calls it.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. Every stage follows the contents of its
 inputs, so a changed script rebuilds its stage and everything after it.
 To make views, timing sessions or the hand-off from a database that is
 known to be current, name its final GDS (or the views' abstracts) with
-make's `-o` option, as the runs `top-eco-4` and `handoff-3` did.
+make's `-o` option, as the runs `top-eco-4` and `handoff-3` and `handoff-4`
+did. The lane in the build cache of these runs was built with another
+work path in its settings stamp, so a lane target (or `make handoff`
+without `-o` on the lane's abstract) rebuilds the lane from its
+floorplan: a first start of `handoff-4` did so, and was stopped at the
+lane's tree step with the lane's final databases and views untouched.
 Note that the floorplan stage's stamp includes `1_synth.sdc`, and
 `write_sdc` does not always write its derate lines in the same order, so
 a rerun of synthesis can rebuild a level whose netlist did not change.
