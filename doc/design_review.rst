@@ -117,7 +117,7 @@ First review
        (``top-signoff-3``), within both the first 2.1% and the present 2.0%;
        on the old top's final databases the lane 0.342% (``lane-signoff-5``)
        and the top 1.45% on VSS and 1.04% on VDD with the lanes' power
-       (``top-signoff-5``); on the delivered top 2.87% on VSS
+       (``top-signoff-5``); on the older top of ``top-eco-4`` 2.87% on VSS
        (``top-signoff-8``), over the share, from the first row above the
        lanes, whose lower rail the band's straps did not reach; with the
        rows stopped one row higher than the lanes' grid halo, on the
