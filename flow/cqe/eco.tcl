@@ -229,51 +229,379 @@ proc port_registers {} {
   return $pins
 }
 
-# Port registers more than 25 ps ahead of the port registers' mean arrival
-# take a delay buffer on their clock, a group per leaf net, for up to six
-# rounds
-proc balance_ports {} {
-  set delay_buffer BUFx4f_ASAP7_75t_SL
-  set ports [port_registers]
-  eco_note "[llength $ports] port registers"
-  set skew_buffers 0
-  for {set round 1} {$round <= 6} {incr round} {
-    set arrivals {}
-    foreach pin $ports {
-      if {"core_clk" ni [lmap found [get_property $pin clocks] {get_name $found}]} {
-        continue
-      }
-      dict set arrivals $pin [get_property $pin arrival_max_rise]
-    }
-    set values [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set early {}
-    dict for {pin arrival} $arrivals {
-      if {$arrival < $mean - 25.0} {
-        dict lappend early [get_full_name [$pin net]] $pin
-      }
-    }
-    eco_note [format "port skew round %d: mean %.1f ps, %d registers over 25 ps early" \
-      $round $mean [llength [concat {*}[dict values $early]]]]
-    if {[dict size $early] == 0} {
-      break
-    }
-    dict for {net pins} $early {
-      set sx 0.0
-      set sy 0.0
-      foreach pin $pins {
-        lassign [location_of $pin] x y
-        set sx [expr {$sx + [um $x]}]
-        set sy [expr {$sy + [um $y]}]
-      }
-      set n [llength $pins]
-      set name [eco_name skew]
-      insert_buffer -buffer_cell $delay_buffer -load_pins $pins \
-        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
-      incr skew_buffers
+# Port register clock balance
+# Sign-off bounds each clock's port registers within 5% of the period of
+# their mean arrival, at every corner. The edit works at SS and aims at half
+# of that: 2.5% of the period (23.5 ps on core_clk, 47.1 ps on axil_clk).
+#
+# Late registers. On top-eco-5 the W channel slice's 34 axil_clk port
+# registers came 80 ps after the mean and two of them 153 ps after it, and
+# lane_rst_n[4] 84 ps after the core_clk mean (run top-signoff-9). The W
+# slice's clock ran from the tree's root in channel 3 up 115 um to a branch
+# buffer in the band and back down to a repeater 4 um from the root. A pin
+# on a late register's clock path (its own clock pin, or the input of a
+# buffer or gate above it) takes its clock from a net further up the same
+# branch, through non-inverting buffers alone, so that gates and phase stay
+# as they are, and no more than 200 um from that net's driver. The pin
+# must clock nothing but registers, gates of registers and buffers, and at
+# least three quarters of the registers below it must be port registers (a
+# trial without that share moved the trunk's first buffer past two of the
+# tree builder's delay buffers for 6 late registers among 397). Of the
+# moves that bring the latest register
+# below the pin within the aim, the one with the least gain is made, else
+# the one with the most, and each gains at least 10 ps; registers that it
+# takes early are left to the early balance. The estimated arrival at the
+# moved pin is the new driver's arrival, a wire of 0.1 ps an um and
+# 0.0015 ps an um squared over the Manhattan distance (a distributed RC
+# wire: the routed repeaters of top-eco-5 ran 18 ps over 80 um), and 22 ps
+# for the leaf buffer that the leaves edit puts at a clock pin more than
+# 25 um from its driver. The session has no extracted wire on a moved
+# connection until the reroute, so the estimate is annotated on it. A
+# buffer that a move leaves without a load is removed.
+#
+# Early registers take a delay buffer on their clock, a group per leaf net,
+# for up to eight rounds.
+proc clock_of {pin} {
+  return [lindex [lmap found [get_property $pin clocks] {get_name $found}] 0]
+}
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  eco_note "$skew_buffers delay buffers on port registers' clocks"
+  return ""
+}
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+proc clock_input {inst} {
+  if {[is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# The clock path of a register from its clock pin upwards, through buffers
+# and gates, as a list of input iterms
+proc clock_path {iterm} {
+  set path [list $iterm]
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      return $path
+    }
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst] && ![is_gate $inst]} {
+      return $path
+    }
+    set iterm [clock_input $inst]
+    lappend path $iterm
+  }
+}
+
+# The registers below a clock input pin, or "" when it clocks anything but
+# registers, gates and buffers (the tree builder's dummy loads aside)
+proc registers_below {iterm} {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    return [list [$inst getName]]
+  }
+  set found {}
+  set nets [list [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set sink_inst [$sink getInst]
+      set output [$sink_inst findITerm Y]
+      if {[is_register $sink_inst]} {
+        lappend found [$sink_inst getName]
+      } elseif {[is_clock_buffer $sink_inst]} {
+        lappend nets [$output getNet]
+      } elseif {[is_gate $sink_inst] && [$sink getMTerm] eq [[$sink_inst findITerm CLK] getMTerm]} {
+        lappend nets [[$sink_inst findITerm GCLK] getNet]
+      } elseif {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        continue
+      } else {
+        return ""
+      }
+    }
+  }
+  return $found
+}
+
+# The nets up the branch from a clock input through non-inverting buffers,
+# each driven by a buffer, as {net driver_arrival_ps driver_x_um driver_y_um}.
+# A gate's own output is no candidate: moving the W slice's second-level
+# buffers onto its ICGx1 took that slice 118 ps late in a trial.
+proc nets_up {iterm} {
+  set found {}
+  set driver [net_driver [$iterm getNet]]
+  while {$driver ne "" && [is_clock_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+      break
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend found [list $net [get_property [sta_pin $driver] arrival_max_rise] [um $x] [um $y]]
+  }
+  return $found
+}
+
+proc wire_delay {distance} {
+  return [expr {0.1 * $distance + 0.0015 * $distance * $distance}]
+}
+proc distance_to {iterm x y} {
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  return [expr {abs([um $pin_x] - $x) + abs([um $pin_y] - $y)}]
+}
+proc estimated_arrival {iterm driver_arrival distance} {
+  set leaf [expr {[[$iterm getMTerm] getName] eq "CLK" && $distance > 25.0 ? 22.0 : 0.0}]
+  return [expr {$driver_arrival + [wire_delay $distance] + $leaf}]
+}
+
+# The moves made, as {instance pin net}; until the reroute the session
+# reads a moved connection with the estimated wire, annotated on the
+# connection from the new net's driver to the pin, or to the buffer that
+# the leaves edit or the early balance put between them.
+set ::clock_moves {}
+proc annotate_moves {expect_leaf} {
+  set block [ord::get_db_block]
+  foreach move $::clock_moves {
+    lassign $move inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    while {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne $net_name} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+        break
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      utl::error FLW 985 "the move of $inst_name/$pin_name to $net_name was lost"
+    }
+    set driver [net_driver [$iterm getNet]]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [distance_to $iterm [um $x] [um $y]]
+    set delay [wire_delay $distance]
+    if {$expect_leaf && [[$iterm getMTerm] getName] eq "CLK" && $distance > 25.0} {
+      set delay [expr {$delay + 22.0}]
+    }
+    foreach corner {slow fast} {
+      set_assigned_delay -scene $corner -net -from [sta_pin $driver] -to [sta_pin $iterm] $delay
+    }
+  }
+}
+
+# Removes a clock buffer that a move left without a load, and the buffers
+# above it that this leaves without one; returns their count
+proc remove_unloaded {inst} {
+  set removed 0
+  while {[is_clock_buffer $inst]} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          return $removed
+        }
+      }
+    }
+    set input [[$inst findITerm A] getNet]
+    eco_note "port skew: [$inst getName] removed, without a load"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set driver [net_driver $input]
+    if {$driver eq ""} {
+      return $removed
+    }
+    set inst [$driver getInst]
+  }
+  return $removed
+}
+
+proc balance_ports {} {
+  set delay_buffer BUFx4f_ASAP7_75t_SL
+  set block [ord::get_db_block]
+  set ports [port_registers]
+  eco_note "[llength $ports] port registers"
+  set moves 0
+  set removed_buffers 0
+  set skew_buffers 0
+  foreach clock {core_clk axil_clk} {
+    set bound [expr {0.025 * [get_property [get_clocks $clock] period]}]
+    set pins {}
+    foreach pin $ports {
+      if {[clock_of $pin] eq $clock} {
+        lappend pins $pin
+      }
+    }
+    set arrivals {}
+    set pin_of {}
+    foreach pin $pins {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      dict set arrivals $name [get_property $pin arrival_max_rise]
+      dict set pin_of $name $pin
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $pins]}]
+
+    # Late, the latest first
+    set late {}
+    dict for {name arrival} $arrivals {
+      if {$arrival > $mean + $bound} {
+        lappend late [list $name $arrival]
+      }
+    }
+    set moved {}
+    set below_cache {}
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry name
+      if {[dict exists $moved $name]} {
+        continue
+      }
+      set best ""
+      set best_enough 0
+      foreach iterm [clock_path [sta::sta_to_db_pin [dict get $pin_of $name]]] {
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $below_cache $key]} {
+          dict set below_cache $key [registers_below $iterm]
+        }
+        set below [dict get $below_cache $key]
+        if {$below eq ""} {
+          break
+        }
+        set late_below {}
+        set ports_below 0
+        foreach register $below {
+          if {[dict exists $arrivals $register]} {
+            incr ports_below
+            if {[dict get $arrivals $register] > $mean + $bound && ![dict exists $moved $register]} {
+              lappend late_below [expr {[dict get $arrivals $register] - $mean}]
+            }
+          }
+        }
+        if {[llength $late_below] == 0 || $ports_below < 0.75 * [llength $below]} {
+          continue
+        }
+        set need [expr {max(10.0, [tcl::mathfunc::max {*}$late_below] - $bound)}]
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        foreach candidate [nets_up $iterm] {
+          lassign $candidate net driver_arrival driver_x driver_y
+          set distance [distance_to $iterm $driver_x $driver_y]
+          if {$distance > 200.0} {
+            continue
+          }
+          set gain [expr {$arrival - [estimated_arrival $iterm $driver_arrival $distance]}]
+          if {$gain < 10.0} {
+            continue
+          }
+          # The smallest gain that brings the latest register in, else the
+          # largest gain
+          set enough [expr {$gain >= $need}]
+          if {$best eq "" || ($enough && (!$best_enough || $gain < [lindex $best 2])) ||
+              (!$enough && !$best_enough && $gain > [lindex $best 2])} {
+            set best [list $iterm $net $gain $below $arrival]
+            set best_enough $enough
+          }
+        }
+      }
+      if {$best eq ""} {
+        eco_note [format "port skew: %s %.1f ps after the mean, no move found" $name [expr {[dict get $arrivals $name] - $mean}]]
+        continue
+      }
+      lassign $best iterm net gain below arrival
+      eco_note [format "port skew: %s/%s moved from %s to %s, %.1f ps estimated %.1f earlier, %d registers below" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$net getName] \
+        $arrival $gain [llength $below]]
+      set old_driver [[net_driver [$iterm getNet]] getInst]
+      $iterm disconnect
+      $iterm connect $net
+      lappend ::clock_moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+      incr removed_buffers [remove_unloaded $old_driver]
+      incr moves
+      foreach register $below {
+        if {[dict exists $arrivals $register]} {
+          dict set moved $register [expr {[dict get $arrivals $register] - $gain}]
+        }
+      }
+      set below_cache {}
+    }
+    dict for {name predicted} $moved {
+      eco_note [format "port skew: %s estimated %.1f ps from the mean" $name [expr {$predicted - $mean}]]
+    }
+    # Early, against the mean as it moves; registers below a move aim at a
+    # quarter of the bound from the mean before the moves, since their move
+    # took the mean with them (the W slice's 37 registers, 34 of the 111
+    # ports, left the AR slice 75 ps after a mean 40 ps lower in trials
+    # that aimed at the moving mean)
+    set mean_before $mean
+    for {set round 1} {$round <= 8} {incr round} {
+      set early {}
+      set count 0
+      annotate_moves 1
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+      foreach pin $pins {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        set aim [expr {[dict exists $moved $name] ? $mean_before - $bound / 4.0 : $mean - $bound}]
+        if {[get_property $pin arrival_max_rise] < $aim} {
+          dict lappend early [get_full_name [$pin net]] $pin
+          incr count
+        }
+      }
+      eco_note [format "port skew %s round %d: mean %.1f ps, %d registers over %.1f ps early" \
+        $clock $round $mean $count $bound]
+      if {$count == 0} {
+        break
+      }
+      dict for {net early_pins} $early {
+        set sx 0.0
+        set sy 0.0
+        foreach pin $early_pins {
+          lassign [location_of $pin] x y
+          set sx [expr {$sx + [um $x]}]
+          set sy [expr {$sy + [um $y]}]
+        }
+        set n [llength $early_pins]
+        set name [eco_name skew]
+        insert_buffer -buffer_cell $delay_buffer -load_pins $early_pins \
+          -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name ${name}_net
+        incr skew_buffers
+      }
+    }
+  }
+  foreach clock {core_clk axil_clk} {
+    set arrivals {}
+    foreach pin $ports {
+      if {[clock_of $pin] eq $clock} {
+        lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+      }
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+    eco_note [format "port skew %s after the edit, with the moves' estimates: mean %.1f ps, %s %+.1f, %s %+.1f" \
+      $clock $mean [lindex $arrivals 0 1] [expr {[lindex $arrivals 0 0] - $mean}] \
+      [lindex $arrivals end 1] [expr {[lindex $arrivals end 0] - $mean}]]
+  }
+  eco_note "port skew: $moves clock pins moved up their branch, $removed_buffers buffers left\
+    without a load removed, $skew_buffers delay buffers"
+  record_figure eco_port_moves $moves
+  record_figure eco_port_removed_buffers $removed_buffers
+  record_figure eco_port_delay_buffers $skew_buffers
 }
 
 set eco_count 0
@@ -289,7 +617,10 @@ if {"ports" in $edits} {
   # Sign-off also counts registers that reach a port through gates, and
   # u_gather/port_last, which drives quot_tlast through an AND gate, was 61 ps
   # early at SS after the first round (run top-eco-1).
-  balance_ports
+  if {[catch balance_ports message]} {
+    puts $::errorInfo
+    utl::error FLW 984 "port balance: $message"
+  }
   timing_line "after the port edits"
 }
 
@@ -345,6 +676,55 @@ if {"slew" in $edits} {
     }
   }
   eco_note "ports buffered at the pin: [llength $ported] ($ported); buffers sized up: [llength $upsized]"
+
+  # Long wires from small drivers
+  # After the first round on top-route-6, three pins still read over
+  # 0.32 ns at SS, each at the far end of a long wire from a small driver:
+  # u_ar_slice/out_data[6]/SE at 0.455 ns, place8902/A at 0.433 ns and
+  # deal_data[186]/D of deal stage 4 at 0.348 ns (run top-signoff-9).
+  # repair_design reads no extracted wire on a net that it has built in
+  # this session, and left them. A cell's data input over 290 ps at SS, more than
+  # 40 um from the cell that drives it, gets a repeater halfway along the
+  # way, for it and the pins of its net within 20 um of it.
+  set repeater_cell BUFx6f_ASAP7_75t_SL
+  set repeated {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 290.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net getName] in $repeated} {
+      continue
+    }
+    lassign [location_of $pin] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= 40.0} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lassign [[$other getInst] getLocation] other_x other_y
+        if {[um [expr {abs($x - $other_x) + abs($y - $other_y)}]] <= 20.0} {
+          lappend loads [sta_pin $other]
+        }
+      }
+    }
+    lappend repeated [$net getName]
+    set name [eco_name repeater]
+    eco_note [format "repeater %s for %d pins of %s, %.1f ps at %s, %.1f um from its driver" $name \
+      [llength $loads] [$net getName] [get_property $pin slew_max] [get_full_name $pin] \
+      [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
+    insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+      -location [list [um [expr {($x + $driver_x) / 2.0}]] [um [expr {($y + $driver_y) / 2.0}]]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  record_figure eco_slew_repeaters [llength $repeated]
   timing_line "after the slew edits"
 }
 
@@ -358,6 +738,7 @@ if {"leaves" in $edits} {
   source $::env(CQE_TOP_FLOW)/clock_leaves.tcl
   set leaf_pins [clock_leaf_pins $dbu 50.0 25.0]
   set leaf_buffers [split_clock_leaves $leaf_pins eco_leaf]
+  annotate_moves 0
   eco_note "[llength [concat {*}[dict values $leaf_pins]]] clock pins over 50 ps at SS or 25 um\
     from their driver on [dict size $leaf_pins] nets: $leaf_buffers leaf buffers"
   record_figure eco_leaf_buffers $leaf_buffers

@@ -139,7 +139,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 # rounds tried so (top-eco-1, top-eco-3). The round therefore strips every
 # signal net at once.
 TOP_ECO_ROUNDS = eco1
-TOP_ECO_EDITS_eco1 = slew leaves
+TOP_ECO_EDITS_eco1 = ports slew leaves
 TOP_ECO_REROUTE_eco1 = all
 TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
 TOP_FINAL_VARIANT = eco2
@@ -150,7 +150,7 @@ TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
 
 define top_eco_round
 $(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.odb FORCE
-	@$$(TOP_STAMP) $$@ $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
+	@echo "$(TOP_ECO_EDITS_$(1)) $(TOP_ECO_REROUTE_$(1))" | $$(TOP_STAMP) $$@ - $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
 	  $(TOP_ECO_INPUT_$(1))/6_final.spef $$(TOP_SDC) $$(TOP_FLOW_DIR)/eco.tcl $$(TOP_FLOW_DIR)/clock_leaves.tcl
 
 $(TOP_WORK)/results/asap7/cqe/$(1)/6_final.odb: $(TOP_STAMPS)/$(1)
