@@ -367,9 +367,9 @@ branches are left to the lane's hold repair.
 Figures
 -------
 
-The figures below were read on the routed top of ``top-eco-5`` with its
+The figures below were read on the routed top of ``top-eco-6`` with its
 extracted SPEF and the lane views of ``lane-eco-4``, by run
-``clock-figures-2``. They come from ``make clock-figures``, which runs
+``clock-figures-3``. They come from ``make clock-figures``, which runs
 ``scripts/clock_figures.py``. That driver starts an ``openroad`` session of
 one thread for each of SS, FF and TT (``scripts/clock_figures.tcl``), two at
 a time. Each session reads the libraries of its corner as the flow does, the
@@ -387,34 +387,34 @@ not found, or a line of a session's output cannot be read.
 ==================================================  ===================  ===================
 figure                                              value                run
 ==================================================  ===================  ===================
-insertion, ``core_clk`` registers of the top at SS  584.3 to 831.0 ps,   ``clock-figures-2``
-                                                    mean 656.9 ps,
+insertion, ``core_clk`` registers of the top at SS  583.5 to 838.2 ps,   ``clock-figures-3``
+                                                    mean 657.0 ps,
                                                     7,754 registers
-insertion, earliest ``core_clk`` register at FF     296.9 ps             ``clock-figures-2``
-insertion, ``axil_clk`` registers at SS             518.1 to 717.3 ps,   ``clock-figures-2``
-                                                    mean 553.9 ps,
+insertion, earliest ``core_clk`` register at FF     296.6 ps             ``clock-figures-3``
+insertion, ``axil_clk`` registers at SS             467.8 to 636.8 ps,   ``clock-figures-3``
+                                                    mean 550.9 ps,
                                                     369 registers
-root gate clock pin at SS                           104.3 ps             ``clock-figures-2``
-lane gate clock pins at SS                          213.1 to 357.0 ps    ``clock-figures-2``
-lane ``core_clk`` pins at SS                        255.9 to 392.1 ps    ``clock-figures-2``
-stage gate clock pins at SS                         347.9 to 672.9 ps    ``clock-figures-2``
-port registers on ``core_clk`` at SS (680)          mean 673.7 ps,       ``clock-figures-2``
-                                                    -39.3 / +84.0 ps
-port registers on ``core_clk`` at FF (680)          mean 399.8 ps,       ``clock-figures-2``
-                                                    -25.4 / +59.7 ps
-port registers on ``axil_clk`` at SS (111)          mean 563.9 ps,       ``clock-figures-2``
-                                                    -45.7 / +153.4 ps
-port registers on ``axil_clk`` at FF (111)          mean 357.2 ps,       ``clock-figures-2``
-                                                    -51.1 / +144.0 ps
-register clock-pin slew at TT                       worst 56.1 ps,       ``clock-figures-2``
+root gate clock pin at SS                           104.3 ps             ``clock-figures-3``
+lane gate clock pins at SS                          213.2 to 362.3 ps    ``clock-figures-3``
+lane ``core_clk`` pins at SS                        256.1 to 397.5 ps    ``clock-figures-3``
+stage gate clock pins at SS                         347.2 to 673.3 ps    ``clock-figures-3``
+port registers on ``core_clk`` at SS (680)          mean 677.3 ps,       ``clock-figures-3``
+                                                    -22.8 / +21.4 ps
+port registers on ``core_clk`` at FF (680)          mean 401.9 ps,       ``clock-figures-3``
+                                                    -15.7 / +24.8 ps
+port registers on ``axil_clk`` at SS (111)          mean 542.2 ps,       ``clock-figures-3``
+                                                    -24.8 / +35.6 ps
+port registers on ``axil_clk`` at FF (111)          mean 336.0 ps,       ``clock-figures-3``
+                                                    -30.9 / +35.5 ps
+register clock-pin slew at TT                       worst 40.9 ps,       ``clock-figures-3``
                                                     0 of 8,123 pins
                                                     over 60 ps
-clock gates of the top                              97 (7 ICGx4,         ``clock-figures-2``
+clock gates of the top                              97 (7 ICGx4,         ``clock-figures-3``
                                                     71 ICGx2, 19 ICGx1)
 clock gates of a lane                               108 ICGx1            ``lane-eco-4``
-top scan chains                                     2,006 / 2,005 /      ``clock-figures-2``
+top scan chains                                     2,006 / 2,005 /      ``clock-figures-3``
                                                     2,007 / 2,007
-lock-up latches on the top's chains                 91 (12 / 48 /        ``clock-figures-2``
+lock-up latches on the top's chains                 91 (12 / 48 /        ``clock-figures-3``
                                                     12 / 19)
 registers clocked in idle                           219 of 73,732        ``power-report-1``
                                                     (0.3%)
@@ -422,7 +422,7 @@ registers clocked in partial load                   23,610 of 73,732     ``power
                                                     (32.0%)
 registers clocked on the workload                   63,588 of 73,732     ``power-report-1``
                                                     (86.2%)
-idle and partial-load power against full load       0.9% and 34.3%       ``power-ratio-5``
+idle and partial-load power against full load       0.9% and 34.4%       ``power-ratio-6``
 ==================================================  ===================  ===================
 
 The port register spread is given about the mean of each clock's port
@@ -433,17 +433,22 @@ timer's ``get_fanout -endpoints_only`` from every input except the clocks,
 the resets, ``test_mode`` and ``scan_en``, and ``get_fanin
 -startpoints_only`` to every output. The scan ports count as data ports
 here, so the first and last flop of each of the top's chains are among
-them. On ``top-eco-5`` the ``core_clk`` port registers lie from 39.3 ps
-before to 84.0 ps after their mean at SS, and the ``axil_clk`` port
-registers from 45.7 ps before to 153.4 ps after theirs. The script gives no
-names for the registers at the ends, and they were not traced for this
-build (``clock-figures-1`` named them on ``top-eco-4``). Sign-off bounds
-the spread at 5% of the period (47.1 ps on ``core_clk``) with its own
-reading of the arrivals, so these figures describe the tree and give no
-verdict.
+them. On ``top-eco-6`` the ``core_clk`` port registers lie from 22.8 ps
+before to 21.4 ps after their mean at SS, and the ``axil_clk`` port
+registers from 24.8 ps before to 35.6 ps after theirs. On ``top-eco-5``
+they lay at -39.3 / +84.0 ps and -45.7 / +153.4 ps; a probe of that top
+traced the late ends to the W channel slice, whose clock ran from the
+AXI4-Lite root up to a branch buffer in the band and back down, and to
+``lane_rst_n[4]`` on a late leaf. The ECO round's ``ports`` edit
+(``flow/cqe/eco.tcl``) moved the W slice's first repeater onto the
+root's own net, and ``lane_rst_n[4]`` and a ``trace_rx`` leaf higher up
+their branches, then delayed the early registers (run ``top-eco-6``).
+Sign-off bounds the spread at 5% of the period (47.1 ps on ``core_clk``,
+94.1 ps on ``axil_clk``) with its own reading of the arrivals, so these
+figures describe the tree and give no verdict.
 
-The two means at SS put the AXI4-Lite tree 103.0 ps ahead of the
-``core_clk`` registers on the routed top. The tree step sets a lead of
+The two means at SS put the AXI4-Lite tree 106.1 ps ahead of the
+``core_clk`` registers on the routed top (``clock-figures-3``). The tree step sets a lead of
 about 143 ps on its placement estimate (138.6 ps after six delay buffers
 on ``top-route-6``), and the transfers between the two clocks were closed
 against the routed lead by the ECO round's repair.
@@ -452,8 +457,8 @@ The top's 97 gates are the 97 of the table in the gate hierarchy section,
 and their counts by cell agree with it (7 ICGx4 for the root and lane
 gates, 71 ICGx2 and 19 ICGx1). None of them is a copy made by the tree
 builder (an instance named ``clone_*``), where ``top-eco-3`` had three. The
-last ECO round of ``top-eco-5`` swapped no gate's Vt (its one hold swap is a
-leaf buffer). The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
+last ECO round of ``top-eco-6`` swapped no gate's Vt (its three swaps are
+slew swaps of data inverters). The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
 SLVT) and 10,961 registers. It was not read again.
 
 The chains were traced in the SS session from each ``scan_in`` bit of the
@@ -463,12 +468,12 @@ lane pin carries a lane's chain and is passed over. The 91 latches on the
 chains are the 91 instances named ``scan_lockup_*``.
 
 The clock-pin slew is the larger of the rising and falling slew at the
-clock pin of each register of the top. At TT the worst is 56.1 ps against
-the kit's 60 ps (62.4 ps at SS and 53.6 ps at FF, one pin over 60 ps at
-SS, where the kit sets no bound). The tree step split 262 clock pins on 54
-nets off to 91 leaf buffers, and the ECO round added 7 more leaf buffers on
-6 nets, for the pins still over 50 ps at SS or 25 um from their driver
-(``top-route-6`` and ``top-eco-5``).
+clock pin of each register of the top. At TT the worst is 40.9 ps against
+the kit's 60 ps (49.7 ps at SS and 37.0 ps at FF, no pin over 60 ps at any
+corner). The tree step split 262 clock pins on 54 nets off to 91 leaf
+buffers, and the ECO round added 8 more leaf buffers on 7 nets, for the
+pins still over 50 ps at SS or 25 um from their driver (``top-route-6`` and
+``top-eco-6``).
 
 The clocked shares count the registers whose clock pin rose at least once
 in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on
@@ -484,27 +489,26 @@ these shares will move a little with the final netlist.
 Open points
 -----------
 
-The figures above come from ``clock-figures-2`` on ``top-eco-5``. The
-register clock-pin slew at TT is within 60 ps on every pin (worst 56.1 ps),
-and sign-off's clock-pin slew items pass (``top-signoff-9``).
+The figures above come from ``clock-figures-3`` on ``top-eco-6``. The
+register clock-pin slew at TT is within 60 ps on every pin (worst 40.9 ps),
+and sign-off's ``clocks`` check passes on this top, port register skew
+included (``top-signoff-10``).
 
-The port registers do not meet sign-off's skew bound on this top
-(``top-signoff-9``, row ``cqe:clocks``). Sign-off finds 6 of the 680
-``core_clk`` port registers over 47.05 ps from their mean at SS, the worst
+On ``top-eco-5`` it failed (``top-signoff-9``): 6 of the 680 ``core_clk``
+port registers were over 47.05 ps from their mean at SS, the worst
 ``u_clock_ctrl/lane_rst_n[4]`` 98.0 ps after it, and 2 of the 111
 ``axil_clk`` port registers over 94.1 ps, the worst
-``u_w_slice/out_data[7]`` 153.5 ps after it, at every corner. The tree
-step's port skew balance only delays registers that come early. The W
-channel slice's registers hang behind their gate, whose clock runs from the
-channel up to the branch buffer ``clkbuf_1_1_0_axil_root_clk`` in the band,
-where the tree step's detour guard had moved it, and back down
-(``top-route-6``). Late port registers need a place on an earlier point of
-their tree, in the tree step or in an ECO round with a reroute; neither was
-run. ``top-signoff-8`` on the older top passed this check.
+``u_w_slice/out_data[7]`` 153.5 ps after it. The tree step's port skew
+balance only delays registers that come early, and the W slice's clock
+ran up to the branch buffer ``clkbuf_1_1_0_axil_root_clk`` in the band,
+where the tree step's detour guard had moved it, and back down. The ECO
+round now moves late port registers, or the buffer above a group of them,
+up their branch (``top-eco-6``). The cause in the tree step, the detour
+guard that pulls a branch buffer towards the centre of its loads away from
+a far branch, is still there: the tree step was not run again.
 
-Some figures were not read again on ``top-eco-5``. The clocked shares still
-come from ``power-report-1`` on ``top-eco-2``; the power ratios are those
-of ``power-ratio-5`` on ``top-eco-5``. The gate hierarchy tables and the
+Some figures were not read again on ``top-eco-6``. The clocked shares still
+come from ``power-report-1`` on ``top-eco-2``. The gate hierarchy tables and the
 registers behind each gate come from the synthesized netlist of
 ``top-cts-14`` and from ``lane-eco-1``, and the lane's gate count from
 ``lane-eco-4``. The two means quoted in the clock tree section are those of

@@ -9,13 +9,14 @@ the structure and budgets in :doc:`spec`, and the clock gates in
 :doc:`clocking`.
 
 The block is not signed off. The lane passes its own sign-off
-(``lane-signoff-6``). The top meets setup and hold at every corner in both
-modes through the lanes' views, flat timing passes, and its static drop,
-RTL comparison, LVS and DRC pass (``top-signoff-9``, ``flat-timing-7``),
-but three pins are over the slew limit, eight port registers come later
-than the port skew bound allows, and its mutation score is short. Every
-open item is listed with its figure and cause in the README and in
-``signoff/pending``.
+(``lane-signoff-6``). The top passes every check of its own sign-off but
+the mutation score, which stays open on a ``tool:`` row: it meets setup
+and hold at every corner in both modes through the lanes' views, the slew
+and port register skew limits, and its static drop, RTL comparison, LVS
+and DRC pass (``top-signoff-10``), and flat timing passes
+(``project-checks-4``). Every open item and every known weakness is
+listed with its figure and cause in the README and, for the open items,
+in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -48,19 +49,19 @@ lane-views`` and ``make top-views``), and ``make handoff`` rebuilds them
 first when any of their inputs changed. When they are known to be current,
 make's ``-o`` option on the two abstracts (``build/lane/views/cqe_lane.lef``
 and ``build/top/views/cqe.lef``, by their full paths) takes them as they are.
-Runs ``handoff-1`` to ``handoff-4`` were made that way, in about 4 minutes
+Runs ``handoff-1`` to ``handoff-5`` were made that way, in about 4 minutes
 on one thread.
 
-The views of run ``handoff-4`` come from these databases:
+The views of run ``handoff-5`` come from these databases:
 
 =========  ===================================================  ==================================
 level      database                                             runs
 =========  ===================================================  ==================================
 lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``lane-final-3`` with the Vt swaps
                                                                 and slew buffers of ``lane-eco-4``
-top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-5``: ``top-route-6``
+top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-6``: ``top-route-6``
                                                                 with its ECO round and Vt swaps,
-                                                                as checked in ``top-signoff-9``
+                                                                as checked in ``top-signoff-10``
 =========  ===================================================  ==================================
 
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
@@ -242,7 +243,7 @@ SRAM of every lane with March C-. It overwrites the stores.
 What was checked
 ----------------
 
-``make handoff`` (runs ``handoff-1`` to ``handoff-4``) fails unless every view is present and
+``make handoff`` (runs ``handoff-1`` to ``handoff-5``) fails unless every view is present and
 not empty, every copied view is identical to its source, every written view
 is newer than the database it was written from, each file holds the expected
 macro, library, module, design or mode clocks, the top's GDS contains the
@@ -252,7 +253,7 @@ each of these faults in a copy of the hand-off (``tests/cases/handoff``) and
 fails if the check lets one through.
 
 The layout, timing and power of the two databases were checked by their own
-sign-off runs (``lane-signoff-6`` for the lane, ``top-signoff-9`` for the
+sign-off runs (``lane-signoff-6`` for the lane, ``top-signoff-10`` for the
 top), with the results and open items in the README.
 
 These were not checked:

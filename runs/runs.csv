@@ -100,3 +100,13 @@ power-ratio-5,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% a
 power-report-4,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 238.8 mW (213.0 cells 25.8 SRAM estimate); top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.65% VDD 1.56% VSS
 top-signoff-9,2026-12-27,top,whole sign-off (recorded),19.9,,3.4,,0,49458,6996.2,SIGNOFF FAIL on top-eco-5: 26 pass incl. slack ir (VDD 1.04% VSS 0.86%) rtl equiv gatesim lvs drc levels; clocks fails on port skew (8 late port registers); electrical (3 slew pins) and mutants (tool:) open; a first start was OOM-killed and does not count
 ci-8,2026-12-27,both,CI from a clean clone,,,,,,,,.ci/run at 9730379 with an empty HOME beside the top's sign-off: 7 passed 0 failed in about 20 minutes
+top-eco-6,2026-12-28,top,ECO repair with reroute and Vt swaps,15.4,,1.1,,0,49753,,top-route-6 with eco1 (ports edit: 3 clock pins moved up their branch incl. the W slice's repeater onto the axil root net and 89 delay buffers; 68 long-wire repeaters; 8 leaf buffers; 16 slew and 738 hold buffers; full reroute at 12 threads in 48.2 min to no marker) and eco2 (3 slew Vt swaps); flow extraction: port registers -22.8/+21.4 ps core and -24.8/+35.6 ps axil about their means at SS; no pin over 0.32 ns
+clock-figures-3,2026-12-28,top,clock figures,,,,,,,,make clock-figures on top-eco-6: port registers core -22.8/+21.4 ps and axil -24.8/+35.6 ps about their means at SS; clock-pin slew 40.9 ps at TT, 0 of 8123 over 60 ps
+handoff-5,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-6 and lane-eco-4: 18 views and the pin map pass
+top-signoff-10,2026-12-28,top,whole sign-off (recorded),15.4,,1.1,,0,49753,7025.1,SIGNOFF OPEN on top-eco-6: 28 pass incl. clocks (port skew 43.1 ps core against 47.05) electrical (worst slew 319.7 ps against 320) slack ir (VDD 1.04% VSS 0.86%) rtl equiv gatesim lvs drc levels; open: mutants (tool: row)
+flat-timing-8,2026-12-28,top with lanes,flat timing,15.4,,1.1,,,,,top-eco-6 with six copies of lane-eco-4: func SS setup +15.4 ps hold +10.4 ps; func FF hold +1.1 ps; shift SS setup +237.2 ps and FF hold +1.1 ps; PASS
+bist-gate-5,2026-12-28,top with lanes,memory BIST (gate level),,,,,,,,PASS on top-eco-6: clean run 2584 core cycles BIST_RESULT 0; three planted faults reported at their lane and memory
+power-ratio-6,2026-12-28,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.4% of 213.0 mW standard-cell power on top-eco-6
+power-report-5,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workload 238.9 mW (213.1 cells 25.8 SRAM estimate) on top-eco-6; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.65% VDD 1.56% VSS
+project-checks-4,2026-12-28,top with lanes,project checks,,,,,,,,make project-checks in three groups on top-eco-6 and lane-eco-4 (the first beside top-signoff-10): all ten pass (BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 1.2% top and 1.8% lane; outline; flat timing; power ratios; power report)
+ci-9,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 048690e with an empty HOME beside the project checks: 7 passed 0 failed in about 21 minutes

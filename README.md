@@ -9,37 +9,21 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-5" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-6" width="420">
 
-*The routed block (run `top-eco-5`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-6`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: the lane is signed off, the top is not, and the block is not
-released.** The lane's whole sign-off run is a SIGNOFF PASS
+**Status: the lane is signed off; the top passes every sign-off check but
+one, which stays open on a `tool:` row, so the block is not signed off and
+not released.** The lane's whole sign-off run is a SIGNOFF PASS
 (`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered). The
-top's whole sign-off run on the delivered top, `top-signoff-9` (commit
-`7a9bf27`), is SIGNOFF FAIL: 26 checks pass, among them slack, ir, rtl,
-equiv, gatesim, lvs and drc; `clocks` fails, and `electrical` and
-`mutants` are open with rows in `signoff/pending`:
+top's whole sign-off run on the delivered top, `top-signoff-10` (commit
+`048690e`), is SIGNOFF OPEN: 28 checks pass, among them slack, clocks,
+electrical, ir, rtl, equiv, gatesim, lvs and drc, and `mutants` is open
+with its row in `signoff/pending`:
 
-- `clocks` fails on port register skew: 6 of 680 `core_clk` port
-  registers are over the 47.05 ps bound at SS, the worst
-  `u_clock_ctrl/lane_rst_n[4]` 98.0 ps after the mean, and 2 of 111
-  `axil_clk` port registers over 94.1 ps, `u_w_slice/out_data[7]` 153.5 ps
-  after it, at every corner. The clock-pin slew passes (56.1 ps at TT).
-  The tree step's port skew balance only delays early registers, and these
-  come late: the W slice's gate is fed through an AXI4-Lite branch buffer
-  that the tree step's new detour guard moved up into the band
-  (`top-route-6`). The older top passed this check (`top-signoff-8`). Row
-  `cqe:clocks`, added after the run had started.
-- `electrical` is open on three pins over the 0.32 ns slew limit at SS
-  (worst 0.455 ns at `u_ar_slice/out_data[6]/SE`, then 0.433 ns at
-  `place8902/A` and 0.348 ns at a deal stage flop). Each is the far end of
-  a long wire from a small driver, which the ECO round's slew repair on the
-  routed parasitics did not buffer, and two of the drivers have no SLVT
-  variant. A repeater on each wire needs another ECO route. Row
-  `cqe:electrical`.
 - `mutants` is open at 24 of 30 against 26 (`tool:` row `cqe:mutants`).
   Two survivors only hold a clock gate open, which the command's own rule
   for power-saving enables would set aside, but its proofs run under a
@@ -48,21 +32,55 @@ equiv, gatesim, lvs and drc; `clocks` fails, and `electrical` and
   ports can see in any legal run (`mut-top-2`). The bench may not reach
   inside the design.
 
-Every project check passes on the delivered databases (`project-checks-3`):
+`clocks` and `electrical`, which failed or were open on the previous top
+(`top-signoff-9`, `top-eco-5`), pass on this one. The ECO round on the
+routed database now moves late port registers, or the repeater above a
+group of them, up their own clock branch and delays the early ones, and
+puts a repeater halfway along long wires into cell inputs (`top-eco-6`):
+the port register spread at SS went from +98.0 ps to 43.1 ps on
+`core_clk` (bound 47.05 ps) and from +153.5 ps to 31.9 ps on `axil_clk`
+(bound 94.1 ps), and no pin is over the 0.32 ns slew limit.
+
+Every project check passes on the delivered databases (`project-checks-4`):
 the memory BIST, the four-state reset simulation, both scan shifts, the
 SLVT shares, the outline, flat timing, the power ratios and the power
 report.
 
 The delivered top was built by the committed flow through make from
-synthesis to its views (`top-route-6`, `top-eco-5`): the flow of commit
-`a07ee64` to `e828dc9` ties the first band row to the grid (the static
-VSS drop fell from 2.87% to 0.864%), moves detoured clock tree buffers
-before the tree's repair, keeps 10 ps more hold at the lane inputs and
-reserves 22% of each layer in global route. The RTL comparison, the static
-drop and flat timing, which were open or failed on the older top, pass on
-this one.
-Release 1.0 is not declared: the top has the three open rows above, and
-`make signoff` has not run from a clean checkout.
+synthesis to its views (`top-route-6`, `top-eco-6`): synthesis to routing
+by the flow of commits `a07ee64` to `e828dc9`, the ECO rounds by that of
+`4caa472`.
+Release 1.0 is not declared: `mutants` is open at the top, and
+`make signoff` has not run from a clean checkout (the whole flow of both
+levels takes longer than a working session here).
+
+Known weaknesses, found by the runs and probes named:
+
+- Thin margins on the delivered top (`top-signoff-10`): the slew at
+  `place10167/Y` is 319.7 ps against 320 ps at SS; `lane_rst_n[4]` is
+  43.1 ps after the `core_clk` port registers' mean against 47.05 ps
+  (the flow's extraction read 21.4 ps, `top-eco-6`); hold at FF is
+  +1.1 ps (+3.4 ps on `top-eco-5`).
+- The lanes' timing views carry no slew limit on their inputs, so no
+  check bounds the edges that the top brings to the lane pins: 35 lane
+  input pins read over 320 ps at SS in the flow's extraction, the worst
+  553.8 ps at `gen_lane[0].u_lane/scan_in[1]` and 531.8 ps at lane 0's
+  `cfg_sel` (a probe of `top-eco-6`; 33 pins on `top-eco-5`). The lane
+  was signed off with a BUFx4 at each input. Flat timing times these paths
+  with their real edges and passes; the slew inside the lane behind such a
+  pin was not read. The ECO round's repeater edit leaves block pins out.
+- The cause of the late `axil_clk` branch is still in the tree step: its
+  detour guard pulls a branch buffer towards its loads' centre, away from a
+  far branch (`top-route-6`). The ECO round repairs the result with one
+  moved repeater and delay buffers (89 in all, for the early port
+  registers of both clocks); the tree step was not run again.
+- The ECO round took 738 hold buffers (516 on `top-eco-5`).
+- Near copies of code (`duplicates`): the port register search in
+  `flow/cqe/cts_post.tcl`, `flow/cqe/eco.tcl` and
+  `scripts/clock_figures.tcl`; `net_driver` in `flow/cqe/eco.tcl` and
+  `flow/common/scan.tcl`; the Vt swap loops and ECO route steps of the lane
+  and the top. They were not merged because `flow/common` and the tree
+  step are inputs of stages that would then be built again.
 
 The figures below were measured on the delivered databases, each by the
 run named beside it in `runs/`; the lane's come from its own runs, and
@@ -71,32 +89,32 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-9` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +19.9 ps | `lane-signoff-6`, `top-signoff-9` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +3.4 ps at FF | `lane-signoff-6`, `top-signoff-9` |
-| slew at every pin | at most 0.32 ns | lane passes; top 3 pins over at SS, worst 0.455 ns (`cqe:electrical`) | `lane-signoff-6`, `top-signoff-9` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-10` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +15.4 ps | `lane-signoff-6`, `top-signoff-10` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +1.1 ps at FF | `lane-signoff-6`, `top-signoff-10` |
+| slew at every pin | at most 0.32 ns | lane passes; top passes, worst 319.7 ps at SS (the lanes' input pins carry no limit, see above) | `lane-signoff-6`, `top-signoff-10` |
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-6` |
-| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 49,458 placed | `top-signoff-9`, `project-checks-3` |
+| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 49,753 placed | `top-signoff-10`, `project-checks-4` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-signoff-6` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-9` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-10` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.0% | `project-checks-3` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.044% VDD and 0.864% VSS with the lanes' power | `lane-signoff-6`, `top-signoff-9` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-4` |
-| power on the workload (typical) | | 238.8 mW: 213.0 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-4` |
-| idle power | at most 15% of full load | 0.9% of 212.9 mW | `power-ratio-5`, `power-report-4` |
-| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-ratio-5`, `power-report-4` |
-| flat timing | slack at least 0 | SS setup +19.9 ps, hold +10.4 ps; FF hold +3.4 ps; shift passes | `flat-timing-7` |
-| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-3` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-3` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-3` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-9` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-9` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top clock-pin slew passes (56.1 ps at TT), port register skew fails on 8 registers (`cqe:clocks`) | `lane-signoff-6`, `top-signoff-9` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.2% | `project-checks-4` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-6`, `top-signoff-10` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-5` |
+| power on the workload (typical) | | 238.9 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-5` |
+| idle power | at most 15% of full load | 0.9% of 213.0 mW | `power-ratio-6` |
+| partial-load power | at most 40% of full load | 34.4% (two of six lanes busy) | `power-ratio-6` |
+| flat timing | slack at least 0 | SS setup +15.4 ps, hold +10.4 ps; FF hold +1.1 ps; shift passes | `flat-timing-8` |
+| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-4` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-4` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-4` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-10` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-10` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top passes: clock-pin slew 40.9 ps at TT, port registers within 43.1 ps of the mean on `core_clk` (47.05) and 31.9 ps on `axil_clk` (94.1) at SS | `lane-signoff-6`, `top-signoff-10` |
 
-As built, the block holds 628,542 standard cells besides fill, tap and decap
-cells: six lanes of 96,514 and 49,458 in the top, with 24 SRAM macros
+As built, the block holds 628,837 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 49,753 in the top, with 24 SRAM macros
 (four in each lane). `LANES` is 6, the least that the plan allows: the
 plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
 all, and at the first synthesis every count was above it (see
@@ -148,8 +166,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 inputs, so a changed script rebuilds its stage and everything after it.
 To make views, timing sessions or the hand-off from a database that is
 known to be current, name its final GDS (or the views' abstracts) with
-make's `-o` option, as the runs `top-eco-4` and `handoff-3` and `handoff-4`
-did. The lane in the build cache of these runs was built with another
+make's `-o` option, as the runs `top-eco-4` and `handoff-3` to `handoff-5`
+and the layout picture of `top-eco-6` did. The lane in the build cache of these runs was built with another
 work path in its settings stamp, so a lane target (or `make handoff`
 without `-o` on the lane's abstract) rebuilds the lane from its
 floorplan: a first start of `handoff-4` did so, and was stopped at the
