@@ -68,7 +68,13 @@ Known weaknesses, found by the runs and probes named:
   `cfg_sel` (a probe of `top-eco-6`; 33 pins on `top-eco-5`). The lane
   was signed off with a BUFx4 at each input. Flat timing times these paths
   with their real edges and passes; the slew inside the lane behind such a
-  pin was not read. The ECO round's repeater edit leaves block pins out.
+  pin was not read. The ECO round's repeater edit leaves block pins out: a
+  round that took them too (`top-eco-7`, not delivered) brought the lane
+  pins to 7 over 320 ps (worst 385.0 ps), but its reroute left two deal
+  stage data inputs at 483 and 373 ps whose drivers have no SLVT variant,
+  which the round's repair, blind to the wires of the nets that it builds,
+  cannot foresee. A slew check after the reroute with a local repair is
+  the next step.
 - The cause of the late `axil_clk` branch is still in the tree step: its
   detour guard pulls a branch buffer towards its loads' centre, away from a
   far branch (`top-route-6`). The ECO round repairs the result with one
