@@ -126,8 +126,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 
 # ECO round on the routed top
 # The round is a flow variant of its own: its repair session reads the
-# routed 6_final with its extraction, balances the port registers again,
-# buffers slow test and clock inputs and repairs slew, setup and hold; its
+# routed 6_final with its extraction, balances the port registers again
+# (late ones move up their clock branch, early ones get delay buffers),
+# buffers slow test and clock inputs, puts repeaters on long wires into cell
+# inputs and repairs slew, setup and hold; its
 # route session writes 6_1_fill.odb, and the flow's do-6_report and do-gds
 # make the round's 6_final files from it. The fixes of the earlier rounds
 # on the old top (runs top-eco-1, top-eco-2) now sit in placement and the
