@@ -111,3 +111,4 @@ power-report-5,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workl
 project-checks-4,2026-12-28,top with lanes,project checks,,,,,,,,make project-checks in three groups on top-eco-6 and lane-eco-4 (the first beside top-signoff-10): all ten pass (BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 1.2% top and 1.8% lane; outline; flat timing; power ratios; power report)
 ci-9,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 048690e with an empty HOME beside the project checks: 7 passed 0 failed in about 21 minutes
 top-eco-7,2026-12-28,top,ECO repair with reroute (stopped in the swap round),6.2,,0.3,,0,,,lane input pins added to the long-wire repeater edit (68581c5; 178 repeaters 119 on lane pins; 740 hold buffers; reroute 56.8 min to no marker): lane pins over 320 ps from 35 to 7 but two deal stage D pins at 483 and 373 ps whose drivers have no SLVT variant; not delivered; commit reverted (0e4471c)
+ci-10,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 70593db with an empty HOME: 7 passed 0 failed in about 25 minutes
