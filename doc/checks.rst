@@ -59,10 +59,16 @@ that ends early counts as a failure.
        derate. In shift mode the script reads copies of the kit's
        sequential libraries without the ICGs' ``when`` condition on SE,
        because OpenSTA passes no edge through a gate whose SE is held at 1.
+       Every leaf pin on a net that crosses a lane's edge, at the top and
+       inside the lane, is held to the kit's max_transition, since the
+       lanes' views carry no slew limit at their pins and neither level's
+       sign-off reads these nets whole (``edge_slew.rpt``).
      - no negative setup or hold slack, no unconstrained endpoint, at most
-       10 unannotated nets
+       10 unannotated nets, slew at most 320 ps on the lanes' edge nets
      - ``tests/cases/flat_timing/tight_clock.sdc`` (60% uncertainty), a
-       lane SPEF given as the top's, and another build's lane SPEF
+       lane SPEF given as the top's, and another build's lane SPEF; the
+       slew limit on ``top-eco-6``, whose lane inputs were not repaired
+       (``flat-timing-9``: 32 pins over 320 ps, worst 554.6 ps)
    * - ``power_ratio.py``
      - Standard-cell power of the whole block (SRAMs left out) in the
        bench's ``workload``, ``partial`` and ``idle`` windows, from a

@@ -325,6 +325,24 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $output/hold.rpt
 puts "flat_timing $label: timed after [elapsed] s"
 
+# The leaf pins on the net of a pin, across the hierarchy
+proc leaf_pins_on {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    return {}
+  }
+  set leaves {}
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![get_property $other is_hierarchical]} {
+      lappend leaves $other
+    }
+  }
+  $pins finish
+  return $leaves
+}
+
 # Paths into and out of the lanes
 # A path crosses a lane's edge through the lane's own loads on an input net
 # or its own driver of an output net. Through the lane pins themselves
@@ -339,19 +357,11 @@ foreach lane $lanes {
     }
     set direction [expr {[get_property $pin direction] eq "input" ? "into" : "out"}]
     set wanted [expr {$direction eq "into" ? "input" : "output"}]
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || $net eq "NULL"} {
-      continue
-    }
-    set pins [$net connected_pin_iterator]
-    while {[$pins has_next]} {
-      set other [$pins next]
-      if {![get_property $other is_hierarchical] && [get_property $other direction] eq $wanted
-          && [string first "$name/" [get_full_name $other]] == 0} {
+    foreach other [leaf_pins_on $pin] {
+      if {[get_property $other direction] eq $wanted && [string first "$name/" [get_full_name $other]] == 0} {
         lappend crossing($name,$direction) $other
       }
     }
-    $pins finish
   }
 }
 
@@ -434,6 +444,60 @@ foreach direction {into out} {
   }
 }
 puts "flat_timing $label: lane edges timed after [elapsed] s"
+
+# Slew on the nets across the lanes' edges
+# Neither level's sign-off reads these nets whole: the top's reads the
+# lanes' timing views, which carry no slew limit at their pins, and the
+# lane's reads a BUFx4 at each input. Here every leaf pin on a net that
+# crosses a lane's edge, at the top and inside the lane, is held to 320 ps,
+# the max_transition of every cell in the kit's libraries.
+set slew_limit 320.0
+set edge_pins {}
+foreach lane $lanes {
+  foreach pin [get_pins -of_objects $lane] {
+    foreach other [leaf_pins_on $pin] {
+      dict set edge_pins [get_full_name $other] $other
+    }
+  }
+}
+set over {}
+set worst_slew 0.0
+set worst_pin ""
+dict for {name pin} $edge_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || ![string is double -strict $slew]} {
+    lappend failures "no slew at $name on a lane's edge net"
+    continue
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin $name
+  }
+  if {$slew > $slew_limit} {
+    lappend over [list $name $slew]
+  }
+}
+set over [lsort -real -decreasing -index 1 $over]
+set channel [open $output/edge_slew.rpt w]
+puts $channel [format "Slew at the %d leaf pins of the nets across the lanes' edges, against %.0f ps" \
+                 [dict size $edge_pins] $slew_limit]
+puts $channel [format "worst %.1f ps at %s; %d pins over the limit" $worst_slew $worst_pin [llength $over]]
+foreach entry $over {
+  puts $channel [format "%-70s %8.1f" {*}$entry]
+}
+close $channel
+figure edge_pins [dict size $edge_pins]
+figure edge_slew_worst $worst_slew
+figure edge_slew_over [llength $over]
+if {[dict size $edge_pins] == 0} {
+  lappend failures "no pin found on the lanes' edge nets"
+}
+if {[llength $over]} {
+  lappend failures [format "%d pins on the lanes' edge nets over %.0f ps (worst %.1f ps at %s)" \
+                      [llength $over] $slew_limit $worst_slew $worst_pin]
+}
+puts [format "flat_timing %s: edge slew worst %.1f ps at %s, %d of %d pins over %.0f ps" $label \
+        $worst_slew $worst_pin [llength $over] [dict size $edge_pins] $slew_limit]
 
 # Verdict
 set channel [open $output/problems.txt w]
