@@ -112,3 +112,9 @@ project-checks-4,2026-12-28,top with lanes,project checks,,,,,,,,make project-ch
 ci-9,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 048690e with an empty HOME beside the project checks: 7 passed 0 failed in about 21 minutes
 top-eco-7,2026-12-28,top,ECO repair with reroute (stopped in the swap round),6.2,,0.3,,0,,,lane input pins added to the long-wire repeater edit (68581c5; 178 repeaters 119 on lane pins; 740 hold buffers; reroute 56.8 min to no marker): lane pins over 320 ps from 35 to 7 but two deal stage D pins at 483 and 373 ps whose drivers have no SLVT variant; not delivered; commit reverted (0e4471c)
 ci-10,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 70593db with an empty HOME: 7 passed 0 failed in about 25 minutes
+mut-top-4,2026-12-28,top,mutants,,,,,,,,signoff 1.6d at patience 5: 24 of 30 (bar 26); the two gate survivors now also get a pdr proof under prlimit --cpu=107 and it ends undecided with an empty log; same six survivors
+mut-top-5,2026-12-28,top,mutants,,,,,,,,signoff 1.6d at patience 60 (scratch configuration): 24 of 30; the pdr proofs still run under --cpu=107 and the first proofs under --cpu=20; same six survivors
+flat-timing-9,2026-12-28,top with lanes,flat timing (edge slew check),15.4,,10.4,,,,,new slew check on the nets across the lanes' edges on top-eco-6 (func SS alone): FAIL with 32 leaf pins over 320 ps (worst 554.6 ps at lane 0's hold17401/A behind scan_in[1]); setup and hold as flat-timing-8
+top-eco-8,2026-12-28,top,ECO repair with two reroutes and Vt swaps,15.1,,8.0,,0,50055,,top-route-6 with eco1 (lane input repeaters as top-eco-7: 178 repeaters; 740 hold buffers; reroute 54.9 min) and the new eco1b on eco1's extracted wires (40 repeaters 30 on lane pins; 134 hold buffers; three incremental route tries stopped on DRT-1231 at scan pins; full reroute 52.7 min to no marker); eco2 found nothing to swap; flow extraction: SS setup +15.12 ps and FF hold +7.96 ps; one lane input over 320 ps (lane 1 scan_in[1] 368.0 ps)
+clock-figures-4,2026-12-28,top,clock figures,,,,,,,,top-eco-8 with lane-eco-4 views: core_clk port registers -27.6/+18.6 ps and axil_clk -24.0/+35.0 ps about their means at SS; clock-pin slew worst 43.6 ps at TT; 97 gates
+flat-timing-10,2026-12-28,top with lanes,flat timing,12.9,,4.8,,,,,top-eco-8 with six copies of lane-eco-4: func SS setup +12.9 ps hold +10.4 ps; FF hold +4.8 ps; shift passes timing; FAIL on edge slew at SS in both modes: 2 pins over 320 ps (lane 1 hold17401/A 368.6 ps behind scan_in[1]; lane 5 hold19912/A 320.5 ps)

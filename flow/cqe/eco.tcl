@@ -683,9 +683,13 @@ if {"slew" in $edits} {
   # u_ar_slice/out_data[6]/SE at 0.455 ns, place8902/A at 0.433 ns and
   # deal_data[186]/D of deal stage 4 at 0.348 ns (run top-signoff-9).
   # repair_design reads no extracted wire on a net that it has built in
-  # this session, and left them. A cell's data input over 290 ps at SS, more than
+  # this session, and left them. A data input over 290 ps at SS, more than
   # 40 um from the cell that drives it, gets a repeater halfway along the
-  # way, for it and the pins of its net within 20 um of it.
+  # way, for it and the pins of its net within 20 um of it. The lanes' input
+  # pins count too: their views carry no slew limit, but the lane was signed
+  # off with a BUFx4 at each input, and 35 of them read over 320 ps at SS
+  # on top-eco-6, up to 553.8 ps at lane 0's scan_in[1]. Distances run
+  # between the pins' own shapes.
   set repeater_cell BUFx6f_ASAP7_75t_SL
   set repeated {}
   foreach pin [get_pins -hierarchical *] {
@@ -693,7 +697,7 @@ if {"slew" in $edits} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
@@ -701,16 +705,16 @@ if {"slew" in $edits} {
     if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net getName] in $repeated} {
       continue
     }
-    lassign [location_of $pin] x y
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= 40.0} {
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] driver_found driver_x driver_y
+    if {!$found || !$driver_found || [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= 40.0} {
       continue
     }
     set loads {}
     foreach other [$net getITerms] {
       if {[$other isInputSignal]} {
-        lassign [[$other getInst] getLocation] other_x other_y
-        if {[um [expr {abs($x - $other_x) + abs($y - $other_y)}]] <= 20.0} {
+        lassign [$other getAvgXY] other_found other_x other_y
+        if {$other_found && [um [expr {abs($x - $other_x) + abs($y - $other_y)}]] <= 20.0} {
           lappend loads [sta_pin $other]
         }
       }

@@ -135,15 +135,27 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 # on the old top (runs top-eco-1, top-eco-2) now sit in placement and the
 # clock tree.
 #
-# The router takes the whole top from its guides either way: with only the
-# changed nets stripped it assigned tracks to every net, and it stopped
+# The router takes the whole top from its guides in each round: with only
+# the changed nets stripped it assigned tracks to every net, and it stopped
 # 25 minutes in on DRT-1231 at a pin that the ECO did not touch in both
-# rounds tried so (top-eco-1, top-eco-3). The round therefore strips every
-# signal net at once.
-TOP_ECO_ROUNDS = eco1
+# rounds tried so (top-eco-1, top-eco-3). Three tries of the second round
+# in that way stopped on DRT-1231 at a scan pin of an untouched register
+# after 2, 35 and 33 minutes, although each try had first stripped the nets
+# of the cells around the pins that the earlier tries had named (top-eco-8).
+# Each round therefore strips every signal net at once.
+#
+# A full reroute draws every wire anew, and on top-eco-7 it left two data
+# inputs of deal stage 4 at 483 and 373 ps at SS, which the round's repair
+# had read at their old wires. The second round, eco1b, reads the first
+# round's wires as extracted, puts repeaters on the long ones into cell and
+# lane inputs over 290 ps, and repairs slew, setup and hold again.
+TOP_ECO_ROUNDS = eco1 eco1b
 TOP_ECO_EDITS_eco1 = ports slew leaves
 TOP_ECO_REROUTE_eco1 = all
 TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
+TOP_ECO_EDITS_eco1b = slew
+TOP_ECO_REROUTE_eco1b = all
+TOP_ECO_INPUT_eco1b = $(TOP_WORK)/results/asap7/cqe/eco1
 TOP_FINAL_VARIANT = eco2
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/cqe/$(TOP_FINAL_VARIANT)
@@ -213,7 +225,7 @@ top-eco-timing: $(TOP_FINAL_RESULTS)/6_final.gds
 	      CQE_ECO_LABEL=$${design} CQE_ECO_MODE=$${mode} CQE_ECO_CORNER=$${corner} run || exit 1; \
 	  done; done; \
 	done
-	grep -h "^base \|^eco[0-9] " $(TOP_FINAL_LOGS)/8_time_*.log
+	grep -h "^base \|^eco[0-9a-z]* " $(TOP_FINAL_LOGS)/8_time_*.log
 
 # Hand-off views, each timing view in a session with its corner alone
 TOP_CORNERS = slow typical fast
