@@ -489,10 +489,12 @@ these shares will move a little with the final netlist.
 Open points
 -----------
 
-The figures above come from ``clock-figures-3`` on ``top-eco-6``. The
-register clock-pin slew at TT is within 60 ps on every pin (worst 40.9 ps),
+The figures above come from ``clock-figures-4`` on ``top-eco-8``. The
+register clock-pin slew at TT is within 60 ps on every pin (worst 43.6 ps),
 and sign-off's ``clocks`` check passes on this top, port register skew
-included (``top-signoff-10``).
+included: ``lane_rst_n[4]`` 40.6 ps after the ``core_clk`` port registers'
+mean against 47.05 ps (``top-signoff-11``; 43.1 ps on ``top-eco-6``,
+``top-signoff-10``).
 
 On ``top-eco-5`` it failed (``top-signoff-9``): 6 of the 680 ``core_clk``
 port registers were over 47.05 ps from their mean at SS, the worst
@@ -507,7 +509,7 @@ up their branch (``top-eco-6``). The cause in the tree step, the detour
 guard that pulls a branch buffer towards the centre of its loads away from
 a far branch, is still there: the tree step was not run again.
 
-Some figures were not read again on ``top-eco-6``. The clocked shares still
+Some figures were not read again on ``top-eco-6`` or ``top-eco-8``. The clocked shares still
 come from ``power-report-1`` on ``top-eco-2``. The gate hierarchy tables and the
 registers behind each gate come from the synthesized netlist of
 ``top-cts-14`` and from ``lane-eco-1``, and the lane's gate count from

@@ -123,9 +123,10 @@ First review
        rows stopped one row higher than the lanes' grid halo, on the
        top of ``top-eco-5`` 0.864% on VSS and 1.044% on VDD with the
        lanes' power (``top-signoff-9``), 0.865% and 1.044% on the delivered
-       top of ``top-eco-6`` (``top-signoff-10``), and at 1.25 times full
-       load 1.65% on VDD and 1.56% on VSS, top and lane together
-       (``power-report-4`` and ``power-report-5``, an estimate)
+       top of ``top-eco-6`` (``top-signoff-10``) and of ``top-eco-8``
+       (``top-signoff-11``), and at 1.25 times full load 1.65% on VDD and
+       1.56% on VSS, top and lane together (``power-report-4`` to
+       ``power-report-6``, an estimate)
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

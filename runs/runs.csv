@@ -118,3 +118,9 @@ flat-timing-9,2026-12-28,top with lanes,flat timing (edge slew check),15.4,,10.4
 top-eco-8,2026-12-28,top,ECO repair with two reroutes and Vt swaps,15.1,,8.0,,0,50055,,top-route-6 with eco1 (lane input repeaters as top-eco-7: 178 repeaters; 740 hold buffers; reroute 54.9 min) and the new eco1b on eco1's extracted wires (40 repeaters 30 on lane pins; 134 hold buffers; three incremental route tries stopped on DRT-1231 at scan pins; full reroute 52.7 min to no marker); eco2 found nothing to swap; flow extraction: SS setup +15.12 ps and FF hold +7.96 ps; one lane input over 320 ps (lane 1 scan_in[1] 368.0 ps)
 clock-figures-4,2026-12-28,top,clock figures,,,,,,,,top-eco-8 with lane-eco-4 views: core_clk port registers -27.6/+18.6 ps and axil_clk -24.0/+35.0 ps about their means at SS; clock-pin slew worst 43.6 ps at TT; 97 gates
 flat-timing-10,2026-12-28,top with lanes,flat timing,12.9,,4.8,,,,,top-eco-8 with six copies of lane-eco-4: func SS setup +12.9 ps hold +10.4 ps; FF hold +4.8 ps; shift passes timing; FAIL on edge slew at SS in both modes: 2 pins over 320 ps (lane 1 hold17401/A 368.6 ps behind scan_in[1]; lane 5 hold19912/A 320.5 ps)
+top-signoff-11,2026-12-28,top,whole sign-off (recorded),15.1,,6.6,,0,50055,,SIGNOFF OPEN on top-eco-8 (commit 96f6076): 28 pass; open: mutants (tool row); worst slew 305.6 ps at input852/Y; port skew core_clk 40.6 ps (47.05) axil_clk 30.2 ps (94.1); IR VDD 1.044% VSS 0.865%; drc 0
+bist-gate-6,2026-12-28,top with lanes,memory BIST (gate level),,,,,,,,PASS on top-eco-8: clean run 2584 core cycles BIST_RESULT 0; three planted faults reported at their lane and memory
+power-ratio-7,2026-12-28,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.4% of 213.1 mW standard-cell power on top-eco-8
+power-report-6,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workload 238.9 mW (213.1 cells 25.8 SRAM estimate) on top-eco-8; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.65% VDD 1.56% VSS
+project-checks-5,2026-12-28,top with lanes,project checks,,,,,,,,make project-checks in three groups on top-eco-8 and lane-eco-4: nine pass (BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels with 28 top chains; SLVT 1.5% top and 1.8% lane; outline; power ratios; power report); flat_timing fails on its edge slew check (2 pins over 320 ps; flat-timing-10)
+handoff-6,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-8 and lane-eco-4: 18 views and the pin map pass

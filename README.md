@@ -9,78 +9,96 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-6" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-8" width="420">
 
-*The routed block (run `top-eco-6`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-8`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
 **Status: the lane is signed off; the top passes every sign-off check but
 one, which stays open on a `tool:` row, so the block is not signed off and
-not released.** The lane's whole sign-off run is a SIGNOFF PASS
-(`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered). The
-top's whole sign-off run on the delivered top, `top-signoff-10` (commit
-`048690e`), is SIGNOFF OPEN: 28 checks pass, among them slack, clocks,
-electrical, ir, rtl, equiv, gatesim, lvs and drc, and `mutants` is open
-with its row in `signoff/pending`:
+not released. One project check, flat timing's slew check on the lanes'
+edge nets, fails on two pins.** The lane's whole sign-off run is a SIGNOFF
+PASS (`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered).
+The top's whole sign-off run on the delivered top, `top-signoff-11`
+(commit `96f6076`), is SIGNOFF OPEN: 28 checks pass, among them slack,
+clocks, electrical, ir, rtl, equiv, gatesim, lvs and drc, and `mutants` is
+open with its row in `signoff/pending`:
 
 - `mutants` is open at 24 of 30 against 26 (`tool:` row `cqe:mutants`).
   Two survivors only hold a clock gate open, which the command's own rule
-  for power-saving enables would set aside, but its proofs run under a
-  fixed 20 s CPU limit at every `patience` setting and end undecided
-  (`mut-top-3`, at patience 200). The other four change nothing that the
-  ports can see in any legal run (`mut-top-2`). The bench may not reach
-  inside the design.
+  for power-saving enables would set aside, but its proofs run under fixed
+  CPU limits at every `patience` setting and end undecided: with
+  `signoff` 1.6d a `pdr` proof under a 107 s limit beside the first ones
+  under 20 s, at patience 5 and 60 alike (`mut-top-4`, `mut-top-5`;
+  earlier `mut-top-3` at patience 200). The other four change nothing
+  that the ports can see in any legal run (`mut-top-2`). The bench may not
+  reach inside the design.
 
-`clocks` and `electrical`, which failed or were open on the previous top
-(`top-signoff-9`, `top-eco-5`), pass on this one. The ECO round on the
-routed database now moves late port registers, or the repeater above a
-group of them, up their own clock branch and delays the early ones, and
-puts a repeater halfway along long wires into cell inputs (`top-eco-6`):
-the port register spread at SS went from +98.0 ps to 43.1 ps on
-`core_clk` (bound 47.05 ps) and from +153.5 ps to 31.9 ps on `axil_clk`
-(bound 94.1 ps), and no pin is over the 0.32 ns slew limit.
+The delivered top, `top-eco-8`, is `top-route-6` with three ECO rounds on
+its routed database: eco1 balances the port registers and puts repeaters
+halfway along long wires into cell and lane inputs, then reroutes; eco1b
+reads eco1's rerouted wires as extracted and repairs again, then reroutes;
+eco2 swaps Vt where still needed (nothing on this top). Against the
+previous top (`top-eco-6`, `top-signoff-10`) the worst slew has 14.4 ps of
+margin where it had 0.3 ps, hold at FF 6.6 ps where it had 1.1 ps, and the
+`core_clk` port register spread 6.4 ps under its bound where it had
+4.0 ps; setup is +15.1 ps at SS (+15.4 ps). The lanes' input pins over
+320 ps at SS fell from 35 to one.
 
-Every project check passes on the delivered databases (`project-checks-4`):
-the memory BIST, the four-state reset simulation, both scan shifts, the
-SLVT shares, the outline, flat timing, the power ratios and the power
-report.
+Every project check but flat timing passes on the delivered databases
+(`project-checks-5`): the memory BIST, the four-state reset simulation,
+both scan shifts, the SLVT shares, the outline, the power ratios and the
+power report. Flat timing meets setup and hold in both modes at SS and FF
+(`flat-timing-10`: SS setup +12.9 ps, FF hold +4.8 ps), and fails its slew
+check on the nets across the lanes' edges, which is new in this session
+and failed on `top-eco-6` with 32 pins (`flat-timing-9`): two pins are over
+320 ps, lane 1's first cell behind `scan_in[1]` at 368.6 ps and one of
+lane 5 at 320.5 ps behind `deal_data[148]`. Both read under 290 ps on
+eco1's wires and were taken up by eco1b's full reroute.
 
 The delivered top was built by the committed flow through make from
-synthesis to its views (`top-route-6`, `top-eco-6`): synthesis to routing
+synthesis to its views (`top-route-6`, `top-eco-8`): synthesis to routing
 by the flow of commits `a07ee64` to `e828dc9`, the ECO rounds by that of
-`4caa472`.
-Release 1.0 is not declared: `mutants` is open at the top, and
-`make signoff` has not run from a clean checkout (the whole flow of both
-levels takes longer than a working session here).
+`96f6076`.
+
+Release 1.0 is not declared: `mutants` is open at the top, flat timing
+fails on two pins, and `make signoff` has not finished from a clean
+checkout. A clean checkout at `19de4e4` with an empty build folder built
+the lane through global routing (`make lane-cts`), then at `96f6076` through
+detailed routing and its GDS (`make lane-route`, `make lane-route-gds`),
+and `make signoff` was started on it at 07:14 to go on from there; the
+lane's detailed route repeated the delivered lane's violation counts pass
+for pass (9,102, 563). The whole flow of both levels takes longer than a
+working session here, so the run goes on across sessions from the same
+build folder, redoing only stages whose inputs' contents change.
 
 Known weaknesses, found by the runs and probes named:
 
-- Thin margins on the delivered top (`top-signoff-10`): the slew at
-  `place10167/Y` is 319.7 ps against 320 ps at SS; `lane_rst_n[4]` is
-  43.1 ps after the `core_clk` port registers' mean against 47.05 ps
-  (the flow's extraction read 21.4 ps, `top-eco-6`); hold at FF is
-  +1.1 ps (+3.4 ps on `top-eco-5`).
-- The lanes' timing views carry no slew limit on their inputs, so no
-  check bounds the edges that the top brings to the lane pins: 35 lane
-  input pins read over 320 ps at SS in the flow's extraction, the worst
-  553.8 ps at `gen_lane[0].u_lane/scan_in[1]` and 531.8 ps at lane 0's
-  `cfg_sel` (a probe of `top-eco-6`; 33 pins on `top-eco-5`). The lane
-  was signed off with a BUFx4 at each input. Flat timing times these paths
-  with their real edges and passes; the slew inside the lane behind such a
-  pin was not read. The ECO round's repeater edit leaves block pins out: a
-  round that took them too (`top-eco-7`, not delivered) brought the lane
-  pins to 7 over 320 ps (worst 385.0 ps), but its reroute left two deal
-  stage data inputs at 483 and 373 ps whose drivers have no SLVT variant,
-  which the round's repair, blind to the wires of the nets that it builds,
-  cannot foresee. A slew check after the reroute with a local repair is
-  the next step.
+- Slew on the lanes' edge nets: two pins over 320 ps in flat timing
+  (above). Each full reroute moves a long net's slew by tens of
+  picoseconds (up to 83 ps on lane 1's `scan_in[1]` between eco1 and
+  eco1b, `top-eco-8`), so a repeater bound of 290 ps in the last round
+  before a reroute leaves too little margin. The lanes' views carry no
+  slew limit at their pins, so sign-off's `electrical` check does not see
+  these pins; flat timing does.
+- The ECO rounds reroute every signal net: routing only the changed nets
+  stopped on DRT-1231 at scan pins of untouched registers in three tries
+  (`top-eco-8`), as it had in `top-eco-1` and `top-eco-3`.
+- The ECO repair session leaves `scan_en` free with a two-cycle setup
+  towards `core_clk` only, so its paths to the scan enables of `axil_clk`
+  registers read a single cycle there (-89.2 ps in eco1b's session), and
+  the repair resized and cloned scan enable buffers for paths that
+  sign-off does not time (`top-eco-8`).
 - The cause of the late `axil_clk` branch is still in the tree step: its
   detour guard pulls a branch buffer towards its loads' centre, away from a
   far branch (`top-route-6`). The ECO round repairs the result with one
   moved repeater and delay buffers (89 in all, for the early port
   registers of both clocks); the tree step was not run again.
-- The ECO round took 738 hold buffers (516 on `top-eco-5`).
+- The ECO rounds took 874 hold buffers (740 in eco1, 134 in eco1b; 738 on
+  `top-eco-6`).
+- Thin margins remain at the `core_clk` port registers: `lane_rst_n[4]` is
+  40.6 ps after their mean against 47.05 ps (`top-signoff-11`).
 - Near copies of code (`duplicates`): the port register search in
   `flow/cqe/cts_post.tcl`, `flow/cqe/eco.tcl` and
   `scripts/clock_figures.tcl`; `net_driver` in `flow/cqe/eco.tcl` and
@@ -95,32 +113,32 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-10` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +15.4 ps | `lane-signoff-6`, `top-signoff-10` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +1.1 ps at FF | `lane-signoff-6`, `top-signoff-10` |
-| slew at every pin | at most 0.32 ns | lane passes; top passes, worst 319.7 ps at SS (the lanes' input pins carry no limit, see above) | `lane-signoff-6`, `top-signoff-10` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-11` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +15.1 ps | `lane-signoff-6`, `top-signoff-11` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +6.6 ps at FF | `lane-signoff-6`, `top-signoff-11` |
+| slew at every pin | at most 0.32 ns | lane passes; top passes, worst 305.6 ps at SS; on the nets across the lanes' edges 2 pins over, worst 368.6 ps (miss, see above) | `lane-signoff-6`, `top-signoff-11`, `flat-timing-10` |
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-6` |
-| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 49,753 placed | `top-signoff-10`, `project-checks-4` |
+| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 50,055 placed | `top-signoff-11`, `project-checks-5` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
 | lane utilization | 54% | 53.5% routed | `lane-signoff-6` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-10` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-11` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.2% | `project-checks-4` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-6`, `top-signoff-10` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-5` |
-| power on the workload (typical) | | 238.9 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-5` |
-| idle power | at most 15% of full load | 0.9% of 213.0 mW | `power-ratio-6` |
-| partial-load power | at most 40% of full load | 34.4% (two of six lanes busy) | `power-ratio-6` |
-| flat timing | slack at least 0 | SS setup +15.4 ps, hold +10.4 ps; FF hold +1.1 ps; shift passes | `flat-timing-8` |
-| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-4` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-4` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-4` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-10` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-10` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top passes: clock-pin slew 40.9 ps at TT, port registers within 43.1 ps of the mean on `core_clk` (47.05) and 31.9 ps on `axil_clk` (94.1) at SS | `lane-signoff-6`, `top-signoff-10` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `project-checks-5` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-6`, `top-signoff-11` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-6` |
+| power on the workload (typical) | | 238.9 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-6` |
+| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-ratio-7` |
+| partial-load power | at most 40% of full load | 34.4% (two of six lanes busy) | `power-ratio-7` |
+| flat timing | slack at least 0, slew at most 320 ps on the lanes' edge nets | SS setup +12.9 ps, hold +10.4 ps; FF hold +4.8 ps; shift meets timing; edge slew 2 pins over (miss) | `flat-timing-10` |
+| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-5` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-5` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-5` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-11` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-11` |
+| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top passes: clock-pin slew 43.6 ps at TT, port registers within 40.6 ps of the mean on `core_clk` (47.05) and 30.2 ps on `axil_clk` (94.1) at SS | `lane-signoff-6`, `top-signoff-11` |
 
-As built, the block holds 628,837 standard cells besides fill, tap and decap
-cells: six lanes of 96,514 and 49,753 in the top, with 24 SRAM macros
+As built, the block holds 629,139 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 50,055 in the top, with 24 SRAM macros
 (four in each lane). `LANES` is 6, the least that the plan allows: the
 plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
 all, and at the first synthesis every count was above it (see
@@ -150,7 +168,7 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 |---|---|
 | `make ci` | the test command of CI (below) |
 | `make lane-gpl`, `make top-gpl` | each level through global placement, with its checks |
-| `make lane-final`, `make top-final` | each level to GDS and views, through the lane's ECO (`make lane-eco`: Vt swaps and slew buffers) and the top's two ECO rounds on its routed database (repair with a full reroute, then Vt swaps) |
+| `make lane-final`, `make top-final` | each level to GDS and views, through the lane's ECO (`make lane-eco`: Vt swaps and slew buffers) and the top's three ECO rounds on its routed database (eco1: repair with a full reroute; eco1b: repair on eco1's extracted wires with a full reroute; eco2: Vt swaps) |
 | `make handoff` | the hand-off views of both levels with their manifest (`make handoff-faults` plants faults in a copy) |
 | `make top-eco-timing` | the top's routed database and its ECO round's result timed in both modes at SS and FF, a session each |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks |
@@ -173,7 +191,7 @@ inputs, so a changed script rebuilds its stage and everything after it.
 To make views, timing sessions or the hand-off from a database that is
 known to be current, name its final GDS (or the views' abstracts) with
 make's `-o` option, as the runs `top-eco-4` and `handoff-3` to `handoff-5`
-and the layout picture of `top-eco-6` did. The lane in the build cache of these runs was built with another
+and the layout pictures of `top-eco-6` and `top-eco-8` did. The lane in the build cache of these runs was built with another
 work path in its settings stamp, so a lane target (or `make handoff`
 without `-o` on the lane's abstract) rebuilds the lane from its
 floorplan: a first start of `handoff-4` did so, and was stopped at the
