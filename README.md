@@ -51,8 +51,8 @@ Every project check but flat timing passes on the delivered databases
 both scan shifts, the SLVT shares, the outline, the power ratios and the
 power report. Flat timing meets setup and hold in both modes at SS and FF
 (`flat-timing-10`: SS setup +12.9 ps, FF hold +4.8 ps), and fails its slew
-check on the nets across the lanes' edges, which is new in this session
-and failed on `top-eco-6` with 32 pins (`flat-timing-9`): two pins are over
+check on the nets across the lanes' edges, which came with commit
+`328e987` and failed on `top-eco-6` with 32 pins (`flat-timing-9`): two pins are over
 320 ps, lane 1's first cell behind `scan_in[1]` at 368.6 ps and one of
 lane 5 at 320.5 ps behind `deal_data[148]`. Both read under 290 ps on
 eco1's wires and were taken up by eco1b's full reroute.
@@ -65,13 +65,14 @@ by the flow of commits `a07ee64` to `e828dc9`, the ECO rounds by that of
 Release 1.0 is not declared: `mutants` is open at the top, flat timing
 fails on two pins, and `make signoff` has not finished from a clean
 checkout. A clean checkout at `19de4e4` with an empty build folder built
-the lane through global routing (`make lane-cts`), then at `96f6076` through
-detailed routing and its GDS (`make lane-route`, `make lane-route-gds`),
-and `make signoff` was started on it at 07:14 to go on from there; the
-lane's detailed route repeated the delivered lane's violation counts pass
-for pass (9,102, 563). The whole flow of both levels takes longer than a
-working session here, so the run goes on across sessions from the same
-build folder, redoing only stages whose inputs' contents change.
+the lane through its clock tree step (`make lane-cts`), then at `96f6076`
+through global and detailed routing and its GDS (`make lane-route`,
+`make lane-route-gds`), and `make signoff` was started on it to go on
+from there. The lane's detailed route repeated the delivered lane's
+violation counts pass for pass (9,102, 1,015, 563, 9, 1, 1, 0). The
+whole flow of both levels takes longer than a working session here, so
+the run goes on across sessions from the same build folder, redoing only
+stages whose inputs' contents change.
 
 Known weaknesses, found by the runs and probes named:
 
