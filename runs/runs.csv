@@ -124,3 +124,5 @@ power-ratio-7,2026-12-28,top with lanes,power ratios (routed),,,,,,,,idle 0.9% a
 power-report-6,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workload 238.9 mW (213.1 cells 25.8 SRAM estimate) on top-eco-8; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.65% VDD 1.56% VSS
 project-checks-5,2026-12-28,top with lanes,project checks,,,,,,,,make project-checks in three groups on top-eco-8 and lane-eco-4: nine pass (BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels with 28 top chains; SLVT 1.5% top and 1.8% lane; outline; power ratios; power report); flat_timing fails on its edge slew check (2 pins over 320 ps; flat-timing-10)
 handoff-6,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-8 and lane-eco-4: 18 views and the pin map pass
+ci-11,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 95fc83a with an empty HOME beside the release build's lane ECO: 7 passed 0 failed in about 26 minutes
+release-build-1,2026-12-28,cqe_lane,clean checkout through the lane's detailed route and base GDS (in progress),,,,,,,,make lane-cts at 19de4e4 then make lane-route and lane-route-gds at 96f6076 in a clean clone with an empty build folder: the detailed route's violation counts equal lane-final-3's pass for pass (9102 1015 563 9 1 1 0); make signoff started on the same folder and goes on
