@@ -101,3 +101,11 @@ What it decided: the second round on extracted wires brings the lanes'
 inputs from 35 over the limit to one; the full reroute still moves a long
 net's slew by up to 83 ps, so the edit's 290 ps bound leaves too little
 margin for the last round before a reroute.
+
+A trial of eco1b's repair session alone on eco1's database, with the
+edit's bound at 250 ps instead of 290 ps (a scratch copy of ``eco.tcl``,
+not committed, 5 min): 255 repeaters, 110 of them on lane inputs, among
+them ``scan_in[1]`` of lane 1 (284.7 ps, 191.2 um) and ``deal_data[148]``
+of lane 5 (285.6 ps, 80.7 um); 171 hold buffers; setup +12.5 ps at SS and
+hold +10.1 ps at FF in the repair's own view after repair, as with 290 ps.
+No reroute was run with it.
