@@ -148,7 +148,8 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/gds
 include flow/cqe_lane/eco.mk
 
 # Hand-off views of the ECO's database, each timing view in a session with
-# its corner alone
+# its corner alone, the three sessions side by side (their logs are
+# 7_views_<corner>.log)
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_CORNERS = slow typical fast
 LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
@@ -158,10 +159,11 @@ $(LANE_STAMPS)/views: $(LANE_FINAL_RESULTS)/6_final.gds $(LANE_ECO_REPORTS)/eco_
 
 $(LANE_VIEWS)/cqe_lane.lef: $(LANE_STAMPS)/views
 	mkdir -p $(LANE_VIEWS)
-	for corner in $(LANE_CORNERS); do \
+	pids=; for corner in $(LANE_CORNERS); do \
 	  $(ORFS_LANE_FINISH) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/cqe_lane/views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(LANE_VIEWS) run || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=7_views_$$corner CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(LANE_VIEWS) run > /dev/null & \
+	  pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
 	scripts/check_log $(foreach corner,$(LANE_CORNERS),$(LANE_ECO_LOGS)/7_views_$(corner).log)
 	cp $(LANE_FINAL_RESULTS)/6_final.gds $(LANE_VIEWS)/cqe_lane.gds
 	cp $(LANE_FINAL_RESULTS)/6_final.v $(LANE_VIEWS)/cqe_lane.v

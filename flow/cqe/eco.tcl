@@ -683,17 +683,27 @@ if {"slew" in $edits} {
   # u_ar_slice/out_data[6]/SE at 0.455 ns, place8902/A at 0.433 ns and
   # deal_data[186]/D of deal stage 4 at 0.348 ns (run top-signoff-9).
   # repair_design reads no extracted wire on a net that it has built in
-  # this session, and left them. A data input over 290 ps at SS, more than
+  # this session, and left them. A data input over the round's bound at SS, more than
   # 40 um from the cell that drives it, gets a repeater halfway along the
   # way, for it and the pins of its net within 20 um of it. The lanes' input
   # pins count too: their views carry no slew limit, but the lane was signed
   # off with a BUFx4 at each input, and 35 of them read over 320 ps at SS
   # on top-eco-6, up to 553.8 ps at lane 0's scan_in[1]. Distances run
   # between the pins' own shapes.
+  # The bound is the round's (CQE_ECO_SLEW_BOUND, in ps; top.mk sets it per
+  # round): 290 ps before a round whose wires are drawn again later, and
+  # lower in the last round, since its full reroute moves a long net's slew
+  # by up to 83 ps (eco1b on top-eco-8 took lane 1's scan_in[1] from 284.7
+  # to 368.0 ps, run top-eco-8).
+  if {![info exists ::env(CQE_ECO_SLEW_BOUND)] || ![string is double -strict $::env(CQE_ECO_SLEW_BOUND)]} {
+    error "eco: the slew edit needs CQE_ECO_SLEW_BOUND in ps"
+  }
+  set slew_bound $::env(CQE_ECO_SLEW_BOUND)
+  eco_note "slew edit: data inputs over $slew_bound ps at SS"
   set repeater_cell BUFx6f_ASAP7_75t_SL
   set repeated {}
   foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 290.0} {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $slew_bound} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]

@@ -148,13 +148,20 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
 # inputs of deal stage 4 at 483 and 373 ps at SS, which the round's repair
 # had read at their old wires. The second round, eco1b, reads the first
 # round's wires as extracted, puts repeaters on the long ones into cell and
-# lane inputs over 290 ps, and repairs slew, setup and hold again.
+# lane inputs over its bound, and repairs slew, setup and hold again.
+#
+# The full reroute of eco1b then moved a long net's slew by up to 83 ps
+# and left lane 1's scan_in[1] at 368.0 ps (top-eco-8), so the last round's
+# repeater bound is 250 ps, 70 ps under the kit's 320 ps. eco1's wires are
+# drawn again in eco1b, so it keeps 290 ps.
 TOP_ECO_ROUNDS = eco1 eco1b
 TOP_ECO_EDITS_eco1 = ports slew leaves
 TOP_ECO_REROUTE_eco1 = all
 TOP_ECO_INPUT_eco1 = $(TOP_RESULTS)
+TOP_ECO_SLEW_BOUND_eco1 = 290
 TOP_ECO_EDITS_eco1b = slew
 TOP_ECO_REROUTE_eco1b = all
+TOP_ECO_SLEW_BOUND_eco1b = 250
 TOP_ECO_INPUT_eco1b = $(TOP_WORK)/results/asap7/cqe/eco1
 TOP_FINAL_VARIANT = eco2
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cqe/$(TOP_FINAL_VARIANT)
@@ -164,13 +171,14 @@ TOP_ECO_RUN = $(TOP_ORFS_FINISH) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
 
 define top_eco_round
 $(TOP_STAMPS)/$(1): $(TOP_ECO_INPUT_$(1))/6_final.odb FORCE
-	@echo "$(TOP_ECO_EDITS_$(1)) $(TOP_ECO_REROUTE_$(1))" | $$(TOP_STAMP) $$@ - $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
+	@echo "$(TOP_ECO_EDITS_$(1)) $(TOP_ECO_REROUTE_$(1)) $(TOP_ECO_SLEW_BOUND_$(1))" | $$(TOP_STAMP) $$@ - $$(TOP_FINISH_INPUTS) $(TOP_ECO_INPUT_$(1))/6_final.odb \
 	  $(TOP_ECO_INPUT_$(1))/6_final.spef $$(TOP_SDC) $$(TOP_FLOW_DIR)/eco.tcl $$(TOP_FLOW_DIR)/clock_leaves.tcl
 
 $(TOP_WORK)/results/asap7/cqe/$(1)/6_final.odb: $(TOP_STAMPS)/$(1)
 	rm -f $(TOP_WORK)/results/asap7/cqe/$(1)/*
 	$$(TOP_ECO_RUN) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=5_eco_repair CQE_ECO_STEP=repair \
-	  CQE_ECO_MODE=func CQE_ECO_EDITS="$(TOP_ECO_EDITS_$(1))" CQE_ECO_INPUT=$(TOP_ECO_INPUT_$(1))/6_final run
+	  CQE_ECO_MODE=func CQE_ECO_EDITS="$(TOP_ECO_EDITS_$(1))" \
+	  CQE_ECO_SLEW_BOUND=$(TOP_ECO_SLEW_BOUND_$(1)) CQE_ECO_INPUT=$(TOP_ECO_INPUT_$(1))/6_final run
 	$$(TOP_CHECK_LOG) $(TOP_WORK)/logs/asap7/cqe/$(1)/5_eco_repair.log
 	$$(TOP_ECO_RUN) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=5_eco_route CQE_ECO_STEP=route \
 	  CQE_ECO_REROUTE=$(TOP_ECO_REROUTE_$(1)) CQE_ECO_INPUT=$(TOP_WORK)/results/asap7/cqe/$(1)/5_eco \
@@ -227,7 +235,8 @@ top-eco-timing: $(TOP_FINAL_RESULTS)/6_final.gds
 	done
 	grep -h "^base \|^eco[0-9a-z]* " $(TOP_FINAL_LOGS)/8_time_*.log
 
-# Hand-off views, each timing view in a session with its corner alone
+# Hand-off views, each timing view in a session with its corner alone, the
+# three sessions side by side
 TOP_CORNERS = slow typical fast
 
 $(TOP_STAMPS)/views: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
@@ -235,11 +244,12 @@ $(TOP_STAMPS)/views: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
 
 $(TOP_VIEWS)/cqe.lef: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
-	for corner in $(TOP_CORNERS); do \
+	pids=; for corner in $(TOP_CORNERS); do \
 	  $(TOP_ORFS_FINISH) FLOW_VARIANT=$(TOP_FINAL_VARIANT) RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    CQE_VIEW_CORNER=$$corner CQE_VIEWS_DIR=$(TOP_VIEWS) \
-	    CQE_LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL) run || exit 1; \
-	done
+	    CQE_LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL) run > /dev/null & \
+	  pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
 	$(TOP_CHECK_LOG) $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL_LOGS)/7_views_$(corner).log)
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS)/cqe.gds
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/cqe.v

@@ -11,14 +11,17 @@ LANE_ECO_RUN = $(LANE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/cqe_lane/eco.tcl \
 
 # One database timed in each mode and corner, each in a session of its own
 # The fast session in func runs first, because it lists the hold endpoints
-# that the ECO fixes and that the other sessions report on.
+# that the ECO fixes and that the other sessions report on; the other three
+# then run side by side (each writes only its own log and reports).
 lane_eco_logs = $(foreach mode,func shift,$(foreach corner,fast slow,$(LANE_ECO_LOGS)/time_$(1)_$(mode)_$(corner).log))
-lane_eco_timing = for mode in func shift; do \
-	  for corner in fast slow; do \
-	    $(LANE_ECO_RUN) RUN_LOG_NAME_STEM=time_$(1)_$${mode}_$${corner} CQE_ECO_STEP=time CQE_ECO_LABEL=$(1) \
-	      CQE_ECO_DESIGN=$(2) CQE_ECO_MODE=$${mode} CQE_ECO_CORNER=$${corner} $(3) run || exit 1; \
-	  done; \
+lane_eco_time_run = $(LANE_ECO_RUN) RUN_LOG_NAME_STEM=time_$(1)_$${mode}_$${corner} CQE_ECO_STEP=time CQE_ECO_LABEL=$(1) \
+	      CQE_ECO_DESIGN=$(2) CQE_ECO_MODE=$${mode} CQE_ECO_CORNER=$${corner} $(3) run > /dev/null
+lane_eco_timing = mode=func; corner=fast; $(call lane_eco_time_run,$(1),$(2),$(3)) || exit 1; \
+	pids=; for session in func:slow shift:fast shift:slow; do \
+	  mode=$${session%:*}; corner=$${session\#*:}; \
+	  $(call lane_eco_time_run,$(1),$(2),$(3)) & pids="$$pids $$!"; \
 	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0 || exit 1; \
 	scripts/check_log $(call lane_eco_logs,$(1)); \
 	sed -n 's/^Table: //p' $(call lane_eco_logs,$(1)) > $@
 

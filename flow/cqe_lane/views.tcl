@@ -15,7 +15,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set channel [open $::env(RESULTS_DIR)/6_final.sdc]
 set lines [lsearch -all -inline -not -glob [split [read $channel] \n] {set_driving_cell *}]
 close $channel
-set model_sdc $views/cqe_lane_model.sdc
+# One file per corner, since the corners' sessions run side by side
+set model_sdc $::env(OBJECTS_DIR)/cqe_lane_model_$corner.sdc
 set channel [open $model_sdc w]
 puts $channel [join $lines \n]
 close $channel
