@@ -126,3 +126,4 @@ project-checks-5,2026-12-28,top with lanes,project checks,,,,,,,,make project-ch
 handoff-6,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-8 and lane-eco-4: 18 views and the pin map pass
 ci-11,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 95fc83a with an empty HOME beside the release build's lane ECO: 7 passed 0 failed in about 26 minutes
 release-build-1,2026-12-28,cqe_lane,clean checkout through the lane's detailed route and base GDS (in progress),,,,,,,,make lane-cts at 19de4e4 then make lane-route and lane-route-gds at 96f6076 in a clean clone with an empty build folder: the detailed route's violation counts equal lane-final-3's pass for pass (9102 1015 563 9 1 1 0); make signoff started on the same folder and goes on
+ci-12,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at aeeb4fd with an empty HOME on a new machine with an empty build cache: 7 passed 0 failed in about 21 minutes; top mutants 24 of 30 again with signoff 1.6d (same six survivors)
