@@ -127,3 +127,5 @@ handoff-6,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o 
 ci-11,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 95fc83a with an empty HOME beside the release build's lane ECO: 7 passed 0 failed in about 26 minutes
 release-build-1,2026-12-28,cqe_lane,clean checkout through the lane's detailed route and base GDS (in progress),,,,,,,,make lane-cts at 19de4e4 then make lane-route and lane-route-gds at 96f6076 in a clean clone with an empty build folder: the detailed route's violation counts equal lane-final-3's pass for pass (9102 1015 563 9 1 1 0); make signoff started on the same folder and goes on
 ci-12,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at aeeb4fd with an empty HOME on a new machine with an empty build cache: 7 passed 0 failed in about 21 minutes; top mutants 24 of 30 again with signoff 1.6d (same six survivors)
+release-build-2,2026-12-28,cqe_lane,clean clone at aeeb4fd through make lane-final (empty build folder on a new machine),35.1,,4.8,,0,96514,,repeats the delivered lane exactly: detailed route passes 9102 1015 563 9 1 1 0 and the ECO timing table of lane-eco-4 line for line; 4 h 36 min; make top-final started beside it
+lane-signoff-7,2026-12-28,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,SIGNOFF PASS on release-build-2's lane (27 passed); recorded figures equal lane-signoff-6's so runs/signoff.csv is unchanged; 28 min at -j 8

@@ -64,15 +64,21 @@ by the flow of commits `a07ee64` to `e828dc9`, the ECO rounds by that of
 
 Release 1.0 is not declared: `mutants` is open at the top, flat timing
 fails on two pins, and `make signoff` has not finished from a clean
-checkout. A clean checkout at `19de4e4` with an empty build folder built
-the lane through its clock tree step (`make lane-cts`), then at `96f6076`
-through global and detailed routing and its GDS (`make lane-route`,
-`make lane-route-gds`), and `make signoff` was started on it to go on
-from there. The lane's detailed route repeated the delivered lane's
-violation counts pass for pass (9,102, 1,015, 563, 9, 1, 1, 0). The
-whole flow of both levels takes longer than a working session here, so
-the run goes on across sessions from the same build folder, redoing only
-stages whose inputs' contents change.
+checkout. The build cache of the runs above was lost with its machine, so
+both levels are being built again from the committed files in a clean
+clone at `aeeb4fd` with an empty build folder (`release-build-2`). Its
+lane repeated the delivered lane exactly (the same detailed route passes
+and the same ECO timing table as `lane-eco-4`), and the lane's whole
+sign-off on it is again a SIGNOFF PASS with the figures of
+`lane-signoff-6` (`lane-signoff-7`). The top of that build, with eco1b's
+repeater bound lowered to 250 ps for the edge slew miss, was in detailed
+routing when these notes were written; its ECO rounds, views, sign-off and
+the project's checks have not run on it. The figures of the top in the
+table below are those of the delivered top `top-eco-8`, whose database was
+lost with the cache; the rebuilt top replaces it once signed off. The
+whole flow of both levels takes longer than a working session here (the
+lane alone 4 h 36 min), so the run goes on across sessions from the same
+build folder, redoing only stages whose inputs' contents change.
 
 Known weaknesses, found by the runs and probes named:
 
@@ -80,7 +86,8 @@ Known weaknesses, found by the runs and probes named:
   (above). Each full reroute moves a long net's slew by tens of
   picoseconds (up to 83 ps on lane 1's `scan_in[1]` between eco1 and
   eco1b, `top-eco-8`), so a repeater bound of 290 ps in the last round
-  before a reroute leaves too little margin. The lanes' views carry no
+  before a reroute left too little margin. The flow now uses 250 ps in
+  eco1b (`aeeb4fd`), not yet routed. The lanes' views carry no
   slew limit at their pins, so sign-off's `electrical` check does not see
   these pins; flat timing does.
 - The ECO rounds reroute every signal net: routing only the changed nets
