@@ -125,7 +125,8 @@ netlists, with each log in ``build/signoff/checks/``.
 Surviving mutants
 -----------------
 
-The top's mutation draw leaves five survivors. We worked each one through
+The top's mutation draw leaves six survivors (runs ``top-signoff-11``,
+``mut-top-4`` and ``mut-top-5``). We worked the five below through
 the specification and the bench's port traces (all 12 runs, with and without
 the mutant, every quotient, handshake, AXI4-Lite response and ``irq``
 compared). None changes what the ports show, so none has a test that can
@@ -163,8 +164,11 @@ catch it there.
        finish, and the bench may not reach inside the design to watch a
        lane's clock pin.
 
-With survivor 26 the top catches 25 of 30 against the bar of 26, which
-stays listed in ``signoff/pending``. A bench monitor bound to the lane's
+The sixth holds the last gather stage's clock gate open through
+``port_valid``. Like survivor 26 it only costs power, and the proof that
+would set it aside ends undecided under the command's fixed CPU limit.
+The top catches 24 of 30 against the bar of 26, which stays listed in
+``signoff/pending``. A bench monitor bound to the lane's
 clock pin caught survivor 26 in run ``partial`` (parked lane 2 clocked on
 every one of 1,632 cycles), but sign-off's design check refuses a bench that
 binds into the design, so it is not in the bench.

@@ -67,6 +67,12 @@ top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-8``: `
                                                                 as checked in ``top-signoff-11``
 =========  ===================================================  ==================================
 
+These databases were lost with their build cache. A clean build of both
+levels at ``aeeb4fd`` gave the same lane (``release-build-2``,
+``lane-signoff-7``). Its top repeats ``top-route-6`` through routing and
+takes a lower repeater bound in its last ECO round, so the top's views
+will be made again from it once it is signed off.
+
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
 OpenRCX rule file (``rcx_patterns.rules``) with one model, and the kit
 itself has none, so the parasitics are typical and the timing views at all

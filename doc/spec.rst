@@ -259,7 +259,7 @@ Power and IR
 
 Full load is the sustained workload: all lanes busy on 16-term rows. The
 idle figure (no job, clocks running at the source) must be at most 15% of
-full-load standard-cell power, and partial load (two lanes busy, six parked)
+full-load standard-cell power, and partial load (two lanes busy, four parked)
 at most 40%. The static IR drop limit is 3% per rail at 1.25 times full-load
 power, which is 2.4% at the workload's power, shared as 0.4% for the lane and
 2.0% for the top. The drops of the two levels add, because the lane's grid

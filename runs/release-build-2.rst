@@ -41,6 +41,8 @@ Top
 
 ``make top-final`` started at 13:00 on the new lane views with the flow
 of ``aeeb4fd`` (eco1b's repeater bound 250 ps). Synthesis to the tree step
-took 13 minutes and global route 30; detailed routing was under way when
-this record was written. The top's ECO rounds, views, sign-off and the
-project's checks on this build have not run yet.
+took 13 minutes and global route 30. Detailed routing (12 threads, 14:04 to
+14:48) converged to no marker with the counts of ``top-route-6`` (15,471,
+1,998, 1,148, 20, 1, 1, 0), so this top repeats the delivered top through
+routing. Its ECO rounds (with eco1b's new bound), views, sign-off and the
+project's checks on this build had not run when this record was written.

@@ -71,14 +71,15 @@ lane repeated the delivered lane exactly (the same detailed route passes
 and the same ECO timing table as `lane-eco-4`), and the lane's whole
 sign-off on it is again a SIGNOFF PASS with the figures of
 `lane-signoff-6` (`lane-signoff-7`). The top of that build, with eco1b's
-repeater bound lowered to 250 ps for the edge slew miss, was in detailed
-routing when these notes were written; its ECO rounds, views, sign-off and
-the project's checks have not run on it. The figures of the top in the
+repeater bound lowered to 250 ps for the edge slew miss, repeated
+`top-route-6` through detailed routing (the same marker counts pass for
+pass, to none); its ECO rounds, views, sign-off and the project's checks
+had not run on it when these notes were written. The figures of the top in the
 table below are those of the delivered top `top-eco-8`, whose database was
 lost with the cache; the rebuilt top replaces it once signed off. The
-whole flow of both levels takes longer than a working session here (the
-lane alone 4 h 36 min), so the run goes on across sessions from the same
-build folder, redoing only stages whose inputs' contents change.
+whole flow of both levels takes about ten hours (the lane alone 4 h
+36 min), so the build is resumed from the same build folder, and make redoes
+only stages whose inputs' contents changed.
 
 Known weaknesses, found by the runs and probes named:
 
@@ -143,7 +144,7 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 | memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-5` |
 | coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-11` |
 | mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-11` |
-| clock tree | slew at clock pins and port register skew within the SDC limits | lane passes; top passes: clock-pin slew 43.6 ps at TT, port registers within 40.6 ps of the mean on `core_clk` (47.05) and 30.2 ps on `axil_clk` (94.1) at SS | `lane-signoff-6`, `top-signoff-11` |
+| clock tree | slew at clock pins and port register skew within sign-off's limits | lane passes; top passes: clock-pin slew 43.6 ps at TT, port registers within 40.6 ps of the mean on `core_clk` (47.05) and 30.2 ps on `axil_clk` (94.1) at SS | `lane-signoff-6`, `top-signoff-11` |
 
 As built, the block holds 629,139 standard cells besides fill, tap and decap
 cells: six lanes of 96,514 and 50,055 in the top, with 24 SRAM macros
@@ -191,7 +192,7 @@ the reference model's tests, the four-state reset simulation and the scan
 shift bench on its broken-chain and stuck lock-up latch cases, which must
 fail on those chains, and
 closes with a line such as `7 passed, 0 failed`. It took about 20 minutes
-on 15 cores from a clean clone, beside the top's sign-off run (`ci-8`). `.ci/run` calls it.
+on 15 cores from a clean clone (`ci-12`, 21 minutes). `.ci/run` calls it.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. Every stage follows the contents of its
@@ -199,11 +200,7 @@ inputs, so a changed script rebuilds its stage and everything after it.
 To make views, timing sessions or the hand-off from a database that is
 known to be current, name its final GDS (or the views' abstracts) with
 make's `-o` option, as the runs `top-eco-4` and `handoff-3` to `handoff-5`
-and the layout pictures of `top-eco-6` and `top-eco-8` did. The lane in the build cache of these runs was built with another
-work path in its settings stamp, so a lane target (or `make handoff`
-without `-o` on the lane's abstract) rebuilds the lane from its
-floorplan: a first start of `handoff-4` did so, and was stopped at the
-lane's tree step with the lane's final databases and views untouched.
+and the layout pictures of `top-eco-6` and `top-eco-8` did.
 Note that the floorplan stage's stamp includes `1_synth.sdc`, and
 `write_sdc` does not always write its derate lines in the same order, so
 a rerun of synthesis can rebuild a level whose netlist did not change.
@@ -212,7 +209,7 @@ a rerun of synthesis can rebuild a level whose netlist did not change.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, clocking note, integration notes |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, clocking note, integration notes, checks (`checks.rst`) |
 | `rtl/` | SystemVerilog: `top/`, `lane/`, `common/` |
 | `tb/` | the self-checking top-level testbench and its run list |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
