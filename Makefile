@@ -202,14 +202,21 @@ include flow/clocking.mk
 # Both levels are built to their views, then the signoff command runs on each
 # level and the project's checks run on the final results. Every step runs
 # even when an earlier one fails; the target fails at the end if any did.
-# Each step's log is in build/signoff/checks/.
+# Steps run side by side, SIGNOFF_JOBS at a time (three: the top's signoff
+# run at 8 threads and up to 20 GB beside two checks of up to 7.5 GB each).
+# The top's run waits for the lane's, since its levels check reads the
+# lane's results, and power_report waits for power_ratio's activity.
+# SIGNOFF_RECORD=--record makes both signoff runs write their figures to
+# runs/signoff.csv. Each step's log is in build/signoff/checks/.
 SIGNOFF_CHECKS = $(CURDIR)/$(BUILD)/signoff/checks
+SIGNOFF_JOBS ?= 3
+SIGNOFF_RECORD ?=
 LANE_FINAL_V = $(LANE_FINAL_RESULTS)/6_final.v
 TOP_FINAL_V = $(TOP_FINAL_RESULTS)/6_final.v
 
 SIGNOFF_STEPS = \
-  signoff_lane:signoff~run~signoff/cqe_lane.toml \
-  signoff_top:signoff~run~signoff/cqe.toml \
+  signoff_lane:signoff~run~signoff/cqe_lane.toml~-j~4$(if $(SIGNOFF_RECORD),~$(SIGNOFF_RECORD)) \
+  signoff_top:signoff~run~signoff/cqe.toml~-j~8$(if $(SIGNOFF_RECORD),~$(SIGNOFF_RECORD)) \
   $(PROJECT_CHECKS)
 PROJECT_CHECKS = \
   bist_gate:scripts/bist_gate~$(TOP_FINAL_V)~$(LANE_FINAL_V)~--build~$(SIGNOFF_CHECKS)/bist_gate \
@@ -223,14 +230,13 @@ PROJECT_CHECKS = \
   power_ratio:python3~scripts/power_ratio.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef \
   power_report:python3~scripts/power_report.py~--top-netlist~$(TOP_FINAL_V)~--top-spef~$(TOP_FINAL_RESULTS)/6_final.spef~--top-database~$(TOP_FINAL_RESULTS)/6_final.odb~--lane-netlist~$(LANE_FINAL_V)~--lane-spef~$(LANE_FINAL_RESULTS)/6_final.spef~--lane-database~$(LANE_FINAL_RESULTS)/6_final.odb~--activity~$(CURDIR)/$(BUILD)/power/activity
 
+
 .PHONY: signoff signoff-checks project-checks
 signoff: lane-final top-final
 	@$(MAKE) --no-print-directory signoff-checks
 
 # The project's own checks alone, on the final results as they stand.
-# PROJECT_CHECK_NAMES picks some of them by name, so that independent
-# groups can run side by side (power_report reads power_ratio's activity,
-# so those two stay in one group, in that order).
+# PROJECT_CHECK_NAMES picks some of them by name.
 PROJECT_CHECK_NAMES ?=
 project-checks:
 	@for name in $(PROJECT_CHECK_NAMES); do \
@@ -238,15 +244,30 @@ project-checks:
 	done
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_STEPS="$(if $(PROJECT_CHECK_NAMES),$(foreach name,$(PROJECT_CHECK_NAMES),$(filter $(name):%,$(PROJECT_CHECKS))),$(PROJECT_CHECKS))"
 
+# Each step writes PASS or FAIL to its .result file and never stops make;
+# the tally then fails on any step that failed or wrote no result.
+SIGNOFF_STEP_NAMES = $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECKS)
+	@rm -f $(foreach name,$(SIGNOFF_STEP_NAMES),$(SIGNOFF_CHECKS)/$(name).result)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) SIGNOFF_STEPS="$(SIGNOFF_STEPS)" \
+	  $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES)) || true
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  name=$${step%%:*}; command=$$(echo "$${step#*:}" | tr '~' ' '); \
-	  if $$command > $(SIGNOFF_CHECKS)/$$name.log 2>&1; then \
-	    echo "PASS $$name"; \
-	  else \
-	    echo "FAIL $$name (log $(SIGNOFF_CHECKS)/$$name.log)"; failed=$$((failed + 1)); \
-	  fi; \
+	for name in $(SIGNOFF_STEP_NAMES); do \
+	  result=$$(cat $(SIGNOFF_CHECKS)/$$name.result 2>/dev/null); \
+	  test "$$result" = PASS || { echo "not passed: $$name ($${result:-no result})"; failed=$$((failed + 1)); }; \
 	done; \
+	echo "signoff-checks: $$failed of $(words $(SIGNOFF_STEP_NAMES)) steps not passed"; \
 	test $$failed -eq 0
+
+signoff-step-%:
+	@command=$$(echo '$(patsubst $*:%,%,$(filter $*:%,$(SIGNOFF_STEPS)))' | tr '~' ' '); \
+	test -n "$$command" || { echo "signoff-checks: no step named $*"; echo FAIL > $(SIGNOFF_CHECKS)/$*.result; exit 0; }; \
+	if $$command > $(SIGNOFF_CHECKS)/$*.log 2>&1; then \
+	  echo PASS > $(SIGNOFF_CHECKS)/$*.result; echo "PASS $*"; \
+	else \
+	  echo FAIL > $(SIGNOFF_CHECKS)/$*.result; echo "FAIL $* (log $(SIGNOFF_CHECKS)/$*.log)"; \
+	fi
+
+signoff-step-signoff_top: $(if $(filter signoff_lane:%,$(SIGNOFF_STEPS)),signoff-step-signoff_lane)
+signoff-step-power_report: $(if $(filter power_ratio:%,$(SIGNOFF_STEPS)),signoff-step-power_ratio)
