@@ -129,3 +129,4 @@ release-build-1,2026-12-28,cqe_lane,clean checkout through the lane's detailed r
 ci-12,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at aeeb4fd with an empty HOME on a new machine with an empty build cache: 7 passed 0 failed in about 21 minutes; top mutants 24 of 30 again with signoff 1.6d (same six survivors)
 release-build-2,2026-12-28,cqe_lane,clean clone at aeeb4fd through make lane-final (empty build folder on a new machine),35.1,,4.8,,0,96514,,repeats the delivered lane exactly: detailed route passes 9102 1015 563 9 1 1 0 and the ECO timing table of lane-eco-4 line for line; 4 h 36 min; make top-final started beside it
 lane-signoff-7,2026-12-28,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,SIGNOFF PASS on release-build-2's lane (27 passed); recorded figures equal lane-signoff-6's so runs/signoff.csv is unchanged; 28 min at -j 8
+mut-top-6,2026-12-28,top,mutants,,,,,,,,signoff 1.6d retried on the tool: row (--only mutants -j 2 at ec4f1ff; 27 min): 24 of 30 (bar 26) with the same six survivors; the proofs still run under prlimit --cpu=20 and the two gate survivors' pdr proofs under --cpu=107
