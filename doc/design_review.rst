@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and who worked concrete cases through it. A
-second set of cases came later from a reading of the plan alone. Each
-finding below has the case that broke the plan, what was changed, and the
-test or run that shows the change works. Test names are runs of the
+The plan came with two sets of review findings, each a concrete case
+worked through the requirements and the plan. Each finding below has the
+case that broke the plan, what was changed, and the test or run that shows
+the change works. Test names are runs of the
 top-level testbench (``tb/runs.txt``) or flow runs recorded in ``runs/``.
 
 First review
