@@ -118,15 +118,21 @@ flush. The top with its six lanes takes about six minutes (340 s to
 compile, 13 s to run, 7.4 GB), where Icarus had not finished in 40 minutes.
 CI runs the broken-chain case and expects its failure on chain 1.
 
-``make signoff`` builds both levels to their views and then runs, in turn,
+``make signoff`` builds both levels to their views and then runs
 ``signoff`` on each level and these scripts on the final databases and
-netlists, with each log in ``build/signoff/checks/``.
+netlists, three at a time, with each log in ``build/signoff/checks/``. The
+top's ``signoff`` run waits for the lane's, whose results its ``levels``
+check reads, and ``power_report`` waits for ``power_ratio``. Each step
+writes its verdict to a ``.result`` file, and the closing tally fails on
+any step that failed or wrote none; it was seen to fail on a step whose
+command was ``false``.
 
 Surviving mutants
 -----------------
 
-The top's mutation draw leaves six survivors (runs ``top-signoff-11``,
-``mut-top-4`` and ``mut-top-5``). We worked the five below through
+The top's mutation draw leaves six survivors (runs ``top-signoff-11`` and
+``mut-top-4`` to ``mut-top-6``; the numbers below are those of
+``mut-top-6``, where ``mut-top-2`` had 1, 12, 14, 17, 26 and 27). We worked the five below through
 the specification and the bench's port traces (all 12 runs, with and without
 the mutant, every quotient, handshake, AXI4-Lite response and ``irq``
 compared). None changes what the ports show, so none has a test that can
@@ -145,30 +151,30 @@ catch it there.
        stage 2 ends a round of three lanes, which a power-of-two coset
        never has. The same fault in stage 3 drops ``quot_tlast`` in a
        four-lane job, and run ``short`` now catches that one.
-   * - 12
+   * - 11
      - ``own_rows_after == 8`` in lane 5 with bit 1 stuck at 0
      - a block never reaches the 10 own rows that the mutant needs, since
        the dealer sends exactly 8 a block
-   * - 14
+   * - 13
      - lane 1's deal buffer, ``own`` of entry 4 inverted
      - the handshakes move by a cycle or two, and no quotient changes. The
        specification fixes no cycle timing of ``trace_tready``.
-   * - 17
+   * - 16
      - lane 1's BIST ends after its first March element
      - BIST_BUSY falls only when every lane has finished, and fault-free
        memories give the same result. Run ``bist`` now checks the least
        length of 2,560 cycles, which catches the same fault in every lane.
-   * - 26
+   * - 25
      - lane 2's clock gate held open
      - a power-saving enable. The proof that would set it aside did not
        finish, and the bench may not reach inside the design to watch a
        lane's clock pin.
 
 The sixth holds the last gather stage's clock gate open through
-``port_valid``. Like survivor 26 it only costs power, and the proof that
+``port_valid`` (survivor 27). Like survivor 25 it only costs power, and the proof that
 would set it aside ends undecided under the command's fixed CPU limit.
 The top catches 24 of 30 against the bar of 26, which stays listed in
 ``signoff/pending``. A bench monitor bound to the lane's
-clock pin caught survivor 26 in run ``partial`` (parked lane 2 clocked on
+clock pin caught this survivor (then numbered 26) in run ``partial`` (parked lane 2 clocked on
 every one of 1,632 cycles), but sign-off's design check refuses a bench that
 binds into the design, so it is not in the bench.
