@@ -313,31 +313,36 @@ every deal and configuration bit would miss hold into the lane (review
 finding R9).
 
 The placement and tree scripts carry the fixes that the top's ECO rounds
-made by hand. They are listed here with what each did in ``top-cts-14`` and
-in ``top-cts-16``, the tree of the final top, as the two stages' logs report
-them.
+made by hand. They are listed here with what each did on the final top, as
+the placement and tree stages' logs of ``top-route-6`` report them; the
+clean rebuild ``release-build-2`` logged the same counts.
 
-============================================================  ============  ============
-step                                                          top-cts-14    top-cts-16
-============================================================  ============  ============
-tap gates, enable registers, root gate and muxes placed       48 cells      57 cells
-lane gate given an enable driver of its own (placement)       0 of 6        1 of 6
-stage gate enable drivers copied beside the gate (placement)  51 copies     60 copies
-scan clock muxes held in place while the tree is built        2 muxes       2 muxes
-repeaters on far mux inputs                                   0             0
-lane spine buffers                                            6             6
-leaf buffers for far clock pins over 50 ps                    16 on 11      28 on 19
-                                                              nets          nets
-BUFx2 delay after the AXI4-Lite mux                           4             6
-delay buffers for early port registers                        2             22
-============================================================  ============  ============
+============================================================  ===================
+step                                                          final top
+============================================================  ===================
+tap gates, enable registers, root gate and muxes placed       57 cells
+enable cells moved to their tap gates                         30
+lane gate given an enable driver of its own (placement)       1 of 6
+stage gate enable drivers copied beside the gate (placement)  62 copies
+clock gates whose registers lay apart, registers moved        4 gates, 33
+                                                              registers
+scan clock muxes held in place while the tree is built        2 muxes
+repeaters on far mux inputs                                   0
+lane gates on the spines (west / east)                        3 / 3
+AXI4-Lite branch buffers moved onto their driver's way        2
+leaf buffers for clock pins over 50 ps or 25 um away          91 on 54 nets
+                                                              (262 pins)
+BUFx2 delay after the AXI4-Lite mux                           6
+port register rounds of delay buffers (``core_clk``)          6 rounds, to none
+                                                              over 25 ps early
+============================================================  ===================
 
-The AXI4-Lite tree must keep a lead of about 143 ps over the mean of the
-``core_clk`` registers, since the transfers between the two clocks were
-closed against that lead. In ``top-cts-16`` it came out 244.1 ps ahead after
-the tree and 133.6 ps after the six delay buffers. On the routed
-``top-eco-3`` the two means at SS are 656.0 ps and 507.3 ps, a lead of
-148.7 ps.
+The AXI4-Lite tree must keep a lead over the mean of the ``core_clk``
+registers, since the transfers between the two clocks were closed against
+it. The tree step aims at about 143 ps on its placement estimate: it came
+out 249.0 ps ahead after the tree and 138.6 ps after the six delay buffers
+(``top-route-6`` and ``release-build-2`` alike). The lead on the routed
+top is given under Figures.
 
 Scan chains across branches
 ---------------------------
@@ -513,5 +518,5 @@ Some figures were not read again on ``top-eco-6`` or ``top-eco-8``. The clocked 
 come from ``power-report-1`` on ``top-eco-2``. The gate hierarchy tables and the
 registers behind each gate come from the synthesized netlist of
 ``top-cts-14`` and from ``lane-eco-1``, and the lane's gate count from
-``lane-eco-4``. The two means quoted in the clock tree section are those of
-``top-eco-3``.
+``lane-eco-4``. The tree step's counts and lead in the clock tree section
+are those of ``top-route-6``, which ``release-build-2`` repeated.
