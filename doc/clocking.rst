@@ -372,9 +372,9 @@ branches are left to the lane's hold repair.
 Figures
 -------
 
-The figures below were read on the routed top of ``top-eco-8`` with its
-extracted SPEF and the lane views of ``lane-eco-4``, by run
-``clock-figures-4``. They come from ``make clock-figures``, which runs
+The figures below were read on the routed top of ``top-eco-9`` (the clean
+rebuild) with its extracted SPEF and the lane views of the same build, by
+run ``clock-figures-5``. They come from ``make clock-figures``, which runs
 ``scripts/clock_figures.py``. That driver starts an ``openroad`` session of
 one thread for each of SS, FF and TT (``scripts/clock_figures.tcl``), two at
 a time. Each session reads the libraries of its corner as the flow does, the
@@ -392,34 +392,34 @@ not found, or a line of a session's output cannot be read.
 ==================================================  ===================  ===================
 figure                                              value                run
 ==================================================  ===================  ===================
-insertion, ``core_clk`` registers of the top at SS  578.6 to 852.4 ps,   ``clock-figures-4``
-                                                    mean 656.0 ps,
+insertion, ``core_clk`` registers of the top at SS  581.5 to 853.3 ps,   ``clock-figures-5``
+                                                    mean 657.1 ps,
                                                     7,754 registers
-insertion, earliest ``core_clk`` register at FF     293.9 ps             ``clock-figures-4``
-insertion, ``axil_clk`` registers at SS             467.1 to 631.1 ps,   ``clock-figures-4``
-                                                    mean 549.7 ps,
+insertion, earliest ``core_clk`` register at FF     295.2 ps             ``clock-figures-5``
+insertion, ``axil_clk`` registers at SS             467.1 to 632.2 ps,   ``clock-figures-5``
+                                                    mean 549.5 ps,
                                                     369 registers
-root gate clock pin at SS                           104.5 ps             ``clock-figures-4``
-lane gate clock pins at SS                          212.8 to 358.6 ps    ``clock-figures-4``
-lane ``core_clk`` pins at SS                        255.4 to 393.6 ps    ``clock-figures-4``
-stage gate clock pins at SS                         345.1 to 671.7 ps    ``clock-figures-4``
-port registers on ``core_clk`` at SS (680)          mean 676.6 ps,       ``clock-figures-4``
-                                                    -27.6 / +18.6 ps
-port registers on ``core_clk`` at FF (680)          mean 401.3 ps,       ``clock-figures-4``
-                                                    -17.7 / +22.5 ps
-port registers on ``axil_clk`` at SS (111)          mean 542.1 ps,       ``clock-figures-4``
-                                                    -24.0 / +35.0 ps
-port registers on ``axil_clk`` at FF (111)          mean 335.9 ps,       ``clock-figures-4``
-                                                    -30.2 / +35.0 ps
-register clock-pin slew at TT                       worst 43.6 ps,       ``clock-figures-4``
+root gate clock pin at SS                           104.4 ps             ``clock-figures-5``
+lane gate clock pins at SS                          213.2 to 363.8 ps    ``clock-figures-5``
+lane ``core_clk`` pins at SS                        255.8 to 398.8 ps    ``clock-figures-5``
+stage gate clock pins at SS                         346.3 to 672.2 ps    ``clock-figures-5``
+port registers on ``core_clk`` at SS (680)          mean 678.6 ps,       ``clock-figures-5``
+                                                    -25.1 / +16.4 ps
+port registers on ``core_clk`` at FF (680)          mean 402.5 ps,       ``clock-figures-5``
+                                                    -16.6 / +21.3 ps
+port registers on ``axil_clk`` at SS (111)          mean 542.3 ps,       ``clock-figures-5``
+                                                    -23.6 / +34.7 ps
+port registers on ``axil_clk`` at FF (111)          mean 336.0 ps,       ``clock-figures-5``
+                                                    -29.8 / +34.7 ps
+register clock-pin slew at TT                       worst 43.8 ps,       ``clock-figures-5``
                                                     0 of 8,123 pins
                                                     over 60 ps
-clock gates of the top                              97 (7 ICGx4,         ``clock-figures-4``
+clock gates of the top                              97 (7 ICGx4,         ``clock-figures-5``
                                                     71 ICGx2, 19 ICGx1)
 clock gates of a lane                               108 ICGx1            ``lane-eco-4``
-top scan chains                                     2,006 / 2,005 /      ``clock-figures-4``
+top scan chains                                     2,006 / 2,005 /      ``clock-figures-5``
                                                     2,007 / 2,007
-lock-up latches on the top's chains                 91 (12 / 48 /        ``clock-figures-4``
+lock-up latches on the top's chains                 91 (12 / 48 /        ``clock-figures-5``
                                                     12 / 19)
 registers clocked in idle                           219 of 73,732        ``power-report-1``
                                                     (0.3%)
@@ -438,10 +438,10 @@ timer's ``get_fanout -endpoints_only`` from every input except the clocks,
 the resets, ``test_mode`` and ``scan_en``, and ``get_fanin
 -startpoints_only`` to every output. The scan ports count as data ports
 here, so the first and last flop of each of the top's chains are among
-them. On ``top-eco-8`` the ``core_clk`` port registers lie from 27.6 ps
-before to 18.6 ps after their mean at SS, and the ``axil_clk`` port
-registers from 24.0 ps before to 35.0 ps after theirs (-22.8 / +21.4 and
--24.8 / +35.6 ps on ``top-eco-6``, ``clock-figures-3``). On ``top-eco-5``
+them. On ``top-eco-9`` the ``core_clk`` port registers lie from 25.1 ps
+before to 16.4 ps after their mean at SS, and the ``axil_clk`` port
+registers from 23.6 ps before to 34.7 ps after theirs (``clock-figures-5``;
+-27.6 / +18.6 and -24.0 / +35.0 ps on ``top-eco-8``, ``clock-figures-4``). On ``top-eco-5``
 they lay at -39.3 / +84.0 ps and -45.7 / +153.4 ps; a probe of that top
 traced the late ends to the W channel slice, whose clock ran from the
 AXI4-Lite root up to a branch buffer in the band and back down, and to
@@ -453,17 +453,17 @@ Sign-off bounds the spread at 5% of the period (47.1 ps on ``core_clk``,
 94.1 ps on ``axil_clk``) with its own reading of the arrivals, so these
 figures describe the tree and give no verdict.
 
-The two means at SS put the AXI4-Lite tree 106.3 ps ahead of the
-``core_clk`` registers on the routed top (``clock-figures-4``). The tree step sets a lead of
-about 143 ps on its placement estimate (138.6 ps after six delay buffers
-on ``top-route-6``), and the transfers between the two clocks were closed
-against the routed lead by the ECO round's repair.
+The two means at SS put the AXI4-Lite tree 107.6 ps ahead of the
+``core_clk`` registers on the routed top (657.1 and 549.5 ps,
+``clock-figures-5``). The tree step aims at about 143 ps on its placement
+estimate (138.6 ps after six delay buffers), and the transfers between the
+two clocks were closed against the routed lead by the ECO rounds' repair.
 
 The top's 97 gates are the 97 of the table in the gate hierarchy section,
 and their counts by cell agree with it (7 ICGx4 for the root and lane
 gates, 71 ICGx2 and 19 ICGx1). None of them is a copy made by the tree
 builder (an instance named ``clone_*``), where ``top-eco-3`` had three. The
-last ECO round of ``top-eco-8`` swapped no cell's Vt. The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
+last ECO round of ``top-eco-9`` swapped no cell's Vt. The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
 SLVT) and 10,961 registers. It was not read again.
 
 The chains were traced in the SS session from each ``scan_in`` bit of the
@@ -473,12 +473,12 @@ lane pin carries a lane's chain and is passed over. The 91 latches on the
 chains are the 91 instances named ``scan_lockup_*``.
 
 The clock-pin slew is the larger of the rising and falling slew at the
-clock pin of each register of the top. At TT the worst is 43.6 ps against
-the kit's 60 ps (53.4 ps at SS and 39.2 ps at FF, no pin over 60 ps at any
-corner; ``clock-figures-4``). The tree step split 262 clock pins on 54 nets off to 91 leaf
+clock pin of each register of the top. At TT the worst is 43.8 ps against
+the kit's 60 ps (53.7 ps at SS and 39.4 ps at FF, no pin over 60 ps at any
+corner; ``clock-figures-5``). The tree step split 262 clock pins on 54 nets off to 91 leaf
 buffers, and the ECO round added 8 more leaf buffers on 7 nets, for the
 pins still over 50 ps at SS or 25 um from their driver (``top-route-6``;
-the same 8 in ``top-eco-6`` and ``top-eco-8``).
+the same 8 in ``top-eco-6``, ``top-eco-8`` and ``top-eco-9``).
 
 The clocked shares count the registers whose clock pin rose at least once
 in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on
@@ -514,7 +514,7 @@ up their branch (``top-eco-6``). The cause in the tree step, the detour
 guard that pulls a branch buffer towards the centre of its loads away from
 a far branch, is still there: the tree step was not run again.
 
-Some figures were not read again on ``top-eco-6`` or ``top-eco-8``. The clocked shares still
+Some figures were not read again on the later tops. The clocked shares still
 come from ``power-report-1`` on ``top-eco-2``. The gate hierarchy tables and the
 registers behind each gate come from the synthesized netlist of
 ``top-cts-14`` and from ``lane-eco-1``, and the lane's gate count from
