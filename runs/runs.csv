@@ -130,3 +130,7 @@ ci-12,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at aeeb4fd with an em
 release-build-2,2026-12-28,cqe_lane,clean clone at aeeb4fd through make lane-final (empty build folder on a new machine),35.1,,4.8,,0,96514,,repeats the delivered lane exactly: detailed route passes 9102 1015 563 9 1 1 0 and the ECO timing table of lane-eco-4 line for line; 4 h 36 min; make top-final started beside it
 lane-signoff-7,2026-12-28,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,SIGNOFF PASS on release-build-2's lane (27 passed); recorded figures equal lane-signoff-6's so runs/signoff.csv is unchanged; 28 min at -j 8
 mut-top-6,2026-12-28,top,mutants,,,,,,,,signoff 1.6d retried on the tool: row (--only mutants -j 2 at ec4f1ff; 27 min): 24 of 30 (bar 26) with the same six survivors; the proofs still run under prlimit --cpu=20 and the two gate survivors' pdr proofs under --cpu=107
+top-eco-9,2026-12-28,top,ECO repair with two reroutes and Vt swaps (clean rebuild),15.9,,7.1,,0,50303,,release-build-2's top (repeats top-route-6) with eco1 as top-eco-8 (178 repeaters 119 on lane pins; 740 hold buffers; reroute 56.3 min to no marker) and eco1b at a repeater bound of 250 ps (255 repeaters 110 on lane pins incl. lane 1 scan_in[1] and lane 5 deal_data[148]; 171 hold buffers; full reroute 58.9 min to no marker); eco2 found nothing to swap; flow extraction SS setup +15.89 ps FF hold +7.14 ps; no pin over 0.32 ns
+flat-timing-11,2026-12-28,top with lanes,flat timing,12.3,,4.8,,,,,top-eco-9 with six copies of the rebuilt lane: func SS setup +12.3 ps hold +10.4 ps; FF hold +4.8 ps; shift SS setup +237.9 ps; edge slew 308.9 ps at SS and 246.2 ps at FF with none over 320 ps; PASS
+clock-figures-5,2026-12-28,top,clock figures,,,,,,,,make clock-figures on top-eco-9: core_clk port registers -25.1/+16.4 ps and axil_clk -23.6/+34.7 ps about their means at SS; AXI4-Lite lead 107.6 ps; clock-pin slew worst 43.8 ps at TT; 97 gates
+handoff-7,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-9 and the rebuilt lane: 18 views and the pin map pass
