@@ -245,7 +245,9 @@ project-checks:
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_STEPS="$(if $(PROJECT_CHECK_NAMES),$(foreach name,$(PROJECT_CHECK_NAMES),$(filter $(name):%,$(PROJECT_CHECKS))),$(PROJECT_CHECKS))"
 
 # Each step writes PASS or FAIL to its .result file and never stops make;
-# the tally then fails on any step that failed or wrote no result.
+# the tally then fails on any step that failed or wrote no result. A
+# signoff run passes only with its SIGNOFF PASS line: the command also
+# exits with 0 on SIGNOFF OPEN, where only rows of signoff/pending fail.
 SIGNOFF_STEP_NAMES = $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECKS)
@@ -263,7 +265,8 @@ signoff-checks:
 signoff-step-%:
 	@command=$$(echo '$(patsubst $*:%,%,$(filter $*:%,$(SIGNOFF_STEPS)))' | tr '~' ' '); \
 	test -n "$$command" || { echo "signoff-checks: no step named $*"; echo FAIL > $(SIGNOFF_CHECKS)/$*.result; exit 0; }; \
-	if $$command > $(SIGNOFF_CHECKS)/$*.log 2>&1; then \
+	if $$command > $(SIGNOFF_CHECKS)/$*.log 2>&1 && \
+	  { case $* in signoff_*) grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/$*.log ;; esac; }; then \
 	  echo PASS > $(SIGNOFF_CHECKS)/$*.result; echo "PASS $*"; \
 	else \
 	  echo FAIL > $(SIGNOFF_CHECKS)/$*.result; echo "FAIL $* (log $(SIGNOFF_CHECKS)/$*.log)"; \

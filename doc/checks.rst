@@ -125,7 +125,11 @@ top's ``signoff`` run waits for the lane's, whose results its ``levels``
 check reads, and ``power_report`` waits for ``power_ratio``. Each step
 writes its verdict to a ``.result`` file, and the closing tally fails on
 any step that failed or wrote none; it was seen to fail on a step whose
-command was ``false``.
+command was ``false``. A ``signoff`` step passes only with its ``SIGNOFF
+PASS`` line, since the command exits with 0 on ``SIGNOFF OPEN`` as well;
+that test was seen to fail on a stand-in command that printed ``SIGNOFF
+OPEN``. The first release run (``release-signoff-1``) still read the exit
+code alone and counted the top's ``SIGNOFF OPEN`` as passed.
 
 Surviving mutants
 -----------------
