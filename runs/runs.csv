@@ -134,3 +134,10 @@ top-eco-9,2026-12-28,top,ECO repair with two reroutes and Vt swaps (clean rebuil
 flat-timing-11,2026-12-28,top with lanes,flat timing,12.3,,4.8,,,,,top-eco-9 with six copies of the rebuilt lane: func SS setup +12.3 ps hold +10.4 ps; FF hold +4.8 ps; shift SS setup +237.9 ps; edge slew 308.9 ps at SS and 246.2 ps at FF with none over 320 ps; PASS
 clock-figures-5,2026-12-28,top,clock figures,,,,,,,,make clock-figures on top-eco-9: core_clk port registers -25.1/+16.4 ps and axil_clk -23.6/+34.7 ps about their means at SS; AXI4-Lite lead 107.6 ps; clock-pin slew worst 43.8 ps at TT; 97 gates
 handoff-7,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-9 and the rebuilt lane: 18 views and the pin map pass
+lane-signoff-8,2026-12-28,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,SIGNOFF PASS in make signoff (release-signoff-1) on release-build-2's lane with the lock beside the clone: 28 passed; figures equal lane-signoff-6
+top-signoff-12,2026-12-28,top,whole sign-off (recorded),15.9,,5.1,,0,50303,,SIGNOFF OPEN in make signoff (release-signoff-1) on top-eco-9: 28 pass; open: mutants (tool: row; 24 of 30); worst slew 302.6 ps; port skew core_clk 39.3 ps (47.05) axil_clk 29.3 ps (94.1); IR VDD 1.044% VSS 0.865%; drc passes
+bist-gate-7,2026-12-28,top with lanes,memory BIST (gate level),,,,,,,,PASS on top-eco-9: clean run 2584 core cycles BIST_RESULT 0; three planted faults reported at their lane and memory
+power-ratio-8,2026-12-28,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 213.2 mW standard-cell power on top-eco-9
+power-report-7,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.2 cells 25.8 SRAM estimate) on top-eco-9; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.649% VDD 1.560% VSS
+project-checks-6,2026-12-28,top with lanes,project checks,,,,,,,,in make signoff (release-signoff-1) on top-eco-9 and release-build-2's lane: all ten pass (flat timing with edge slew 308.9 ps; BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 2.0% top 1.8% lane; outline; power ratios; power report)
+release-signoff-1,2026-12-28,both,make signoff SIGNOFF_RECORD=--record on the clean rebuild,15.9,,5.1,,0,,,clean clone at b11c542 with stages up to date: 12 steps three at a time in 112 min; lane SIGNOFF PASS (lane-signoff-8); top SIGNOFF OPEN on mutants only (top-signoff-12); ten project checks pass (project-checks-6); its tally counted the top's OPEN as passed (fixed in 53a8d62)
