@@ -2,7 +2,7 @@ release-signoff-1: make signoff on the clean rebuild
 ====================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` in the clean clone of
-``release-build-2``, at commit ``b11c542`` (the flow of ``aeeb4fd``; the
+``release-build-2``, at commit ``f8a8709`` (the flow of ``aeeb4fd``; the
 commits between changed only the Makefile's sign-off steps and documents).
 Both levels' stages were up to date, so make went straight to the twelve
 steps, three at a time: 17:35 to 19:27, 112 minutes. The specification's

@@ -140,4 +140,4 @@ bist-gate-7,2026-12-28,top with lanes,memory BIST (gate level),,,,,,,,PASS on to
 power-ratio-8,2026-12-28,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 213.2 mW standard-cell power on top-eco-9
 power-report-7,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.2 cells 25.8 SRAM estimate) on top-eco-9; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.649% VDD 1.560% VSS
 project-checks-6,2026-12-28,top with lanes,project checks,,,,,,,,in make signoff (release-signoff-1) on top-eco-9 and release-build-2's lane: all ten pass (flat timing with edge slew 308.9 ps; BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 2.0% top 1.8% lane; outline; power ratios; power report)
-release-signoff-1,2026-12-28,both,make signoff SIGNOFF_RECORD=--record on the clean rebuild,15.9,,5.1,,0,,,clean clone at b11c542 with stages up to date: 12 steps three at a time in 112 min; lane SIGNOFF PASS (lane-signoff-8); top SIGNOFF OPEN on mutants only (top-signoff-12); ten project checks pass (project-checks-6); its tally counted the top's OPEN as passed (fixed in 53a8d62)
+release-signoff-1,2026-12-28,both,make signoff SIGNOFF_RECORD=--record on the clean rebuild,15.9,,5.1,,0,,,clean clone at f8a8709 with stages up to date: 12 steps three at a time in 112 min; lane SIGNOFF PASS (lane-signoff-8); top SIGNOFF OPEN on mutants only (top-signoff-12); ten project checks pass (project-checks-6); its tally counted the top's OPEN as passed (fixed in 53a8d62)
