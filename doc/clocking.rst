@@ -494,12 +494,12 @@ these shares will move a little with the final netlist.
 Open points
 -----------
 
-The figures above come from ``clock-figures-4`` on ``top-eco-8``. The
-register clock-pin slew at TT is within 60 ps on every pin (worst 43.6 ps),
+The figures above come from ``clock-figures-5`` on ``top-eco-9``. The
+register clock-pin slew at TT is within 60 ps on every pin (worst 43.8 ps),
 and sign-off's ``clocks`` check passes on this top, port register skew
-included: ``lane_rst_n[4]`` 40.6 ps after the ``core_clk`` port registers'
-mean against 47.05 ps (``top-signoff-11``; 43.1 ps on ``top-eco-6``,
-``top-signoff-10``).
+included: ``lane_rst_n[4]`` 39.3 ps after the ``core_clk`` port registers'
+mean against 47.05 ps (``top-signoff-12``; 40.6 ps on ``top-eco-8``,
+``top-signoff-11``).
 
 On ``top-eco-5`` it failed (``top-signoff-9``): 6 of the 680 ``core_clk``
 port registers were over 47.05 ps from their mean at SS, the worst

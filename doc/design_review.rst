@@ -43,7 +43,9 @@ First review
      - serious
      - The band trunk is gated only when the block is idle, the stages run
        on occupancy gates, and a lane gate feeds only its lane.
-     - run ``partial`` completes with correct quotients
+     - run ``partial`` completes with correct quotients; on the routed
+       netlists two busy lanes of six draw 34.3% of full-load cell power
+       (``power-ratio-8``)
    * - R4
      - L = 6 and 1024 rows: padding in the short last round misdeals the
        successor and the wrap row.
@@ -98,7 +100,10 @@ First review
        SS and +30.7 ps at FF, top wires from global routing; on the routed
        top after its first ECO round ``flat-timing-2``: +101.3 ps at SS and
        +25.7 ps at FF; on the final top ``flat-timing-5``: hold into the
-       lanes +98.6 ps at SS and +27.0 ps at FF
+       lanes +98.6 ps at SS and +27.0 ps at FF; on the delivered top
+       ``flat-timing-11``: hold +10.4 ps at SS and +4.8 ps at FF over the
+       whole block, after 911 hold buffers in the ECO rounds
+       (``top-eco-9``)
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.
@@ -121,11 +126,12 @@ First review
        lanes, whose lower rail the band's straps did not reach; with the
        rows stopped one row higher than the lanes' grid halo, on the
        top of ``top-eco-5`` 0.864% on VSS and 1.044% on VDD with the
-       lanes' power (``top-signoff-9``), 0.865% and 1.044% on the delivered
-       top of ``top-eco-6`` (``top-signoff-10``) and of ``top-eco-8``
-       (``top-signoff-11``), and at 1.25 times full load 1.65% on VDD and
-       1.56% on VSS, top and lane together (``power-report-4`` to
-       ``power-report-6``, an estimate)
+       lanes' power (``top-signoff-9``), 0.865% and 1.044% on the
+       tops of ``top-eco-6`` (``top-signoff-10``), ``top-eco-8``
+       (``top-signoff-11``) and the delivered ``top-eco-9``
+       (``top-signoff-12``), and at 1.25 times full load 1.649% on VDD and
+       1.560% on VSS, top and lane together (``power-report-7``, an
+       estimate)
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.

@@ -9,14 +9,14 @@ the structure and budgets in :doc:`spec`, and the clock gates in
 :doc:`clocking`.
 
 The block is not signed off. The lane passes its own sign-off
-(``lane-signoff-6``). The top passes every check of its own sign-off but
+(``lane-signoff-8``). The top passes every check of its own sign-off but
 the mutation score, which stays open on a ``tool:`` row: it meets setup
 and hold at every corner in both modes through the lanes' views, the slew
 and port register skew limits, and its static drop, RTL comparison, LVS
-and DRC pass (``top-signoff-11``). Flat timing meets setup and hold in
-both modes at SS and FF, and fails its slew check on the nets across the
-lanes' edges on two pins, the worst 368.6 ps behind lane 1's ``scan_in[1]``
-(``flat-timing-10``, in ``project-checks-5``). Every open item and every known weakness is
+and DRC pass (``top-signoff-12``). Flat timing meets setup and hold in
+both modes at SS and FF, and its slew check on the nets across the lanes'
+edges, the worst 308.9 ps against 320 ps (``flat-timing-11``, in
+``project-checks-6``). Every open item and every known weakness is
 listed with its figure and cause in the README and, for the open items,
 in ``signoff/pending``.
 
@@ -51,27 +51,27 @@ lane-views`` and ``make top-views``), and ``make handoff`` rebuilds them
 first when any of their inputs changed. When they are known to be current,
 make's ``-o`` option on the two abstracts (``build/lane/views/cqe_lane.lef``
 and ``build/top/views/cqe.lef``, by their full paths) takes them as they are.
-Runs ``handoff-1`` to ``handoff-6`` were made that way, in about 4 minutes
+Runs ``handoff-1`` to ``handoff-7`` were made that way, in about 4 minutes
 on one thread.
 
-The views of run ``handoff-6`` come from these databases:
+The views of run ``handoff-7`` come from these databases:
 
 =========  ===================================================  ==================================
 level      database                                             runs
 =========  ===================================================  ==================================
-lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``lane-final-3`` with the Vt swaps
-                                                                and slew buffers of ``lane-eco-4``
-top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-8``: ``top-route-6``
-                                                                with its ECO rounds eco1 and
+lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``release-build-2``: the lane of
+                                                                ``lane-final-3`` with the Vt swaps
+                                                                and slew buffers of ``lane-eco-4``,
+                                                                built again exactly
+top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-9``: ``release-build-2``'s
+                                                                top with its ECO rounds eco1 and
                                                                 eco1b and the swap round eco2,
-                                                                as checked in ``top-signoff-11``
+                                                                as checked in ``top-signoff-12``
 =========  ===================================================  ==================================
 
-These databases were lost with their build cache. A clean build of both
-levels at ``aeeb4fd`` gave the same lane (``release-build-2``,
-``lane-signoff-7``). Its top repeats ``top-route-6`` through routing and
-takes a lower repeater bound in its last ECO round, so the top's views
-will be made again from it once it is signed off.
+Both come from one clean build at ``aeeb4fd`` (``release-build-2``), in
+which make built both levels from the committed files with an empty build
+folder.
 
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
 OpenRCX rule file (``rcx_patterns.rules``) with one model, and the kit
@@ -252,7 +252,7 @@ SRAM of every lane with March C-. It overwrites the stores.
 What was checked
 ----------------
 
-``make handoff`` (runs ``handoff-1`` to ``handoff-6``) fails unless every view is present and
+``make handoff`` (runs ``handoff-1`` to ``handoff-7``) fails unless every view is present and
 not empty, every copied view is identical to its source, every written view
 is newer than the database it was written from, each file holds the expected
 macro, library, module, design or mode clocks, the top's GDS contains the
@@ -262,7 +262,7 @@ each of these faults in a copy of the hand-off (``tests/cases/handoff``) and
 fails if the check lets one through.
 
 The layout, timing and power of the two databases were checked by their own
-sign-off runs (``lane-signoff-6`` for the lane, ``top-signoff-11`` for the
+sign-off runs (``lane-signoff-8`` for the lane, ``top-signoff-12`` for the
 top), with the results and open items in the README.
 
 These were not checked:

@@ -9,107 +9,81 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-8" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-9" width="420">
 
-*The routed block (run `top-eco-8`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-9`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: the lane is signed off; the top passes every sign-off check but
-one, which stays open on a `tool:` row, so the block is not signed off and
-not released. One project check, flat timing's slew check on the lanes'
-edge nets, fails on two pins.** The lane's whole sign-off run is a SIGNOFF
-PASS (`lane-signoff-6`, commit `c89ed48`, on the lane that is delivered).
-The top's whole sign-off run on the delivered top, `top-signoff-11`
-(commit `96f6076`), is SIGNOFF OPEN: 28 checks pass, among them slack,
-clocks, electrical, ir, rtl, equiv, gatesim, lvs and drc, and `mutants` is
-open with its row in `signoff/pending`:
+**Status: release 1.0 (commit `{COMMIT}`). The lane is signed off. The top
+passes every sign-off check but `mutants`, which stays open on a `tool:`
+row, so the block as a whole is not signed off and the release bars are
+not met at the top.** Every project check passes on the final databases.
 
-- `mutants` is open at 24 of 30 against 26 (`tool:` row `cqe:mutants`).
-  Two survivors only hold a clock gate open, which the command's own rule
-  for power-saving enables would set aside, but its proofs run under fixed
-  CPU limits at every `patience` setting and end undecided: with
-  `signoff` 1.6d a `pdr` proof under a 107 s limit beside the first ones
-  under 20 s, at patience 5 and 60 alike (`mut-top-4`, `mut-top-5`;
-  earlier `mut-top-3` at patience 200). The other four change nothing
-  that the ports can see in any legal run (`mut-top-2`). The bench may not
-  reach inside the design.
+The figures of this release come from one clean build: a clean clone with
+an empty build folder built both levels through make (`release-build-2`,
+the lane with `make lane-final`, the top with `make top-final`, resumed
+from its last finished stage after the machine session ended), and `make
+signoff SIGNOFF_RECORD=--record` then ran both levels' sign-off and the
+project's checks on it (`release-signoff-1`, at commit `f8a8709`):
 
-The delivered top, `top-eco-8`, is `top-route-6` with three ECO rounds on
-its routed database: eco1 balances the port registers and puts repeaters
-halfway along long wires into cell and lane inputs, then reroutes; eco1b
-reads eco1's rerouted wires as extracted and repairs again, then reroutes;
-eco2 swaps Vt where still needed (nothing on this top). Against the
-previous top (`top-eco-6`, `top-signoff-10`) the worst slew has 14.4 ps of
-margin where it had 0.3 ps, hold at FF 6.6 ps where it had 1.1 ps, and the
-`core_clk` port register spread 6.4 ps under its bound where it had
-4.0 ps; setup is +15.1 ps at SS (+15.4 ps). The lanes' input pins over
-320 ps at SS fell from 35 to one.
+- `signoff run signoff/cqe_lane.toml`: SIGNOFF PASS, 28 checks
+  (`lane-signoff-8`).
+- `signoff run signoff/cqe.toml`: SIGNOFF OPEN, 28 checks pass,
+  `mutants` open (`top-signoff-12`).
+- The project's ten checks pass (`project-checks-6`): flat timing in both
+  modes at SS and FF with the edge slew check, both scan shifts, the
+  memory BIST with three planted faults, the four-state reset simulation,
+  the SLVT shares, the outline, the power ratios and the power report.
+- `signoff run --release`: {RELEASE}
 
-Every project check but flat timing passes on the delivered databases
-(`project-checks-5`): the memory BIST, the four-state reset simulation,
-both scan shifts, the SLVT shares, the outline, the power ratios and the
-power report. Flat timing meets setup and hold in both modes at SS and FF
-(`flat-timing-10`: SS setup +12.9 ps, FF hold +4.8 ps), and fails its slew
-check on the nets across the lanes' edges, which came with commit
-`328e987` and failed on `top-eco-6` with 32 pins (`flat-timing-9`): two pins are over
-320 ps, lane 1's first cell behind `scan_in[1]` at 368.6 ps and one of
-lane 5 at 320.5 ps behind `deal_data[148]`. Both read under 290 ps on
-eco1's wires and were taken up by eco1b's full reroute.
+Open row (`signoff/pending`):
 
-The delivered top was built by the committed flow through make from
-synthesis to its views (`top-route-6`, `top-eco-8`): synthesis to routing
-by the flow of commits `a07ee64` to `e828dc9`, the ECO rounds by that of
-`96f6076`.
+- `cqe:mutants` (`tool:`), 24 of 30 caught against 26. Two survivors only
+  hold a clock gate open (lane 2's gate, and the last gather stage's gate
+  through `port_valid`); the command's own rule for power-saving enables
+  would set them aside, but its proofs run under fixed CPU limits at every
+  `patience` setting and end undecided (`mut-top-4` to `mut-top-6`). The
+  other four change nothing that the ports can see in any legal run
+  (`mut-top-2`), and the bench may not reach inside the design.
 
-Release 1.0 is not declared: `mutants` is open at the top, flat timing
-fails on two pins, and `make signoff` has not finished from a clean
-checkout. The build cache of the runs above was lost with its machine, so
-both levels are being built again from the committed files in a clean
-clone at `aeeb4fd` with an empty build folder (`release-build-2`). Its
-lane repeated the delivered lane exactly (the same detailed route passes
-and the same ECO timing table as `lane-eco-4`), and the lane's whole
-sign-off on it is again a SIGNOFF PASS with the figures of
-`lane-signoff-6` (`lane-signoff-7`). The top of that build, with eco1b's
-repeater bound lowered to 250 ps for the edge slew miss, repeated
-`top-route-6` through detailed routing (the same marker counts pass for
-pass, to none); its ECO rounds, views, sign-off and the project's checks
-had not run on it when these notes were written. The figures of the top in the
-table below are those of the delivered top `top-eco-8`, whose database was
-lost with the cache; the rebuilt top replaces it once signed off. The
-whole flow of both levels takes about ten hours (the lane alone 4 h
-36 min), so the build is resumed from the same build folder, and make redoes
-only stages whose inputs' contents changed.
+The delivered top, `top-eco-9`, is the routed top of `release-build-2`
+with three ECO rounds on its routed database: eco1 balances the port
+registers and puts repeaters halfway along long wires into cell and lane
+inputs over 290 ps, then reroutes; eco1b reads eco1's rerouted wires as
+extracted and does the same for inputs over 250 ps, then reroutes; eco2
+swaps Vt where still needed (nothing on this top). The delivered lane is
+`lane-eco-4`'s, built again exactly by `release-build-2`.
 
 Known weaknesses, found by the runs and probes named:
 
-- Slew on the lanes' edge nets: two pins over 320 ps in flat timing
-  (above). Each full reroute moves a long net's slew by tens of
-  picoseconds (up to 83 ps on lane 1's `scan_in[1]` between eco1 and
-  eco1b, `top-eco-8`), so a repeater bound of 290 ps in the last round
-  before a reroute left too little margin. The flow now uses 250 ps in
-  eco1b (`aeeb4fd`), not yet routed. The lanes' views carry no
-  slew limit at their pins, so sign-off's `electrical` check does not see
-  these pins; flat timing does.
+- Slew on the lanes' edge nets passes flat timing with 11.1 ps to spare
+  (308.9 ps at SS, `flat-timing-11`). The lanes' views carry no slew limit
+  at their pins, so sign-off's `electrical` check does not see these pins;
+  flat timing does. Each full reroute moves a long net's slew by tens of
+  picoseconds (up to 83 ps on lane 1's `scan_in[1]` between eco1 and eco1b
+  of `top-eco-8`), which is why eco1b now puts repeaters on every data
+  input over 250 ps (255 of them in `top-eco-9`).
 - The ECO rounds reroute every signal net: routing only the changed nets
   stopped on DRT-1231 at scan pins of untouched registers in three tries
   (`top-eco-8`), as it had in `top-eco-1` and `top-eco-3`.
 - The ECO repair session leaves `scan_en` free with a two-cycle setup
   towards `core_clk` only, so its paths to the scan enables of `axil_clk`
-  registers read a single cycle there (-89.2 ps in eco1b's session), and
-  the repair resized and cloned scan enable buffers for paths that
-  sign-off does not time (`top-eco-8`).
+  registers read a single cycle there (-89.2 ps in eco1b's session of
+  `top-eco-9`), and the repair may resize and clone scan enable buffers
+  for paths that sign-off does not time.
 - The cause of the late `axil_clk` branch is still in the tree step: its
   detour guard pulls a branch buffer towards its loads' centre, away from a
   far branch (`top-route-6`). The ECO round repairs the result with one
-  moved repeater and delay buffers (89 in all, for the early port
-  registers of both clocks); the tree step was not run again.
-- The ECO rounds took 874 hold buffers (740 in eco1, 134 in eco1b; 738 on
-  `top-eco-6`).
+  moved repeater and delay buffers for the early port registers; the tree
+  step was not changed.
+- The ECO rounds took 911 hold buffers (740 in eco1, 171 in eco1b;
+  `top-eco-9`).
 - Thin margins remain at the `core_clk` port registers: `lane_rst_n[4]` is
-  40.6 ps after their mean against 47.05 ps (`top-signoff-11`).
-- Near copies of code (`duplicates`): the port register search in
-  `flow/cqe/cts_post.tcl`, `flow/cqe/eco.tcl` and
+  39.3 ps after their mean against 47.05 ps (`top-signoff-12`).
+- Near copies of code (`duplicates` lists 257 pairs of places, most of
+  them in the bench and in the three SRAM fault models): the port register
+  search in `flow/cqe/cts_post.tcl`, `flow/cqe/eco.tcl` and
   `scripts/clock_figures.tcl`; `net_driver` in `flow/cqe/eco.tcl` and
   `flow/common/scan.tcl`; the Vt swap loops and ECO route steps of the lane
   and the top. They were not merged because `flow/common` and the tree
@@ -122,32 +96,33 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-11` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +15.1 ps | `lane-signoff-6`, `top-signoff-11` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +6.6 ps at FF | `lane-signoff-6`, `top-signoff-11` |
-| slew at every pin | at most 0.32 ns | lane passes; top passes, worst 305.6 ps at SS; on the nets across the lanes' edges 2 pins over, worst 368.6 ps (miss, see above) | `lane-signoff-6`, `top-signoff-11`, `flat-timing-10` |
-| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-6` |
-| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 50,055 placed | `top-signoff-11`, `project-checks-5` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-12` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +15.9 ps | `lane-signoff-8`, `top-signoff-12` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +5.1 ps at FF | `lane-signoff-8`, `top-signoff-12` |
+| slew at every pin | at most 0.32 ns | lane worst 291.8 ps; top worst 302.6 ps; the nets across the lanes' edges worst 308.9 ps | `lane-signoff-8`, `top-signoff-12`, `flat-timing-11` |
+| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-8` |
+| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 50,303 placed | `top-signoff-12` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
-| lane utilization | 54% | 53.5% routed | `lane-signoff-6` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-6`, `top-signoff-11` |
+| lane utilization | 54% | 53.5% routed | `lane-signoff-8`, `project-checks-6` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-8`, `top-signoff-12` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 1.5% | `project-checks-5` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% VSS; top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-6`, `top-signoff-11` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.65% VDD, 1.56% VSS (top at its worst lane plus that lane's own, an estimate) | `power-report-6` |
-| power on the workload (typical) | | 238.9 mW: 213.1 mW of cells and 25.8 mW of SRAM at the specification's figures (an estimate) | `power-report-6` |
-| idle power | at most 15% of full load | 0.9% of 213.1 mW | `power-ratio-7` |
-| partial-load power | at most 40% of full load | 34.4% (two of six lanes busy) | `power-ratio-7` |
-| flat timing | slack at least 0, slew at most 320 ps on the lanes' edge nets | SS setup +12.9 ps, hold +10.4 ps; FF hold +4.8 ps; shift meets timing; edge slew 2 pins over (miss) | `flat-timing-10` |
-| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-5` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-5` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-5` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-6`, `top-signoff-11` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-6`, `top-signoff-11` |
-| clock tree | slew at clock pins and port register skew within sign-off's limits | lane passes; top passes: clock-pin slew 43.6 ps at TT, port registers within 40.6 ps of the mean on `core_clk` (47.05) and 30.2 ps on `axil_clk` (94.1) at SS | `lane-signoff-6`, `top-signoff-11` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 2.0% | `project-checks-6` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% (VSS); top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-8`, `top-signoff-12` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.649% VDD, 1.560% VSS (top at its worst lane plus that lane's own; an estimate) | `power-report-7` |
+| power on the workload (typical) | | 239.0 mW, of which 25.8 mW is SRAM at the specification's figures (an estimate) | `power-report-7` |
+| idle power | at most 15% of full load | 0.9% of 213.2 mW | `power-ratio-8` |
+| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-ratio-8` |
+| flat timing | slack at least 0 at SS and FF in both modes | SS setup +12.3 ps; FF hold +4.8 ps | `flat-timing-11` |
+| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-6` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-6` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `bist-gate-7` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-8`, `top-signoff-12` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-8`, `top-signoff-12` |
+| clock-pin slew | at most 60 ps | lane passes; top 43.8 ps at TT | `lane-signoff-8`, `top-signoff-12` |
+| port register skew at SS | 5% of the period | top `core_clk` 39.3 ps (47.05), `axil_clk` 29.3 ps (94.1) | `top-signoff-12` |
 
-As built, the block holds 629,139 standard cells besides fill, tap and decap
-cells: six lanes of 96,514 and 50,055 in the top, with 24 SRAM macros
+As built, the block holds 629,387 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 50,303 in the top, with 24 SRAM macros
 (four in each lane). `LANES` is 6, the least that the plan allows: the
 plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
 all, and at the first synthesis every count was above it (see
@@ -199,8 +174,16 @@ Make `build/` a link to a folder outside the checkout (for example under
 inputs, so a changed script rebuilds its stage and everything after it.
 To make views, timing sessions or the hand-off from a database that is
 known to be current, name its final GDS (or the views' abstracts) with
-make's `-o` option, as the runs `top-eco-4` and `handoff-3` to `handoff-5`
-and the layout pictures of `top-eco-6` and `top-eco-8` did.
+make's `-o` option, as the runs `top-eco-4` and `handoff-3` to `handoff-7`
+and the layout pictures of `top-eco-6` to `top-eco-9` did.
+
+On this machine (15 cores, 47 GB) the whole build takes about eleven
+hours (`release-build-2`, `release-signoff-1`): `make lane-final` 4 h
+36 min, `make top-final` about 4 h 20 min in two starts (the two ECO reroutes about an
+hour each at 12 threads, 16.6 GB at most), and the sign-off steps of
+`make signoff` 112 minutes, most of it the top's DRC (66 minutes). The
+lane's detailed route peaks at 29.5 GB, so the two levels' routes should
+not run side by side.
 Note that the floorplan stage's stamp includes `1_synth.sdc`, and
 `write_sdc` does not always write its derate lines in the same order, so
 a rerun of synthesis can rebuild a level whose netlist did not change.
