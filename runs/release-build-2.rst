@@ -44,5 +44,12 @@ of ``aeeb4fd`` (eco1b's repeater bound 250 ps). Synthesis to the tree step
 took 13 minutes and global route 30. Detailed routing (12 threads, 14:04 to
 14:48) converged to no marker with the counts of ``top-route-6`` (15,471,
 1,998, 1,148, 20, 1, 1, 0), so this top repeats the delivered top through
-routing. Its ECO rounds (with eco1b's new bound), views, sign-off and the
-project's checks on this build had not run when this record was written.
+routing.
+
+The first ``make top-final`` died with its machine session during eco1's
+reroute. A second ``make top-final`` in the same folder (15:11 to 17:35)
+kept every finished stage by its stamps, redid eco1 from its repair step,
+and ran eco1b with the 250 ps bound, eco2 and the views (``top-eco-9``).
+``make signoff SIGNOFF_RECORD=--record`` then found both levels up to date
+and ran the sign-off steps (``release-signoff-1``): the lane signs off, the
+top is open on ``mutants`` alone, and all ten project checks pass.
