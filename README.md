@@ -15,7 +15,8 @@ partitions `cqe_lane`.
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: release 1.0 (commit `{COMMIT}`). The lane is signed off. The top
+**Status: release 1.0, with the figures of commit `f8a8709` (the flow of
+`aeeb4fd`). The lane is signed off. The top
 passes every sign-off check but `mutants`, which stays open on a `tool:`
 row, so the block as a whole is not signed off and the release bars are
 not met at the top.** Every project check passes on the final databases.
@@ -35,7 +36,10 @@ project's checks on it (`release-signoff-1`, at commit `f8a8709`):
   modes at SS and FF with the edge slew check, both scan shifts, the
   memory BIST with three planted faults, the four-state reset simulation,
   the SLVT shares, the outline, the power ratios and the power report.
-- `signoff run --release`: {RELEASE}
+- `signoff run signoff/cqe_lane.toml --release` on the same lane: SIGNOFF
+  PASS, 29 checks, the recorded figures compared (`lane-release-1`). It was
+  not run at the top: a release allows no open row, and `mutants` is open
+  there.
 
 Open row (`signoff/pending`):
 
