@@ -142,3 +142,4 @@ power-report-7,2026-12-28,top with lanes,power and IR of three runs,,,,,,,,workl
 project-checks-6,2026-12-28,top with lanes,project checks,,,,,,,,in make signoff (release-signoff-1) on top-eco-9 and release-build-2's lane: all ten pass (flat timing with edge slew 308.9 ps; BIST with three planted faults; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 2.0% top 1.8% lane; outline; power ratios; power report)
 release-signoff-1,2026-12-28,both,make signoff SIGNOFF_RECORD=--record on the clean rebuild,15.9,,5.1,,0,,,clean clone at f8a8709 with stages up to date: 12 steps three at a time in 112 min; lane SIGNOFF PASS (lane-signoff-8); top SIGNOFF OPEN on mutants only (top-signoff-12); ten project checks pass (project-checks-6); its tally counted the top's OPEN as passed (fixed in 53a8d62)
 lane-release-1,2026-12-28,cqe_lane,release run,35.1,,4.8,,0,96514,,signoff run --release on release-build-2's lane at f8a8709: SIGNOFF PASS with 29 checks incl. record (26 of 26 figures within 2%); 41 min at -j 4; not run at the top (mutants open)
+ci-13,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 53a8d62 with an empty HOME beside the lane's release run: 7 passed 0 failed in about 21 minutes; top mutants 24 of 30 (tool: row)

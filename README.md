@@ -171,7 +171,7 @@ the reference model's tests, the four-state reset simulation and the scan
 shift bench on its broken-chain and stuck lock-up latch cases, which must
 fail on those chains, and
 closes with a line such as `7 passed, 0 failed`. It took about 20 minutes
-on 15 cores from a clean clone (`ci-12`, 21 minutes). `.ci/run` calls it.
+on 15 cores from a clean clone (`ci-13`, 21 minutes, beside the lane's release run). `.ci/run` calls it.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. Every stage follows the contents of its
