@@ -217,7 +217,13 @@ TOP_FINAL_V = $(TOP_FINAL_RESULTS)/6_final.v
 SIGNOFF_STEPS = \
   signoff_lane:signoff~run~signoff/cqe_lane.toml~-j~4$(if $(SIGNOFF_RECORD),~$(SIGNOFF_RECORD)) \
   signoff_top:signoff~run~signoff/cqe.toml~-j~8$(if $(SIGNOFF_RECORD),~$(SIGNOFF_RECORD)) \
-  $(PROJECT_CHECKS)
+  $(PROJECT_CHECKS) \
+  $(HANDOFF_STEPS)
+# The hand-off views with their checks, and the clocking note's figures,
+# from the same final databases.
+HANDOFF_STEPS = \
+  handoff:make~--no-print-directory~handoff \
+  clock_figures:make~--no-print-directory~clock-figures
 PROJECT_CHECKS = \
   bist_gate:scripts/bist_gate~$(TOP_FINAL_V)~$(LANE_FINAL_V)~--build~$(SIGNOFF_CHECKS)/bist_gate \
   reset_xcheck:scripts/reset_xcheck~--netlist~$(TOP_FINAL_V)~--netlist~$(LANE_FINAL_V) \
