@@ -119,8 +119,8 @@ compile, 13 s to run, 7.4 GB), where Icarus had not finished in 40 minutes.
 CI runs the broken-chain case and expects its failure on chain 1.
 
 ``make signoff`` builds both levels to their views and then runs
-``signoff`` on each level and these scripts on the final databases and
-netlists, three at a time, with each log in ``build/signoff/checks/``. The
+``signoff`` on each level, these scripts, ``make handoff`` and ``make
+clock-figures`` on the final databases and netlists, three at a time, with each log in ``build/signoff/checks/``. The
 top's ``signoff`` run waits for the lane's, whose results its ``levels``
 check reads, and ``power_report`` waits for ``power_ratio``. Each step
 writes its verdict to a ``.result`` file, and the closing tally fails on

@@ -106,3 +106,13 @@ All ten pass on ``top-eco-9`` and the rebuilt lane:
   25.8 mW is SRAM at the specification's figures (an estimate); partial
   load 83.2 mW and idle 4.3 mW. The combined drop at 1.25 times full load
   is 1.649% on VDD and 1.560% on VSS against 3% (an estimate). 22 minutes.
+
+Hand-off and clock figures as sign-off steps
+--------------------------------------------
+
+Commit ``eef6cfe`` added ``make handoff`` and ``make clock-figures`` to
+the steps of ``make signoff``. The two ran as such on the same build with
+``make signoff-checks`` limited to them (4 minutes): ``PASS handoff`` and
+``PASS clock_figures``, with the views and figures of ``handoff-7`` and
+``clock-figures-5`` (the same port register spread, -25.1 / +16.4 ps on
+``core_clk`` at SS). Both levels' stages were taken as up to date.

@@ -159,7 +159,7 @@ Verilog 12 or later, OpenROAD and Python 3.11.
 | `make lane-final`, `make top-final` | each level to GDS and views, through the lane's ECO (`make lane-eco`: Vt swaps and slew buffers) and the top's three ECO rounds on its routed database (eco1: repair with a full reroute; eco1b: repair on eco1's extracted wires with a full reroute; eco2: Vt swaps) |
 | `make handoff` | the hand-off views of both levels with their manifest (`make handoff-faults` plants faults in a copy) |
 | `make top-eco-timing` | the top's routed database and its ECO round's result timed in both modes at SS and FF, a session each |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the project's own checks, three steps at a time (`SIGNOFF_JOBS`); `SIGNOFF_RECORD=--record` records both levels' figures |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level, the project's own checks, the hand-off views and the clock figures, three steps at a time (`SIGNOFF_JOBS`); `SIGNOFF_RECORD=--record` records both levels' figures |
 | `make project-checks` | the project's own checks alone, on the final results as they stand (`PROJECT_CHECK_NAMES="flat_timing power_ratio"` picks some by name) |
 | `make clock-figures` | the clocking note's figures of the final top, one timing session a corner |
 | `python3 model/test_cqe_model.py` | the reference model's tests |
