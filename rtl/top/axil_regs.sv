@@ -3,7 +3,8 @@
 // since the two clocks are related and every register here stays put for
 // at least two core cycles. A START, BIST or store load is answered only
 // after the core side has taken it, so a following read or command always
-// sees its effect.
+// sees its effect. The core reset arrives here as a register on axil_clk,
+// and a command that was on its way when it began is answered but dropped.
 
 module axil_regs #(
   parameter int LANES = 8
@@ -11,7 +12,7 @@ module axil_regs #(
   input  logic               clk,
   input  logic               reset,
   input  logic               rst_sync_n,
-  input  logic               core_rst_sync_n,
+  input  logic               core_reset,
 
   // AXI4-Lite slave
   input  logic [11:0]        axil_awaddr,
@@ -91,7 +92,7 @@ module axil_regs #(
   logic open;
 
   always_ff @(posedge clk) begin
-    open <= rst_sync_n && core_rst_sync_n;
+    open <= rst_sync_n && !core_reset;
   end
 
   // write channel
@@ -113,8 +114,8 @@ module axil_regs #(
   logic         bvalid_q;
   logic         write_error;
 
-  assign axil_awready = open && write_state == COLLECT && !aw_held && rst_sync_n && core_rst_sync_n;
-  assign axil_wready = open && write_state == COLLECT && !w_held && rst_sync_n && core_rst_sync_n;
+  assign axil_awready = open && write_state == COLLECT && !aw_held && rst_sync_n && !core_reset;
+  assign axil_wready = open && write_state == COLLECT && !w_held && rst_sync_n && !core_reset;
   assign aw_accept = axil_awvalid && axil_awready;
   assign w_accept = axil_wvalid && axil_wready;
   assign axil_bvalid = bvalid_q && rst_sync_n;
@@ -159,12 +160,15 @@ module axil_regs #(
   // commands
   logic [11:0] load_pointer;
   logic idle;
+  logic write_void;
+  logic write_pending;
   logic store_address;
   logic do_start;
   logic do_bist;
   logic do_load;
 
-  assign idle = !core_busy && !core_bist_busy && start_request == start_taken && bist_request == bist_taken;
+  assign idle = !core_busy && !core_bist_busy && start_request == start_taken && bist_request == bist_taken
+                && !write_void && !core_reset;
   assign store_address = load_pointer[11:8] == 4'h0
                          || load_pointer[11:4] == 8'h10
                          || load_pointer[11:10] == 2'b01;
@@ -223,13 +227,30 @@ module axil_regs #(
     end
   end
 
+  // A write that is held in the pin slices or here when the core reset
+  // begins is marked, and carried out after the reset without its command.
+  // The slices hold a request through the reset, so without the mark a
+  // START taken just before it would start a job after the release.
+  assign write_pending = write_state == COLLECT
+                         && (axil_awvalid || axil_wvalid || aw_held || w_held);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_void <= 1'b0;
+    end else if (write_state == EXECUTE) begin
+      write_void <= 1'b0;
+    end else if (core_reset && write_pending) begin
+      write_void <= 1'b1;
+    end
+  end
+
   // While the core is in reset, the request toggles clear, and the core
   // side copies them: if each side copied the other, neither would ever
   // load a constant from power-up (run reset-xcheck-1). During a reset of
   // this side alone, the toggles follow the core side, so nothing pending
   // is left for the core to act on.
   always_ff @(posedge clk) begin
-    if (!core_rst_sync_n) begin
+    if (core_reset) begin
       start_request <= 1'b0;
       bist_request <= 1'b0;
       load_request <= 1'b0;
@@ -264,6 +285,7 @@ module axil_regs #(
   logic                 bist_seen;
   logic                 done_arrives;
   logic                 status_busy;
+  logic                 status_bist_busy;
   logic                 error_arrives;
   logic                 bist_arrives;
   logic [2:0]           irq_set;
@@ -333,12 +355,14 @@ module axil_regs #(
 
   // job and BIST results
   // BUSY reads high until the job's done or error toggle has landed, so a
-  // STATUS read never sees BUSY and DONE both low at the end of a job.
+  // STATUS read never sees BUSY and DONE both low at the end of a job, and
+  // BIST_BUSY likewise waits for BIST_DONE.
   assign status_busy = core_busy || done_event != done_seen || error_event != error_seen;
+  assign status_bist_busy = core_bist_busy || bist_event != bist_seen;
 
-  assign done_arrives = done_event != done_seen && core_rst_sync_n && rst_sync_n;
-  assign error_arrives = error_event != error_seen && core_rst_sync_n && rst_sync_n;
-  assign bist_arrives = bist_event != bist_seen && core_rst_sync_n && rst_sync_n;
+  assign done_arrives = done_event != done_seen && !core_reset && rst_sync_n;
+  assign error_arrives = error_event != error_seen && !core_reset && rst_sync_n;
+  assign bist_arrives = bist_event != bist_seen && !core_reset && rst_sync_n;
 
   // A core reset clears the event toggles, so they are followed without
   // effect for as long as it lasts. During a reset of this domain alone they
@@ -351,7 +375,7 @@ module axil_regs #(
   // at the next edge, and after the release the first read could show BUSY
   // low before DONE had set.
   always_ff @(posedge clk) begin
-    if (!core_rst_sync_n || rst_sync_n) begin
+    if (core_reset || rst_sync_n) begin
       done_seen <= done_event;
       error_seen <= error_event;
       bist_seen <= bist_event;
@@ -412,7 +436,7 @@ module axil_regs #(
   logic [31:0] read_value;
   logic        read_mapped;
 
-  assign axil_arready = open && !rvalid_q && rst_sync_n && core_rst_sync_n;
+  assign axil_arready = open && !rvalid_q && rst_sync_n && !core_reset;
   assign axil_rvalid = rvalid_q && rst_sync_n;
   assign read_word = axil_araddr[11:2];
 
@@ -423,7 +447,7 @@ module axil_regs #(
       ID: read_value = ID_VALUE;
       CTRL: read_value = '0;
       STATUS: read_value = {20'd0, job_error_code, 2'b00, |bist_fail, bist_done,
-                            core_bist_busy, error, done, status_busy};
+                            status_bist_busy, error, done, status_busy};
       IRQ_ENABLE: read_value = {29'd0, irq_enable};
       IRQ_STATUS: read_value = {29'd0, irq_status};
       BIST_RESULT: read_value = 32'(bist_fail);

@@ -42,7 +42,7 @@ module clock_ctrl #(
   output logic             axil_root_clk,
   output logic             axil_rst_sync_n,
   output logic             axil_reset,
-  output logic             core_rst_axil_n
+  output logic             core_reset_axil
 );
 
   // Cycles that the gates stay open after the core reset synchronizer
@@ -217,12 +217,20 @@ module clock_ctrl #(
   );
 
   // The AXI4-Lite slave holds its readies low during a core reset as well,
-  // so core_rst_n gets its own synchronizer on axil_clk.
+  // so core_rst_n gets its own synchronizer on axil_clk. Its output is
+  // registered once more: the slave's readies and registers must see the
+  // core reset begin at an axil_clk edge, where the host sees it too.
+  logic core_rst_axil_n;
+
   reset_sync #(.STAGES(2)) u_core_axil_sync (
     .clk         (axil_root_clk),
     .async_rst_n (core_rst_n),
     .sync_rst_n  (core_rst_axil_n)
   );
+
+  always_ff @(posedge axil_root_clk) begin
+    core_reset_axil <= !core_rst_axil_n;
+  end
 
   always_ff @(posedge axil_root_clk) begin
     axil_reset <= !axil_rst_sync_n;

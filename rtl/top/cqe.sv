@@ -58,7 +58,7 @@ module cqe #(
   logic [LANES-1:0] lane_rst_n;
   logic             axil_rst_sync_n;
   logic             axil_reset;
-  logic             core_rst_axil_n;
+  logic             core_reset_axil;
 
   // gate requests
   logic             root_request;
@@ -188,7 +188,7 @@ module cqe #(
     .axil_root_clk        (axil_root_clk),
     .axil_rst_sync_n      (axil_rst_sync_n),
     .axil_reset           (axil_reset),
-    .core_rst_axil_n      (core_rst_axil_n)
+    .core_reset_axil      (core_reset_axil)
   );
 
   // AXI4-Lite request slices at the south pins
@@ -245,7 +245,7 @@ module cqe #(
     .clk             (axil_root_clk),
     .reset           (axil_reset),
     .rst_sync_n      (axil_rst_sync_n),
-    .core_rst_sync_n (core_rst_axil_n),
+    .core_reset      (core_reset_axil),
     .axil_awaddr     (slice_awaddr),
     .axil_awvalid    (slice_awvalid),
     .axil_awready    (slice_awready),
