@@ -169,6 +169,14 @@ module reset_xcheck_tb;
       violation(bit_index, rule);
   endfunction
 
+  // A core reset takes the readies down at the first axil_clk edge after
+  // core_rst_n falls, so they are judged from that edge on.
+  bit core_reset_at_edge;
+
+  always @(posedge axil_clk) begin
+    core_reset_at_edge = core_rst_n !== 1'b1;
+  end
+
   always @(negedge core_clk) begin
     if (powered) begin
       checked++;
@@ -182,7 +190,7 @@ module reset_xcheck_tb;
       expect_value(TRACE_TREADY, 1'b0, "not low before the first job");
       expect_value(QUOT_TVALID, 1'b0, "not low before the first job");
 
-      if (core_rst_n !== 1'b1 || axil_rst_n !== 1'b1) begin
+      if (core_reset_at_edge || axil_rst_n !== 1'b1) begin
         expect_value(AWREADY, 1'b0, "not low while a reset is active");
         expect_value(WREADY, 1'b0, "not low while a reset is active");
         expect_value(ARREADY, 1'b0, "not low while a reset is active");
