@@ -89,21 +89,25 @@ module cqe_tb;
   cqe dut (.*);
 
   // clocks
-  real    period_ns;
-  longint core_cycle;
-  longint axil_cycle;
+  real     period_ns;
+  longint  core_cycle;
+  longint  axil_cycle;
+  realtime axil_rise_time;
 
   initial begin
     int period_ps;
     int high_ps;
     core_clk = 0;
     axil_clk = 0;
+    axil_rise_time = 0;
     period_ns = 0.941;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
     forever begin
       #((period_ps - high_ps) * 1ps);
+      if (!axil_clk)
+        axil_rise_time = $realtime;
       core_clk = 1;
       axil_clk = !axil_clk;
       #(high_ps * 1ps);
@@ -173,12 +177,14 @@ module cqe_tb;
   // reset seen at the last edge, per clock
   logic core_reset_seen;
   logic axil_reset_seen;
+  logic core_reset_seen_axil;
   bit   after_core_reset;
   bit   after_first_start;
 
   initial begin
     core_reset_seen = 1;
     axil_reset_seen = 1;
+    core_reset_seen_axil = 1;
     after_core_reset = 1;
     after_first_start = 0;
   end
@@ -213,7 +219,8 @@ module cqe_tb;
     aw_fire = axil_awvalid && axil_awready;
     w_fire = axil_wvalid && axil_wready;
     if (monitors_on) begin
-      if ((!axil_rst_n || !core_rst_n) && (axil_awready || axil_wready || axil_arready))
+      // The readies may still be high at the first axil_clk edge after core_rst_n falls.
+      if ((!axil_rst_n || core_reset_seen_axil) && (axil_awready || axil_wready || axil_arready))
         fail("an AXI4-Lite ready is high during reset");
       if (!axil_rst_n && axil_reset_seen && (axil_bvalid || axil_rvalid))
         fail("an AXI4-Lite response is valid during axil_rst_n");
@@ -267,7 +274,16 @@ module cqe_tb;
       read_held = {axil_rresp, axil_rdata};
     end
     axil_reset_seen <= !axil_rst_n;
+    core_reset_seen_axil <= !core_rst_n;
   end
+
+  // AXI4-Lite outputs and irq move only at rising axil_clk edges
+  always @(axil_awready, axil_wready, axil_arready, axil_bvalid, axil_bresp, axil_rvalid,
+           axil_rdata, axil_rresp, irq)
+    if (monitors_on && axil_rst_n && $realtime != axil_rise_time)
+      fail($sformatf("AXI4-Lite outputs moved %0.3f ns after an axil_clk edge (%b%b%b %b %b %b)",
+                     $realtime - axil_rise_time, axil_awready, axil_wready, axil_arready,
+                     axil_bvalid, axil_rvalid, irq));
 
   //--------------------------------------------------------------------------
   // Trace source
@@ -338,6 +354,7 @@ module cqe_tb;
 
   expected_t expected [$];
   longint    quotient_cycle [$];
+  logic [127:0] quotient_value [$];
   real       quotient_time [$];
   int        sink_gap_percent;
   bit        sink_stall;
@@ -382,6 +399,7 @@ module cqe_tb;
                          quot_tlast, item.coset, item.row, item.last));
         quotient_cycle.push_back(core_cycle);
         quotient_time.push_back($realtime);
+        quotient_value.push_back(quot_tdata);
       end
     end
     quot_stalled <= quot_tvalid && !quot_tready && core_rst_n;
@@ -1471,6 +1489,67 @@ module cqe_tb;
       fail("irq still high after BIST_DONE was cleared");
   endtask
 
+  // STATUS read back to back across the end of BIST, from a later axil_clk cycle each time,
+  // until the reads together have sampled every cycle in which the bits may change
+  task automatic poll_bist_end();
+    logic [31:0] status;
+    longint      start;
+    longint      offset;
+    longint      previous;
+    longint      first_read;
+    longint      last_busy;
+    longint      first_done;
+    longint      window_first;
+    longint      window_last;
+    int          spacing;
+    bit          sampled [longint];
+
+    spacing = 0;
+    window_first = -1;
+    window_last = -1;
+    for (int shift = 0; shift < 8 && (spacing == 0 || shift < spacing); shift++) begin
+      reg_write(CTRL, 32'h2);
+      start = aw_handshake_cycle > w_handshake_cycle ? aw_handshake_cycle : w_handshake_cycle;
+      while (core_cycle < start + 2500 + 2 * shift)
+        @(posedge axil_clk);
+      previous = -1;
+      first_read = -1;
+      last_busy = -1;
+      first_done = -1;
+      do begin
+        reg_read(STATUS, status);
+        offset = (ar_handshake_cycle - start) / 2;
+        sampled[offset] = 1;
+        if (first_read < 0)
+          first_read = offset;
+        if (spacing == 0 && previous >= 0)
+          spacing = int'(offset - previous);
+        previous = offset;
+        if ((status & (BIST_BUSY | BIST_DONE)) == 0 ||
+            (status & (BIST_BUSY | BIST_DONE)) == (BIST_BUSY | BIST_DONE))
+          fail($sformatf("STATUS %h read %0d axil cycles after the BIST write", status, offset));
+        if (status & BIST_BUSY)
+          last_busy = offset;
+        if ((status & BIST_DONE) && first_done < 0)
+          first_done = offset;
+      end while (!(status & BIST_DONE) && core_cycle < start + 400000);
+      if ((status & (BUSY | BIST_BUSY | BIST_DONE | BIST_FAIL)) != BIST_DONE)
+        fail($sformatf("STATUS %h at the end of BIST", status));
+      reg_expect(BIST_RESULT, 32'h0, '1, "after a polled BIST");
+      $display("BIST polled every %0d axil cycles from %0d: BIST_BUSY to %0d, BIST_DONE from %0d",
+               spacing, first_read, last_busy, first_done);
+      if (last_busy < 0)
+        fail("BIST_BUSY never read during the polled BIST");
+      if (window_first < 0 || last_busy < window_first)
+        window_first = last_busy;
+      if (first_done > window_last)
+        window_last = first_done;
+    end
+    for (longint cycle = window_first; cycle <= window_last; cycle++)
+      if (!sampled.exists(cycle))
+        fail($sformatf("polls left axil cycle %0d after the BIST write unread", cycle));
+  endtask
+
   task automatic test_bist();
     job_t        job;
     logic [31:0] all_lanes = (32'h1 << lanes_present) - 1;
@@ -1531,6 +1610,9 @@ module cqe_tb;
 
     // a second BIST clears the first one's result
     run_bist("the second BIST");
+
+    // BIST_BUSY falls in the read where BIST_DONE sets
+    poll_bist_end();
 
     // stores again, then a job
     core_wait(400);
@@ -1804,11 +1886,15 @@ module cqe_tb;
     axil_write(address, data, response, 4'hF, 0, 0, 0, 1);
   endtask
 
-  // Assert at a clock edge a given number of edges from now, for the minimum length.
-  task automatic core_reset_after(int edges);
+  longint reset_fall_cycle;
+  longint reset_release_cycle;
+
+  // Assert a given time after a clock edge some edges from now, for the minimum length.
+  task automatic core_reset_after(int edges, realtime phase = DRIVE_SKEW);
     repeat (edges) @(posedge core_clk);
-    #(DRIVE_SKEW);
+    #(phase);
     core_rst_n = 0;
+    reset_fall_cycle = core_cycle;
     after_core_reset = 1;
     after_first_start = 0;
     source_flush = 1;
@@ -1816,6 +1902,7 @@ module cqe_tb;
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     #(DRIVE_SKEW);
     core_rst_n = 1;
+    reset_release_cycle = core_cycle;
     #1ps;
     source_flush = 0;
     sink_flush = 0;
@@ -1828,19 +1915,6 @@ module cqe_tb;
     repeat (AXIL_RESET_CYCLES) @(posedge axil_clk);
     #(DRIVE_SKEW);
     axil_rst_n = 1;
-  endtask
-
-  // A job that may have started from a request cut by a reset, on stores that may be undefined
-  task automatic drain_job(job_t job);
-    logic [31:0] status;
-    job.check_values = 0;
-    job.expect_code = 5;
-    prepare_stream(job);
-    source_credit = source_credit + job_beats(job);
-    wait_status(BUSY, 32'h0, job_timeout(job), "a job started across a reset", status);
-    if (expected.size() != 0)
-      fail($sformatf("a job ended with %0d quotients not sent", expected.size()));
-    flush_core_side();
   endtask
 
   task automatic check_release_access(longint release_cycle, longint handshake_cycle, string what);
@@ -1860,6 +1934,334 @@ module cqe_tb;
     reg_expect(LOAD_ADDR, 32'h0, '1, what);
     if (irq)
       fail({"irq high ", what});
+  endtask
+
+  // ACROSS_RESET: address or data taken before the release, the other after it
+  typedef enum {BEFORE_RESET, IN_RESET, AFTER_RESET, ACROSS_RESET} taken_t;
+
+  function automatic taken_t taken_against_reset(longint handshake);
+    if (handshake < reset_fall_cycle)
+      return BEFORE_RESET;
+    if (handshake < reset_release_cycle)
+      return IN_RESET;
+    return AFTER_RESET;
+  endfunction
+
+  function automatic taken_t write_against_reset(longint address_handshake,
+                                                 longint data_handshake);
+    taken_t address_taken = taken_against_reset(address_handshake);
+    taken_t data_taken = taken_against_reset(data_handshake);
+    if ((address_taken == AFTER_RESET) != (data_taken == AFTER_RESET))
+      return ACROSS_RESET;
+    return taken_against_reset(address_handshake > data_handshake ? address_handshake
+                                                                  : data_handshake);
+  endfunction
+
+  function automatic string taken_text(taken_t taken, longint handshake);
+    if (taken == IN_RESET)
+      return "taken during the reset";
+    if (taken == AFTER_RESET)
+      return "taken after the reset";
+    if (taken == ACROSS_RESET)
+      return "address and data taken on both sides of the release";
+    return $sformatf("taken %0d core cycles before the reset fell",
+                     reset_fall_cycle - 1 - handshake);
+  endfunction
+
+  // Write presented at an axil_clk edge and the given delays, with core_rst_n falling after
+  // fall_edges core_clk edges and a phase, all counted from that edge
+  task automatic write_across_core_reset(input logic [11:0] address, input logic [31:0] data,
+                                         input int address_delay, input int data_delay,
+                                         input int fall_edges, input realtime phase,
+                                         output taken_t taken, output string taken_at,
+                                         input string what);
+    logic [1:0] response;
+    longint     handshake;
+    @(posedge axil_clk);
+    fork
+      axil_write(address, data, response, 4'hF, address_delay, data_delay);
+      core_reset_after(fall_edges, phase);
+    join
+    handshake = aw_handshake_cycle > w_handshake_cycle ? aw_handshake_cycle : w_handshake_cycle;
+    taken = write_against_reset(aw_handshake_cycle, w_handshake_cycle);
+    taken_at = taken_text(taken, handshake);
+    if (response !== OKAY)
+      fail($sformatf("%s, %s: answered %0d", what, taken_at, response));
+  endtask
+
+  // Write presented while an earlier write waits for its response, so that it stays on the pins
+  // until the response is taken. The pins are driven here because the write process takes one
+  // write at a time.
+  task automatic held_write_across_core_reset(input logic [11:0] address,
+                                              input logic [31:0] data, input int hold,
+                                              input int fall_edges, input realtime phase,
+                                              input bit with_reset,
+                                              output longint edges_to_handshake,
+                                              output taken_t taken, output string taken_at,
+                                              input string what);
+    logic [1:0] first_response;
+    logic [1:0] response;
+    longint     start;
+    longint     edge_cycle;
+    longint     handshake;
+    @(posedge axil_clk);
+    start = axil_cycle;
+    fork
+      begin
+        #1ps;
+        edge_cycle = core_cycle;
+      end
+      axil_write(IRQ_ENABLE, 32'h0, first_response, 4'hF, 0, 0, hold);
+      begin
+        bit address_taken = 0;
+        bit data_taken = 0;
+        wait (writes_open > 0);
+        #(2 * DRIVE_SKEW);
+        axil_awaddr = address;
+        axil_awvalid = 1;
+        axil_wdata = data;
+        axil_wstrb = 4'hF;
+        axil_wvalid = 1;
+        while (!(address_taken && data_taken) && axil_cycle < start + AXIL_TIMEOUT) begin
+          @(posedge axil_clk);
+          if (axil_awvalid && axil_awready)
+            address_taken = 1;
+          if (axil_wvalid && axil_wready)
+            data_taken = 1;
+          #(DRIVE_SKEW);
+          if (address_taken)
+            axil_awvalid = 0;
+          if (data_taken)
+            axil_wvalid = 0;
+        end
+        if (!(address_taken && data_taken))
+          fail($sformatf("%s: never taken", what));
+        wait (!write_pending);
+        axil_bready = 1;
+        do
+          @(posedge axil_clk);
+        while (!axil_bvalid && axil_cycle < start + AXIL_TIMEOUT);
+        response = axil_bresp;
+        #(DRIVE_SKEW);
+        axil_bready = 0;
+      end
+      if (with_reset)
+        core_reset_after(fall_edges, phase);
+    join
+    handshake = aw_handshake_cycle > w_handshake_cycle ? aw_handshake_cycle : w_handshake_cycle;
+    edges_to_handshake = handshake + 1 - edge_cycle;
+    taken = write_against_reset(aw_handshake_cycle, w_handshake_cycle);
+    taken_at = taken_text(taken, handshake);
+    if (first_response !== OKAY || response !== OKAY)
+      fail($sformatf("%s, %s: answered %0d and %0d", what, taken_at, first_response, response));
+  endtask
+
+  // START or BIST taken in each core cycle around a core reset
+  task automatic cut_commands(job_t job);
+    logic [31:0] status;
+    logic [31:0] running;
+    string       command_name [3] = '{"", "START", "BIST"};
+    string       arrangement_name [4] = '{"address and data together", "the address first",
+                                          "the data first", "both held behind a response"};
+    taken_t      taken;
+    string       taken_at;
+    string       what;
+    longint      held_edges;
+    longint      edges;
+    int          across_run = 0;
+    int          across_dropped = 0;
+    configure_job(job);
+    reg_write(IRQ_ENABLE, 32'h0);
+
+    // edges from the start to the handshake of a held write, without a reset
+    held_write_across_core_reset(CTRL, 32'h0, 3, 0, 0, 0, held_edges, taken, taken_at,
+                                 "CTRL held behind a response");
+
+    // The reset falls from a few cycles before the request is presented (or, when held, taken)
+    // to seven cycles after it is taken.
+    for (int command = 1; command <= 2; command++)
+      for (int arrangement = 0; arrangement < 4; arrangement++)
+        for (int fall = -3; fall <= 9; fall++)
+          for (int half = 0; half < 2; half++) begin
+            int      address_delay = (arrangement == 2) ? 4 : 2;
+            int      data_delay = (arrangement == 1) ? 4 : 2;
+            int      presented = 2 * ((address_delay > data_delay) ? address_delay : data_delay);
+            realtime phase = half ? period_ns * 0.5 * 1ns : DRIVE_SKEW;
+            string   counted_from = "it is presented";
+            if (arrangement == 3)
+              counted_from = "the edge it is taken at";
+            what = $sformatf("%s with %s, core reset %0d cycles and %0.2f ns after %s",
+                             command_name[command], arrangement_name[arrangement],
+                             arrangement == 3 ? fall - 2 : fall, phase, counted_from);
+            running = (command == 1) ? BUSY : BIST_BUSY;
+            if (arrangement == 3)
+              held_write_across_core_reset(CTRL, 32'(command), 3, int'(held_edges) + fall - 2,
+                                           phase, 1, edges, taken, taken_at, what);
+            else
+              write_across_core_reset(CTRL, 32'(command), address_delay, data_delay,
+                                      presented + fall, phase, taken, taken_at, what);
+            if ((taken == AFTER_RESET || taken == ACROSS_RESET) && command == 1)
+              after_first_start = 1;
+            core_wait(40);
+            reg_read(STATUS, status);
+            if (taken == ACROSS_RESET) begin
+              if ((status & running) != 0)
+                across_run++;
+              else
+                across_dropped++;
+            end else if (taken == AFTER_RESET) begin
+              if ((status & running) == 0)
+                fail($sformatf("%s, %s: status %h", what, taken_at, status));
+            end else begin
+              if ((status & (BUSY | BIST_BUSY)) == 0) begin
+                core_wait(200);
+                reg_read(STATUS, status);
+              end
+              if ((status & (BUSY | BIST_BUSY)) != 0)
+                fail($sformatf("%s, %s: status %h after the reset", what, taken_at, status));
+            end
+            if ((status & (BUSY | BIST_BUSY)) != 0) begin
+              core_reset();
+              axil_wait(8);
+            end
+          end
+    $display("note: %0d commands taken on both sides of a release ran and %0d were dropped",
+             across_run, across_dropped);
+  endtask
+
+  function automatic bit same_quotients(logic [127:0] first [$], logic [127:0] second [$]);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[i])
+      if (first[i] !== second[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Quotients of a job with k[index] set to a word, from the model alone
+  task automatic model_quotients(input job_t job, input int index, input logic [30:0] value,
+                                 output logic [127:0] quotients [$]);
+    logic [30:0] saved = job_model::constant_value[index];
+    job_model::constant_value[index] = value;
+    prepare_stream(job);
+    job_model::constant_value[index] = saved;
+    quotients.delete();
+    foreach (expected[i])
+      quotients.push_back(expected[i].data);
+    expected.delete();
+    source_data.delete();
+    source_last.delete();
+  endtask
+
+  // LOAD_DATA of one constant taken around a core reset in mid-BIST, where it must be ignored
+  // or dropped. Every other word that the job reads is loaded again after the reset, so the
+  // job shows whether that constant holds the word.
+  task automatic cut_loads(job_t job);
+    int           falls [] = '{-3, 0, 1, 2, 3, 4, 5, 6};
+    logic [30:0]  word;
+    logic [127:0] landed [$];
+    logic [127:0] other [$];
+    int           index;
+    logic [31:0]  status;
+    taken_t       taken;
+    string        taken_at;
+    string        what;
+    bit           written;
+
+    job.check_values = 0;
+    word = 31'(random_element());
+    index = -1;
+    for (int i = 0; i < 16 && index < 0; i++) begin
+      model_quotients(job, i, word, landed);
+      model_quotients(job, i, 31'((longint'(word) + 1) % P), other);
+      if (!same_quotients(landed, other))
+        index = i;
+    end
+    if (index < 0) begin
+      fail("bench: no constant changes the quotients of the job");
+      return;
+    end
+
+    // a new word each time, since a word written once may stay in the store
+    foreach (falls[f])
+      for (int half = 0; half < 2; half++) begin
+        int      fall = falls[f];
+        realtime phase = half ? period_ns * 0.5 * 1ns : DRIVE_SKEW;
+        word = 31'(random_element());
+        model_quotients(job, index, word, landed);
+        what = $sformatf("LOAD_DATA to k%0d in mid-BIST, core reset %0d cycles and %0.2f ns after %s",
+                         index, fall, phase, "it is presented");
+        reg_write(LOAD_LANES, '1);
+        reg_write(LOAD_ADDR, 32'h100 + 32'(index));
+        reg_write(CTRL, 32'h2);
+        core_wait(300);
+        write_across_core_reset(LOAD_DATA, 32'(word), 2, 2, 4 + fall, phase, taken, taken_at,
+                                what);
+        reg_expect(LOAD_ADDR, 32'h101 + 32'(index), '1, what);
+
+        load_program();
+        reg_write(LOAD_ADDR, 32'h100);
+        for (int i = 0; i < 16; i++)
+          if (i == index)
+            reg_write(LOAD_ADDR, 32'h101 + 32'(i));
+          else
+            reg_write(LOAD_DATA, 32'(job_model::constant_value[i]));
+        load_challenges(job.base_terms + job.ext_terms);
+        configure_job(job);
+        prepare_stream(job);
+        quotient_value.delete();
+        start_job(job);
+        wait_status(BUSY, 32'h0, job_timeout(job), what, status);
+        if (expected.size() != 0)
+          fail($sformatf("%s: %0d quotients missing", what, expected.size()));
+        written = same_quotients(quotient_value, landed);
+        if (taken == AFTER_RESET && !written)
+          fail($sformatf("%s, %s: k%0d not written", what, taken_at, index));
+        if (taken != AFTER_RESET && written)
+          fail($sformatf("%s, %s: k%0d written after the reset", what, taken_at, index));
+        flush_core_side();
+      end
+  endtask
+
+  // core_rst_n falling inside an axil_clk cycle while a read and a write are presented
+  task automatic reset_inside_axil_cycle();
+    realtime     phases [3] = '{period_ns * 0.5 * 1ns, period_ns * 1ns + DRIVE_SKEW,
+                                period_ns * 1.5 * 1ns};
+    logic [31:0] data;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    string       what;
+    foreach (phases[i]) begin
+      what = $sformatf("core reset %0.2f ns into an axil_clk cycle", phases[i]);
+      reg_write(IRQ_ENABLE, 32'h0);
+      axil_wait(2);
+      @(posedge axil_clk);
+      fork
+        axil_write(IRQ_ENABLE, 32'h5, write_response);
+        axil_read(ID, data, read_response);
+        begin
+          #(phases[i] - 1ps);
+          if (!(axil_awvalid && axil_wvalid && axil_arvalid && axil_awready && axil_wready &&
+                axil_arready))
+            fail($sformatf("bench: %s, requests or readies low before the fall", what));
+          #1ps;
+          core_reset_after(0, 0);
+        end
+      join
+      if (taken_against_reset(aw_handshake_cycle) != IN_RESET ||
+          taken_against_reset(w_handshake_cycle) != IN_RESET ||
+          taken_against_reset(ar_handshake_cycle) != IN_RESET)
+        fail($sformatf("%s: address %s, data %s, read %s, not at the first edge after the fall",
+                       what, taken_text(taken_against_reset(aw_handshake_cycle),
+                                        aw_handshake_cycle),
+                       taken_text(taken_against_reset(w_handshake_cycle), w_handshake_cycle),
+                       taken_text(taken_against_reset(ar_handshake_cycle), ar_handshake_cycle)));
+      if (write_response !== OKAY || read_response !== OKAY || data !== ID_VALUE)
+        fail($sformatf("%s: write answered %0d, read answered %0d with %h", what, write_response,
+                       read_response, data));
+      reg_expect(IRQ_ENABLE, 32'h5, '1, what);
+    end
+    reg_write(IRQ_ENABLE, 32'h0);
   endtask
 
   task automatic test_resets();
@@ -2028,36 +2430,11 @@ module cqe_tb;
       reg_expect(LOAD_ADDR, 32'h106, '1, $sformatf("LOAD_DATA cut by core reset at %0d", offset));
     end
 
-    // core reset in each cycle of a START transfer
+    // START, BIST and LOAD_DATA taken around a core reset
     short_job = default_job(3, 0, 1);
-    load_stores(3);
-    for (int offset = 0; offset < 8; offset++) begin
-      job = short_job;
-      job.check_values = 0;
-      configure_job(job);
-      prepare_stream(job);
-      reg_write(IRQ_ENABLE, 32'h0);
-      start_job(short_job);
-      wait_status(BUSY, 32'h0, job_timeout(short_job), "job before a cut START", status);
-      flush_core_side();
-      fork
-        begin
-          axil_write(CTRL, 32'h1, response, 4'hF, 0, 0, 24);
-          if (response !== OKAY)
-            fail($sformatf("START cut by core reset at %0d answered %0d", offset, response));
-        end
-        begin
-          wait (writes_open > 0);
-          core_reset_after(offset);
-        end
-      join
-      after_first_start = 1;
-      reg_read(STATUS, status);
-      if (status[0])
-        drain_job(short_job);
-      else if (status[1])
-        fail($sformatf("START cut by core reset at %0d was lost (status %h)", offset, status));
-    end
+    reset_inside_axil_cycle();
+    cut_commands(short_job);
+    cut_loads(short_job);
 
     // axil reset in each cycle of a START transfer: the job runs whole or not at all
     load_stores(3);
