@@ -75,27 +75,27 @@ of the next block. The top copies that row into both lanes as it passes.
 Worked example: n = 32, L = 3, b = 2. A full round is 24 rows and the short
 round has m = 8 rows on lane 0 alone.
 
-======  ===========  ====================================  ===================
-stream  trace row    lane and use                          note
-======  ===========  ====================================  ===================
-0       0            lane 0 own (block 0 row 0)
-1       8            lane 1 own, lane 0 successor           first row of block 1
-2       16           lane 2 own, lane 1 successor
-3       1            lane 0 own
-4       9            lane 1 own
-5       17           lane 2 own
-...     ...          ...
-21      7            lane 0 own
-22      15           lane 1 own
-23      23           lane 2 own
-24      24           lane 0 own (short round), lane 2      successor of row 23
-                     successor
-25      25           lane 0 own
-...     ...          ...
-31      31           lane 0 own
-32      0 (wrap)     lane 0 successor                      last beat has tlast
-33      0 of coset 1 lane 0 own                            next coset
-======  ===========  ====================================  ===================
+======  ============  ====================================  ===================
+stream  trace row     lane and use                          note
+======  ============  ====================================  ===================
+0       0             lane 0 own (block 0 row 0)
+1       8             lane 1 own, lane 0 successor           first row of block 1
+2       16            lane 2 own, lane 1 successor
+3       1             lane 0 own
+4       9             lane 1 own
+5       17            lane 2 own
+...     ...           ...
+21      7             lane 0 own
+22      15            lane 1 own
+23      23            lane 2 own
+24      24            lane 0 own (short round), lane 2      successor of row 23
+                      successor
+25      25            lane 0 own
+...     ...           ...
+31      31            lane 0 own
+32      0 (wrap)      lane 0 successor                      last beat has tlast
+33      0 of coset 1  lane 0 own                            next coset
+======  ============  ====================================  ===================
 
 With L = 1 the first row of a block is also the successor of the lane's
 previous block in the same coset, and the lane receives it once and keeps
@@ -163,9 +163,9 @@ bits      field         meaning
 
 Timing rules, counted in operation slots (one word per slot):
 
-* The registers that a load of word j writes are read with their new value
-  by words j + 3 and later. A multiply-add result of word j is read by words
-  j + 8 and later. An earlier read returns the register's previous value.
+* A load of word j writes in slot j + 3 and a multiply-add of word j in
+  slot j + 8, so words j + 3 and j + 8 and later read the new values. An
+  earlier read returns the register's previous value.
 * When a load and a multiply-add write one register in the same slot, the
   multiply-add result is kept.
 * A write that no word of its own row could read is dropped: the load of
@@ -189,13 +189,15 @@ Term numbers t count base and extension terms together, from 0 in each row,
 in the order in which each term completes. A row's cost in the lane's two
 multipliers is 2 cycles a base term, 5 cycles an extension term and 2
 cycles for the quotient multiply, so with only base terms a lane retires one
-quotient every 2K + 2 cycles. The evaluator runs one word a cycle and may run
-up to 8 terms ahead of the multipliers. So a program of at most 2K + 2 words
-keeps that rate as long as its emissions never bunch more than 8 terms ahead
-of the multipliers. Beyond that the evaluator waits, and the row takes
-longer. With a single active lane the row that is both the lane's own and
-its successor must wait for both banks, which costs about one cycle a row
-(35 at K = 16).
+quotient every 2K + 2 cycles. A lane also needs 18 cycles a row to write its
+trace bank (16 words a row, 9 rows a block of 8), so a row never takes fewer
+than 18 cycles, and 18.25 at K = 8, where the two limits meet. The evaluator
+runs one word a cycle and may run up to 8 terms ahead of the multipliers. So
+a program of at most 2K + 2 words adds no time to a row as long as its
+emissions never bunch more than 8 terms ahead of the multipliers. Beyond
+that the evaluator waits, and the row takes longer. With a single active
+lane the row that is both the lane's own and its successor must wait for
+both banks, which costs 2.5 cycles a row (36.5 at K = 16).
 
 Term limits. The lane accumulates each coefficient of the row sum in a
 72-bit two's-complement accumulator. A base term adds at most
@@ -241,9 +243,11 @@ offset  name            access  fields
 0x028   JOB_TERMS       RW      bits 8:0 BASE_TERMS, bits 24:16 EXT_TERMS
 0x02C   COSET_SHIFT     RW      bits 30:0
 0x030   BLOWUP_ROOT     RW      bits 30:0
-0x034   ROWS_IN         RO      rows accepted in this job, wrap rows too
+0x034   ROWS_IN         RO      rows accepted in this job, wrap rows too,
+                                each counted one core cycle after its last
+                                beat is accepted
 0x038   QUOTIENTS_OUT   RO      quotients sent in this job
-0x040   LOAD_LANES      RW      bit l selects lane l
+0x040   LOAD_LANES      RW      bits LANES-1:0, bit l selects lane l
 0x044   LOAD_ADDR       RW      bits 11:0, lane store address
 0x048   LOAD_DATA       WO      written to LOAD_ADDR in every selected lane
 ======  ==============  ======  ============================================
@@ -269,10 +273,12 @@ code  name       cause
 ====  =========  ============================================================
 
 Codes 1 to 3 refuse the job: ERROR sets, BUSY falls and no beat is
-accepted. Codes 4 and 5 set ERROR while the job runs on to its end. Only the
-first error of a job is kept in ERROR_CODE, and when several are found at
-once the lowest code is kept. A job ends when its b * n
-quotients have been sent. BUSY then falls and DONE sets. The CQE accepts
+accepted. Codes 4 and 5 set ERROR while the job runs on to its end. With
+code 4 the rows are still taken by count, and every quotient is defined.
+Only the first error of a job is kept in ERROR_CODE, and when several are
+found at once the lowest code is kept. A job ends when its b * n quotients
+have been sent. BUSY then falls and DONE sets, in the same read, so no read
+shows BUSY 0 without DONE or ERROR. The CQE accepts
 trace beats only while BUSY is set, after the inverse-zerofier table is
 built, and only the job's 4b(n + 1) beats. Beats beyond them wait.
 
@@ -280,14 +286,22 @@ BIST. A write of BIST while idle runs a March C- test over every SRAM of
 every lane (all lanes at once) and sets BIST_BUSY. Each SRAM takes one
 access a cycle, so the six March elements, ten accesses a word over 256
 words, take at least
-2,560 ``core_clk`` cycles. When every lane has
-finished, BIST_BUSY falls, BIST_DONE sets, BIST_RESULT shows each failing
-memory and BIST_FAIL is their OR. BIST overwrites every store, so the host
-loads the operation and challenge stores again afterwards. The next BIST
-write clears BIST_DONE, BIST_FAIL and BIST_RESULT.
+2,560 ``core_clk`` cycles. When every lane has finished, BIST_DONE sets,
+BIST_RESULT shows each failing memory and BIST_FAIL is their OR. BIST_BUSY
+falls in the same read as BIST_DONE sets. BIST overwrites the trace banks
+and the operation and challenge stores, and leaves the constant store, so
+the host loads the operation and challenge stores again afterwards. The
+next BIST write clears BIST_DONE, BIST_FAIL and BIST_RESULT.
 
 START or BIST while BUSY or BIST_BUSY is set is ignored. So is a write of
 both bits at once while idle, which starts the job and not the BIST.
+START, BIST and LOAD_DATA are judged on the state of the core side
+3 ``core_clk`` cycles after the write is taken at the pins, so a START taken
+one cycle before a job's last quotient starts the next job and a LOAD_DATA
+taken two cycles before is written. START and BIST are answered after the
+core side has taken them, so a read that follows the response sees BUSY or
+BIST_BUSY set, or the job's refusal. After a START that read also finds
+DONE, ERROR and the counts of the previous job cleared.
 
 Interrupt. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is
 set. IRQ_STATUS bits set on the rising edge of DONE, ERROR and BIST_DONE, and
@@ -307,8 +321,9 @@ address        store
 =============  =============================================================
 
 The challenge store takes whole 128-bit words. Coefficients 0 to 2 are held
-in staging registers and the word is written when coefficient 3 arrives,
-with whatever coefficients 0 to 2 were last staged. So a host writes each
+in staging registers and the word is written when coefficient 3 arrives.
+Each lane stages the coefficients written while it is selected, so a word
+takes the coefficients 0 to 2 last written to that lane. A host writes each
 word in the order c0, c1, c2, c3. LOAD_DATA to any other address, and any
 LOAD_DATA while BUSY or BIST_BUSY is set, is answered with OKAY and ignored,
 but LOAD_ADDR still increments. The response to LOAD_DATA comes after the
@@ -324,71 +339,84 @@ resets the AXI4-Lite slave and all registers of the table above. Both are
 asserted asynchronously and released through a synchronizer on their own
 clock, and both clocks must run during reset.
 
-==============  =====================  =====================================
-reset           minimum length         what it clears
-==============  =====================  =====================================
-``core_rst_n``  32 ``core_clk`` cycles a running job or BIST (it ends with
-                                       neither DONE nor BIST_DONE), all rows
-                                       and quotients in flight, lane error
-                                       flags, ROWS_IN and QUOTIENTS_OUT
-``axil_rst_n``  8 ``axil_clk`` cycles  the RW registers, DONE, ERROR,
-                                       BIST_DONE, BIST_RESULT, IRQ_STATUS
-                                       and ``irq``; a running job or BIST
-                                       goes on, and its DONE or BIST_DONE
-                                       sets in the fresh registers
-==============  =====================  =====================================
+==============  ======================  =====================================
+reset           minimum length          what it clears
+==============  ======================  =====================================
+``core_rst_n``  32 ``core_clk`` cycles  a running job or BIST (it ends with
+                                        neither DONE nor BIST_DONE), all rows
+                                        and quotients in flight, lane error
+                                        flags, ROWS_IN and QUOTIENTS_OUT
+``axil_rst_n``  8 ``axil_clk`` cycles   the RW registers, DONE, ERROR,
+                                        ERROR_CODE, BIST_DONE, BIST_FAIL,
+                                        BIST_RESULT, IRQ_STATUS and
+                                        ``irq``; a running job or BIST
+                                        goes on, and its DONE or BIST_DONE
+                                        sets in the fresh registers
+==============  ======================  =====================================
+
+A core reset within 3 ``core_clk`` cycles after a job's last quotient can
+end it without DONE.
 
 BUSY, BIST_BUSY, ROWS_IN and QUOTIENTS_OUT belong to the core side, so an
 AXI4-Lite reset alone leaves them as they are. A START, BIST or LOAD_DATA
-write that is still on its way to the core side when a core reset begins is
-answered but dropped.
+write that is still on its way to the core side when a core reset begins,
+or that is taken while it is active, is answered but dropped, and LOAD_ADDR
+still increments. A write is on its way from the moment its address or its
+data is taken, so one whose other half is taken after the release is
+dropped as well.
 
 Core reset leaves the contents of the operation, challenge and constant
 stores undefined, so the host loads them again before the next job.
 
-While either reset is active, and for at most 4 ``axil_clk`` cycles after
-the later one is released, ``axil_awready``, ``axil_wready`` and
-``axil_arready`` are low. ``trace_tready`` and ``quot_tvalid`` are low while
+``axil_awready``, ``axil_wready`` and ``axil_arready`` are low while
+``axil_rst_n`` is active and from the first ``axil_clk`` edge after
+``core_rst_n`` falls, and for at most 4 ``axil_clk`` cycles after the later
+reset is released. ``trace_tready`` and ``quot_tvalid`` are low while
 ``core_rst_n`` is active and until the first job starts. A request that the
 host presents during that time, or in the first cycle after it, is held as
-AXI4-Lite requires and is then accepted and answered normally. A write or
-read that was accepted before an ``axil_rst_n`` is dropped without a
-response, and one accepted before a ``core_rst_n`` alone is completed.
+AXI4-Lite requires and is then accepted and answered normally. While
+``axil_rst_n`` is high, no AXI4-Lite output changes except at a rising edge
+of ``axil_clk``, during a core reset alone as well.
+
+A write or read that was accepted before an ``axil_rst_n`` is dropped
+without a response, though a START, BIST or LOAD_DATA among them may still
+act. Those accepted before a ``core_rst_n`` alone are completed, and a read
+among them may return the values from before or after that reset.
 
 Ports
 -----
 
 Top (``cqe``), ``LANES`` = 6:
 
-==========================  =====  ===========  ===================================
-port                        dir    clock        meaning
-==========================  =====  ===========  ===================================
-``core_clk``                in                  datapath clock, 941 ps
-``axil_clk``                in                  ``core_clk`` divided by two at the
-                                                source, rising edges aligned
-``scan_clk``                in                  shift clock, 5 ns, asynchronous
-``core_rst_n``              in     async        core reset, active low
-``axil_rst_n``              in     async        AXI4-Lite reset, active low
-``test_mode``               in     static       1 in scan shift
-``scan_en``                 in     ``scan_clk`` scan shift enable
-``scan_in[27:0]``           in     ``scan_clk`` chains 0-3 top, 4l+4 to 4l+7 lane l
+==========================  =====  ============  ===================================
+port                        dir    clock         meaning
+==========================  =====  ============  ===================================
+``core_clk``                in                   datapath clock, 941 ps
+``axil_clk``                in                   ``core_clk`` divided by two at the
+                                                 source, rising edges aligned
+``scan_clk``                in                   shift clock, 5 ns, asynchronous
+``core_rst_n``              in     async         core reset, active low
+``axil_rst_n``              in     async         AXI4-Lite reset, active low
+``test_mode``               in     static        1 in scan shift
+``scan_en``                 in     ``scan_clk``  scan shift enable
+``scan_in[27:0]``           in     ``scan_clk``  chains 0-3 top, 4l+4 to 4l+7 lane l
 ``scan_out[27:0]``          out    ``scan_clk``
-``trace_tdata[255:0]``      in     core_clk     AXI4-Stream row beats
+``trace_tdata[255:0]``      in     core_clk      AXI4-Stream row beats
 ``trace_tvalid``            in     core_clk
-``trace_tlast``             in     core_clk     last beat of a coset
+``trace_tlast``             in     core_clk      last beat of a coset
 ``trace_tready``            out    core_clk
-``quot_tdata[127:0]``       out    core_clk     AXI4-Stream quotients
+``quot_tdata[127:0]``       out    core_clk      AXI4-Stream quotients
 ``quot_tvalid``             out    core_clk
-``quot_tlast``              out    core_clk     quotient of row n - 1
+``quot_tlast``              out    core_clk      quotient of row n - 1
 ``quot_tready``             in     core_clk
-``axil_awaddr[11:0]``       in     axil_clk     AXI4-Lite write address
+``axil_awaddr[11:0]``       in     axil_clk      AXI4-Lite write address
 ``axil_awvalid``            in     axil_clk
 ``axil_awready``            out    axil_clk
 ``axil_wdata[31:0]``        in     axil_clk
 ``axil_wstrb[3:0]``         in     axil_clk
 ``axil_wvalid``             in     axil_clk
 ``axil_wready``             out    axil_clk
-``axil_bresp[1:0]``         out    axil_clk     OKAY 0, SLVERR 2
+``axil_bresp[1:0]``         out    axil_clk      OKAY 0, SLVERR 2
 ``axil_bvalid``             out    axil_clk
 ``axil_bready``             in     axil_clk
 ``axil_araddr[11:0]``       in     axil_clk
@@ -398,8 +426,8 @@ port                        dir    clock        meaning
 ``axil_rresp[1:0]``         out    axil_clk
 ``axil_rvalid``             out    axil_clk
 ``axil_rready``             in     axil_clk
-``irq``                     out    axil_clk     level interrupt
-==========================  =====  ===========  ===================================
+``irq``                     out    axil_clk      level interrupt
+==========================  =====  ============  ===================================
 
 Both streams follow AXI4-Stream: a beat moves in a cycle where valid and
 ready are both high, and valid and the data stay put until then. The

@@ -53,33 +53,36 @@ Lane
 A lane owns one block of 8 consecutive rows of a coset at a time, plus the
 row after the block, and retires one quotient per row.
 
-=================  ==========================================================
-unit               contents
-=================  ==========================================================
-``lane_deal_rx``   two-row (8-beat) buffer filled from the deal bus, drained
-                   64 bits a cycle into the filling trace bank, one credit
-                   back per beat drained
-``lane_trace``     two 256x64 banks used ping-pong per block, 9 rows of 16
-                   words each (144 of 256 words)
-``lane_evaluator`` program counter over the 256x32 operation store, 16-entry
-                   register file, 16-entry constant store, one pipelined
-                   Montgomery multiply-add
-``lane_ext``       two 31 x 31 multipliers on the Karatsuba schedule, fold by
-                   11, four 72-bit carry-deferred accumulators, signed
-                   row-end reduction, the quotient multiply by the inverse
-                   zerofier and the final Montgomery reduction
-``lane_zinv``      16-entry copy of the inverse-zerofier table
-``lane_gather_tx`` two-entry quotient queue towards the gather chain
-``lane_cfg``       configuration writes, including the challenge-word staging
-``lane_bist``      March C- over the four SRAMs through their wrappers
-=================  ==========================================================
+==================  ==========================================================
+unit                contents
+==================  ==========================================================
+``lane_deal_rx``    two-row (8-beat) buffer filled from the deal bus, drained
+                    64 bits a cycle into the filling trace bank, one credit
+                    back per beat drained
+``lane_trace``      two 256x64 banks used ping-pong per block, 9 rows of 16
+                    words each (144 of 256 words)
+``lane_evaluator``  program counter over the 256x32 operation store, 16-entry
+                    register file, 16-entry constant store, one pipelined
+                    Montgomery multiply-add
+``lane_ext``        two 31 x 31 multipliers on the Karatsuba schedule, fold by
+                    11, four 72-bit carry-deferred accumulators, signed
+                    row-end reduction, the quotient multiply by the inverse
+                    zerofier and the final Montgomery reduction
+``lane_zinv``       16-entry copy of the inverse-zerofier table
+``lane_gather_tx``  two-entry quotient queue towards the gather chain
+``lane_cfg``        configuration writes, including the challenge-word staging
+``lane_bist``       March C- over the four SRAMs through their wrappers
+==================  ==========================================================
 
 Row timing. With K base terms a row needs 2K cycles of the two multipliers
-for its terms and 2 for the quotient multiply, so a lane retires a quotient
-every 2K + 2 cycles. At K = 16 eight lanes finish 8 rows per 34 cycles while
-the 256-bit input brings 8 rows per 32 cycles (4 beats a row), so the lanes
-set the pace and the dealer applies back-pressure. The bank write port
-carries 9 rows of 16 words per 8 x 34 cycles, 53% busy on average.
+for its terms and 2 for the quotient multiply. The bank write port carries
+9 rows of 16 words per block of 8 rows, one word a cycle, which is 18 cycles
+a row. So a lane retires a quotient every 2K + 2 cycles from K = 9 up, and
+no faster than every 18 cycles below that (18.25 at K = 8, where the two
+limits meet). At K = 16 eight lanes finish 8 rows per 34 cycles while the
+256-bit input brings 8 rows per 32 cycles (4 beats a row), so the lanes set
+the pace and the dealer applies back-pressure. The bank write port is then
+53% busy on average (144 of 272 cycles a block).
 
 The successor copy reaches a lane right after its own first row, a burst of
 8 beats, which is why the deal buffer holds two rows. With one row the round
@@ -104,21 +107,21 @@ The four macros take 3,160 um2 and stand 210 um tall in one column.
 Top
 ---
 
-=============  ===============================================================
-unit           contents
-=============  ===============================================================
-``trace_rx``   AXI4-Stream slave with a skid register at the west pins
-``dealer``     deal in stream order over the active lanes, successor double
-               write, wrap row, a register stage beside each lane
-``gather``     ordered chain with one stage beside each lane, AXI4-Stream
-               master with a skid register at the east pins
-``zinv_unit``  inverse-zerofier table at job start on its own Montgomery
-               multiply-add, one shared inversion by batching
-``axil_regs``  AXI4-Lite slave and registers
-``job_seq``    idle, table fill, run, done; job checks; lane enables
-``clock_ctrl`` scan clock muxes, root gate, lane gates, occupancy gates,
-               reset synchronizers and the reset chain to the lanes
-=============  ===============================================================
+==============  ===============================================================
+unit            contents
+==============  ===============================================================
+``trace_rx``    AXI4-Stream slave with a skid register at the west pins
+``dealer``      deal in stream order over the active lanes, successor double
+                write, wrap row, a register stage beside each lane
+``gather``      ordered chain with one stage beside each lane, AXI4-Stream
+                master with a skid register at the east pins
+``zinv_unit``   inverse-zerofier table at job start on its own Montgomery
+                multiply-add, one shared inversion by batching
+``axil_regs``   AXI4-Lite slave and registers
+``job_seq``     idle, table fill, run, done; job checks; lane enables
+``clock_ctrl``  scan clock muxes, root gate, lane gates, occupancy gates,
+                reset synchronizers and the reset chain to the lanes
+==============  ===============================================================
 
 Clocks and modes
 ----------------
