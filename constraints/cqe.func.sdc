@@ -80,7 +80,7 @@ set_output_delay {*}$axil_edge -min 0 $axil_outputs
 # get a bound and no hold check. The core reset reaches the AXI4-Lite side
 # through its own synchronizer and one more axil_clk register, so the slave
 # sees it at an axil_clk edge. The AXI4-Lite synchronizer's output gates the
-# slave's readies, valids and irq and feeds the D pins of its result
+# slave's readies, valids and irq and reaches the D pins of the slave's
 # registers directly, so an axil_rst_n drops those outputs at once.
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]

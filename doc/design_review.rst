@@ -183,3 +183,85 @@ Second review
        for configuration writes and BIST.
      - run ``resets``: core reset with the gather order waiting at lane 3
        and its stage empty, then a job on 2 lanes
+
+Faults found after release 1.0
+------------------------------
+
+Three faults of the AXI4-Lite side were found in release 1.0 by working
+cases through the RTL after its layout. They are mended in the RTL, and
+the top must be laid out again to carry the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - START (or BIST) taken at the pins 1 or 2 core cycles before
+       ``core_rst_n`` falls. The pin slices are cleared only by
+       ``axil_rst_n``, so the write waits in them through the core reset,
+       and after the release the register file starts a job (BUSY 1) or a
+       BIST that the host never started. A LOAD_DATA held the same way is
+       written after the reset.
+     - serious
+     - A write held in the slices or the register file when the core reset
+       begins is marked and carried out after the release without its
+       command. START, BIST and LOAD_DATA are also refused while the core
+       reset is seen on ``axil_clk``.
+     - run ``resets``: START and BIST in four presentations with the reset
+       falling from 3 cycles before to 7 after, and LOAD_DATA during BIST
+       with a core reset around it
+   * - A2
+     - ``core_rst_n`` falls in the middle of an ``axil_clk`` cycle while a
+       read is presented. The readies fall at once through the core reset
+       synchronizer, so with wire delay the host can see the read taken
+       while the slice does not, and the bus hangs until ``axil_rst_n``.
+       The same signal reaches D pins of ``axil_clk`` registers.
+     - serious
+     - The synchronizer output is registered once more on ``axil_clk``
+       (``core_reset_axil``), and the slave takes only that copy, so its
+       readies fall at the first ``axil_clk`` edge after ``core_rst_n``
+       falls.
+     - an edge monitor in every bench run, run ``resets`` with the reset
+       falling 0.47, 1.04 and 1.41 ns into an ``axil_clk`` cycle, and
+       ``scripts/reset_xcheck``
+   * - A3
+     - STATUS read 2,582 core cycles after a BIST write returns BIST_BUSY 0
+       with BIST_DONE 0, so a host that takes BIST_FAIL from the read in
+       which BIST_BUSY falls sees a pass.
+     - moderate
+     - BIST_BUSY reads high until the BIST event toggle has landed, as
+       BUSY already did for DONE.
+     - run ``bist``: STATUS polled back to back across the end of BIST at
+       every phase
+   * - A4
+     - With the core reset copy registered, a release whose first
+       synchronizer stage misses its edge kept the readies low for 5
+       ``axil_clk`` cycles, because the ``open`` register also waited for
+       the copy.
+     - minor
+     - ``open`` waits for the AXI4-Lite reset only, and the copy gates the
+       readies directly: at most 4 cycles again.
+     - simulation of the top with a stand-in lane and a forced synchronizer
+       stage, not in the repository; the bench releases 0.1 ns after an
+       edge and cannot reach this case
+   * - A5
+     - A job or BIST that ends at the first ``core_clk`` edge after
+       ``core_rst_n`` falls sets DONE or BIST_DONE, since the core side
+       enters reset one edge later and the AXI4-Lite side sees it later
+       still.
+     - minor
+     - None in the RTL. The interface states it beside the end-of-job case.
+     - the same simulation (ends 232 to 938 ps after the fall)
+   * - A6
+     - A BIST that ends during an AXI4-Lite reset owes BIST_DONE to the
+       fresh registers, and a core reset that begins before the AXI4-Lite
+       reset ends clears the event, so BIST_DONE never sets. Release 1.0
+       behaves the same.
+     - minor
+     - None in the RTL. The interface states that such a result is lost.
+     - the same simulation

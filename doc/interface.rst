@@ -355,7 +355,10 @@ reset           minimum length          what it clears
 ==============  ======================  =====================================
 
 A core reset within 3 ``core_clk`` cycles after a job's last quotient can
-end it without DONE.
+end it without DONE, and a job or BIST that ends at the first ``core_clk``
+edge after ``core_rst_n`` falls can still set DONE or BIST_DONE. A result
+that is due to set in the fresh registers when an AXI4-Lite reset ends is
+lost if a core reset begins before that.
 
 BUSY, BIST_BUSY, ROWS_IN and QUOTIENTS_OUT belong to the core side, so an
 AXI4-Lite reset alone leaves them as they are. A START, BIST or LOAD_DATA

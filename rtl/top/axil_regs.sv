@@ -88,11 +88,12 @@ module axil_regs #(
   localparam logic [9:0] LOAD_ADDR = 10'h011;
   localparam logic [9:0] LOAD_DATA = 10'h012;
 
-  // readies wait for both resets and one more cycle
+  // Readies wait one cycle after the AXI4-Lite reset. The core reset copy
+  // is already a register, so it gates them directly.
   logic open;
 
   always_ff @(posedge clk) begin
-    open <= rst_sync_n && !core_reset;
+    open <= rst_sync_n;
   end
 
   // write channel
