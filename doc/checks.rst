@@ -21,7 +21,8 @@ that ends early counts as a failure.
        at power-up, then each reset alone and both together from a running
        state, at their minimum lengths. No control output is unknown from
        8 core cycles after power-up reset, the AXI4-Lite readies are low in
-       either reset and high 4 ``axil_clk`` cycles after, ``irq`` and both
+       AXI4-Lite reset and from the first ``axil_clk`` edge of a core reset,
+       and high 4 ``axil_clk`` cycles after, ``irq`` and both
        response valids are low in AXI4-Lite reset, and the stream handshakes
        stay low with no job started.
      - no violation in any checked cycle

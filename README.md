@@ -15,11 +15,23 @@ partitions `cqe_lane`.
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: release 1.0, with the figures of commit `f8a8709` (the flow of
-`aeeb4fd`). The lane is signed off. The top
-passes every sign-off check but `mutants`, which stays open on a `tool:`
-row, so the block as a whole is not signed off and the release bars are
-not met at the top.** Every project check passes on the final databases.
+**Status: the RTL at this commit mends three faults of release 1.0's
+AXI4-Lite side under core reset, and the bench passes on it. The top has
+not been laid out with the mend, so at the top no database matches this
+RTL yet, and the top's figures below are release 1.0's.** In release 1.0
+a START or BIST taken just before a core reset ran after it, a core reset
+dropped the AXI4-Lite readies between `axil_clk` edges, and one STATUS
+read at the end of BIST showed BIST_BUSY 0 with BIST_DONE 0 (rows A1 to A3
+of `doc/design_review.rst`, run `axil-reset-1`). The lane's RTL did not change,
+and the lane is signed off. `make top-final` at this commit lays out the
+mended top with the same flow. Release 1.0's top is built by make at
+commit `c9c9a17`.
+
+Release 1.0, with the figures of commit `f8a8709` (the flow of `aeeb4fd`):
+the lane is signed off, and the top passes every sign-off check but
+`mutants`, which stays open on a `tool:` row, so the block as a whole is
+not signed off and the release bars are not met at the top. Every project
+check passed on its final databases.
 
 The figures of this release come from one clean build: a clean clone with
 an empty build folder built both levels through make (`release-build-2`,
@@ -142,7 +154,10 @@ AXI4-Lite request slices (`ab0f04f`, run `top-signoff-3`); the write
 response from one register (`c13846d`, run `rtl-top-1`); and the stage
 gates' reset hold registered at each tap (`7152451`, run `top-route-3`);
 and the request toggles of the register file cleared while the core reset
-is asserted (`f800937`, run `reset-xcheck-1`). The top's synthesis script
+is asserted (`f800937`, run `reset-xcheck-1`). After release 1.0, the core
+reset reaches the AXI4-Lite side as a register on `axil_clk`, a command
+held in the pin slices when it begins is dropped, and BIST_BUSY waits for
+BIST_DONE (`0585c7f` and `0f37a1c`, run `axil-reset-1`). The top's synthesis script
 changed after that without an RTL change (`f80884c`, run `rtl-top-2`).
 
 ## Building and testing
