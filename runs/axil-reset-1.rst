@@ -79,8 +79,15 @@ Not covered
 -----------
 
 A START or BIST whose address or data was taken before the core reset
-ended and whose other half was taken after the release is dropped by the
-RTL (24 such writes in the bench, all dropped), as the interface states,
-but the bench accepts either outcome there. The netlist runs of the bench
-(``gatesim``) were not run: the ``resets`` run now simulates 111 us
-instead of 43 us.
+ended and whose other half was taken after the release must be dropped,
+and the same command written next must act. On the RTL of ``c9c9a17``,
+with the failure cap raised and the edge monitor off, all 32 such writes
+ran ("address and data taken on both sides of the release: ran, status
+00000011"); on ``0f37a1c`` the 24 such writes are dropped. A copy whose
+``write_void`` never clears fails on the command written next ("the START
+written next left status 00000010"). The bench does not fail if the count
+of such writes falls to zero, and it does not run the follow-up job to its
+end.
+
+The netlist runs of the bench (``gatesim``) were not run: the ``resets``
+run now simulates 114 us instead of 43 us.

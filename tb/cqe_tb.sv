@@ -2068,8 +2068,7 @@ module cqe_tb;
     string       what;
     longint      held_edges;
     longint      edges;
-    int          across_run = 0;
-    int          across_dropped = 0;
+    int          across = 0;
     configure_job(job);
     reg_write(IRQ_ENABLE, 32'h0);
 
@@ -2100,15 +2099,25 @@ module cqe_tb;
             else
               write_across_core_reset(CTRL, 32'(command), address_delay, data_delay,
                                       presented + fall, phase, taken, taken_at, what);
-            if ((taken == AFTER_RESET || taken == ACROSS_RESET) && command == 1)
+            if (taken == AFTER_RESET && command == 1)
               after_first_start = 1;
             core_wait(40);
             reg_read(STATUS, status);
             if (taken == ACROSS_RESET) begin
-              if ((status & running) != 0)
-                across_run++;
-              else
-                across_dropped++;
+              across++;
+              if ((status & (BUSY | BIST_BUSY)) != 0)
+                fail($sformatf("%s, %s: ran, status %h", what, taken_at, status));
+              else begin
+                // the same command again must act
+                if (command == 1)
+                  after_first_start = 1;
+                reg_write(CTRL, 32'(command));
+                core_wait(40);
+                reg_read(STATUS, status);
+                if ((status & running) == 0)
+                  fail($sformatf("%s, %s: the %s written next left status %h", what, taken_at,
+                                 command_name[command], status));
+              end
             end else if (taken == AFTER_RESET) begin
               if ((status & running) == 0)
                 fail($sformatf("%s, %s: status %h", what, taken_at, status));
@@ -2125,8 +2134,7 @@ module cqe_tb;
               axil_wait(8);
             end
           end
-    $display("note: %0d commands taken on both sides of a release ran and %0d were dropped",
-             across_run, across_dropped);
+    $display("note: %0d commands taken on both sides of a release", across);
   endtask
 
   function automatic bit same_quotients(logic [127:0] first [$], logic [127:0] second [$]);
