@@ -2068,7 +2068,12 @@ module cqe_tb;
     string       what;
     longint      held_edges;
     longint      edges;
-    int          across = 0;
+    int          across [3] = '{0, 0, 0};
+    bit          followed = 0;
+    int          failures_before;
+
+    // stores for the whole job that follows a dropped START
+    load_stores(job.base_terms + job.ext_terms);
     configure_job(job);
     reg_write(IRQ_ENABLE, 32'h0);
 
@@ -2104,10 +2109,21 @@ module cqe_tb;
             core_wait(40);
             reg_read(STATUS, status);
             if (taken == ACROSS_RESET) begin
-              across++;
+              across[command]++;
               if ((status & (BUSY | BIST_BUSY)) != 0)
                 fail($sformatf("%s, %s: ran, status %h", what, taken_at, status));
-              else begin
+              else if (command == 1 && !followed) begin
+                // The first dropped START is followed by a whole job, so that a store word,
+                // counter or toggle that it left behind shows in the quotients or the ending.
+                $display("note: %s, %s: dropped, the next job is run to its end", what, taken_at);
+                failures_before = failures;
+                run_job(job, 0);
+                if (failures > failures_before)
+                  fail($sformatf("%s, %s: the job run next went wrong", what, taken_at));
+                reg_write(IRQ_ENABLE, 32'h0);
+                reg_read(STATUS, status);
+                followed = 1;
+              end else begin
                 // the same command again must act
                 if (command == 1)
                   after_first_start = 1;
@@ -2134,7 +2150,16 @@ module cqe_tb;
               axil_wait(8);
             end
           end
-    $display("note: %0d commands taken on both sides of a release", across);
+    $display("note: %0d START and %0d BIST writes taken on both sides of a release", across[1],
+             across[2]);
+
+    // A change of timing that splits no write would leave the rule untested.
+    for (int command = 1; command <= 2; command++)
+      if (across[command] == 0)
+        fail($sformatf("bench: no %s in the sweep was taken on both sides of a release",
+                       command_name[command]));
+    if (across[1] > 0 && !followed)
+      fail("no START taken on both sides of a release was dropped and followed by a whole job");
   endtask
 
   function automatic bit same_quotients(logic [127:0] first [$], logic [127:0] second [$]);
