@@ -146,3 +146,4 @@ ci-13,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 53a8d62 with an em
 axil-reset-1,2026-12-30,top,RTL bench and four-state reset,,,,,,,,AXI4-Lite side under core reset (0585c7f 0f37a1c): new bench fails on c9c9a17's RTL (bist: BIST_BUSY 0 with BIST_DONE 0 at 1291 axil cycles; resets: outputs moved 0.943 ns after an axil edge) and passes 17 of 17 on 0f37a1c (bench-3); reset_xcheck passes 0 violations in 1730 cycles; top not laid out with the mend
 mut-top-8,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --only coverage mutants -j 2 on 0f37a1c (AXI4-Lite core reset mend): coverage passes; mutants 24 of 30 with the same six survivors (1 11 13 16 25 27) and one proved equivalent; pdr proofs again under prlimit --cpu=107 and --cpu=20; 34 min
 mut-top-9,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --only coverage mutants -j 2 on 4816749 with the tool: row tried again: coverage passes; mutants 24 of 30 with the same six survivors (1 11 13 16 25 27) and one proved equivalent; pdr proofs again under prlimit --cpu=107 and --cpu=20; 37 min
+axil-build-1,2026-12-30,both,lane-final and top-final for the AXI4-Lite mend,,,,,,,,lane repeated lane-eco-4 exactly (ECO table line for line); lane-signoff-9 SIGNOFF PASS 28 checks with lane-signoff-8's figures; top routed globally with no overflow at WNS +0.3 ps; gatesim-top-1: 12 synthesized-netlist runs pass, final netlist not yet built
