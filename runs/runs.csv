@@ -147,3 +147,5 @@ axil-reset-1,2026-12-30,top,RTL bench and four-state reset,,,,,,,,AXI4-Lite side
 mut-top-8,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --only coverage mutants -j 2 on 0f37a1c (AXI4-Lite core reset mend): coverage passes; mutants 24 of 30 with the same six survivors (1 11 13 16 25 27) and one proved equivalent; pdr proofs again under prlimit --cpu=107 and --cpu=20; 34 min
 mut-top-9,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --only coverage mutants -j 2 on 4816749 with the tool: row tried again: coverage passes; mutants 24 of 30 with the same six survivors (1 11 13 16 25 27) and one proved equivalent; pdr proofs again under prlimit --cpu=107 and --cpu=20; 37 min
 axil-build-1,2026-12-30,both,lane-final and top-final for the AXI4-Lite mend,,,,,,,,lane repeated lane-eco-4 exactly (ECO table line for line); lane-signoff-9 SIGNOFF PASS 28 checks with lane-signoff-8's figures; top routed globally with no overflow at WNS +0.3 ps; gatesim-top-1: 12 synthesized-netlist runs pass, final netlist not yet built
+lane-signoff-9,2026-12-30,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,signoff run signoff/cqe_lane.toml -j 4 --record on axil-build-1's lane (repeats lane-eco-4): SIGNOFF PASS 28 passed; figures equal lane-signoff-8 so signoff.csv unchanged; 97 min
+gatesim-top-1,2026-12-30,top,synthesized netlist bench,,,,,,,,signoff run signoff/cqe.toml --only gatesim on axil-build-1's top synthesis: 12 synthesized-netlist runs pass from the four starting states incl. resets; the final-netlist item errs (no final netlist yet) so the check is not passed
