@@ -149,3 +149,4 @@ mut-top-9,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --o
 axil-build-1,2026-12-30,both,lane-final and top-final for the AXI4-Lite mend,,,,,,,,lane repeated lane-eco-4 exactly (ECO table line for line); lane-signoff-9 SIGNOFF PASS 28 checks with lane-signoff-8's figures; top routed globally with no overflow at WNS +0.3 ps; gatesim-top-1: 12 synthesized-netlist runs pass, final netlist not yet built
 lane-signoff-9,2026-12-30,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,signoff run signoff/cqe_lane.toml -j 4 --record on axil-build-1's lane (repeats lane-eco-4): SIGNOFF PASS 28 passed; figures equal lane-signoff-8 so signoff.csv unchanged; 97 min
 gatesim-top-1,2026-12-30,top,synthesized netlist bench,,,,,,,,signoff run signoff/cqe.toml --only gatesim on axil-build-1's top synthesis: 12 synthesized-netlist runs pass from the four starting states incl. resets; the final-netlist item errs (no final netlist yet) so the check is not passed
+top-eco-10,2026-12-30,top,ECO repair with two reroutes and Vt swaps (AXI4-Lite mend),11.7,,7.1,,0,,,axil-build-1's top: detailed route 2 h 07 min to no marker; eco1 at 290 ps (192 repeaters 112 on lane pins; 660 hold buffers; reroute 1 h 50 min to no marker); eco1b at 250 ps (185 repeaters 66 on lane pins; 100 hold buffers; reroute 2 h 14 min to no marker); eco2 no timing swap and 3 slew swaps (worst after 314.9 ps); flow extraction SS setup +11.69 ps FF hold +7.05 ps; views at 20:33
