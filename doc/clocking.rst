@@ -313,29 +313,31 @@ every deal and configuration bit would miss hold into the lane (review
 finding R9).
 
 The placement and tree scripts carry the fixes that the top's ECO rounds
-made by hand. They are listed here with what each did on the final top, as
-the placement and tree stages' logs of ``top-route-6`` report them; the
-clean rebuild ``release-build-2`` logged the same counts.
+made by hand. They are listed here with what each did on release 1.0's
+top, as the placement and tree stages' logs of ``top-route-6`` report them
+(the clean rebuild ``release-build-2`` logged the same counts), and on the
+top with the AXI4-Lite reset mend (``axil-build-1``, the top of
+``top-eco-10``).
 
-============================================================  ===================
-step                                                          final top
-============================================================  ===================
-tap gates, enable registers, root gate and muxes placed       57 cells
-enable cells moved to their tap gates                         30
-lane gate given an enable driver of its own (placement)       1 of 6
-stage gate enable drivers copied beside the gate (placement)  62 copies
-clock gates whose registers lay apart, registers moved        4 gates, 33
-                                                              registers
-scan clock muxes held in place while the tree is built        2 muxes
-repeaters on far mux inputs                                   0
-lane gates on the spines (west / east)                        3 / 3
-AXI4-Lite branch buffers moved onto their driver's way        2
-leaf buffers for clock pins over 50 ps or 25 um away          91 on 54 nets
-                                                              (262 pins)
-BUFx2 delay after the AXI4-Lite mux                           6
-port register rounds of delay buffers (``core_clk``)          6 rounds, to none
-                                                              over 25 ps early
-============================================================  ===================
+============================================================  ===================  ===================
+step                                                          ``top-route-6``      ``axil-build-1``
+============================================================  ===================  ===================
+tap gates, enable registers, root gate and muxes placed       57 cells             56 cells
+enable cells moved to their tap gates                         30                   29
+lane gate given an enable driver of its own (placement)       1 of 6               0 of 6
+stage gate enable drivers copied beside the gate (placement)  62 copies            59 copies
+clock gates whose registers lay apart, registers moved        4 gates, 33          4 gates, 33
+                                                              registers            registers
+scan clock muxes held in place while the tree is built        2 muxes              2 muxes
+repeaters on far mux inputs                                   0                    0
+lane gates on the spines (west / east)                        3 / 3                3 / 3
+AXI4-Lite branch buffers moved onto their driver's way        2                    2
+leaf buffers for clock pins over 50 ps or 25 um away          91 on 54 nets        108 on 70 nets
+                                                              (262 pins)           (326 pins)
+BUFx2 delay after the AXI4-Lite mux                           6                    6
+port register rounds of delay buffers (``core_clk``)          6 rounds, to none    3 rounds, to none
+                                                              over 25 ps early     over 25 ps early
+============================================================  ===================  ===================
 
 The AXI4-Lite tree must keep a lead over the mean of the ``core_clk``
 registers, since the transfers between the two clocks were closed against
@@ -372,9 +374,9 @@ branches are left to the lane's hold repair.
 Figures
 -------
 
-The figures below were read on the routed top of ``top-eco-9`` (the clean
-rebuild) with its extracted SPEF and the lane views of the same build, by
-run ``clock-figures-5``. They come from ``make clock-figures``, which runs
+The figures below were read on the routed top of ``top-eco-10`` (the top
+with the AXI4-Lite reset mend) with its extracted SPEF and the lane views of
+the same build, by run ``clock-figures-6``. They come from ``make clock-figures``, which runs
 ``scripts/clock_figures.py``. That driver starts an ``openroad`` session of
 one thread for each of SS, FF and TT (``scripts/clock_figures.tcl``), two at
 a time. Each session reads the libraries of its corner as the flow does, the
@@ -392,35 +394,35 @@ not found, or a line of a session's output cannot be read.
 ==================================================  ===================  ===================
 figure                                              value                run
 ==================================================  ===================  ===================
-insertion, ``core_clk`` registers of the top at SS  581.5 to 853.3 ps,   ``clock-figures-5``
-                                                    mean 657.1 ps,
-                                                    7,754 registers
-insertion, earliest ``core_clk`` register at FF     295.2 ps             ``clock-figures-5``
-insertion, ``axil_clk`` registers at SS             467.1 to 632.2 ps,   ``clock-figures-5``
-                                                    mean 549.5 ps,
-                                                    369 registers
-root gate clock pin at SS                           104.4 ps             ``clock-figures-5``
-lane gate clock pins at SS                          213.2 to 363.8 ps    ``clock-figures-5``
-lane ``core_clk`` pins at SS                        255.8 to 398.8 ps    ``clock-figures-5``
-stage gate clock pins at SS                         346.3 to 672.2 ps    ``clock-figures-5``
-port registers on ``core_clk`` at SS (680)          mean 678.6 ps,       ``clock-figures-5``
-                                                    -25.1 / +16.4 ps
-port registers on ``core_clk`` at FF (680)          mean 402.5 ps,       ``clock-figures-5``
-                                                    -16.6 / +21.3 ps
-port registers on ``axil_clk`` at SS (111)          mean 542.3 ps,       ``clock-figures-5``
-                                                    -23.6 / +34.7 ps
-port registers on ``axil_clk`` at FF (111)          mean 336.0 ps,       ``clock-figures-5``
-                                                    -29.8 / +34.7 ps
-register clock-pin slew at TT                       worst 43.8 ps,       ``clock-figures-5``
-                                                    0 of 8,123 pins
+insertion, ``core_clk`` registers of the top at SS  552.2 to 805.2 ps,   ``clock-figures-6``
+                                                    mean 628.5 ps,
+                                                    7,755 registers
+insertion, earliest ``core_clk`` register at FF     276.7 ps             ``clock-figures-6``
+insertion, ``axil_clk`` registers at SS             488.4 to 618.2 ps,   ``clock-figures-6``
+                                                    mean 526.3 ps,
+                                                    371 registers
+root gate clock pin at SS                           106.3 ps             ``clock-figures-6``
+lane gate clock pins at SS                          216.9 to 359.6 ps    ``clock-figures-6``
+lane ``core_clk`` pins at SS                        259.2 to 394.9 ps    ``clock-figures-6``
+stage gate clock pins at SS                         344.3 to 682.7 ps    ``clock-figures-6``
+port registers on ``core_clk`` at SS (680)          mean 642.2 ps,       ``clock-figures-6``
+                                                    -30.5 / +25.9 ps
+port registers on ``core_clk`` at FF (680)          mean 380.0 ps,       ``clock-figures-6``
+                                                    -22.7 / +21.0 ps
+port registers on ``axil_clk`` at SS (111)          mean 511.8 ps,       ``clock-figures-6``
+                                                    -22.0 / +41.5 ps
+port registers on ``axil_clk`` at FF (111)          mean 316.7 ps,       ``clock-figures-6``
+                                                    -30.3 / +42.8 ps
+register clock-pin slew at TT                       worst 34.2 ps,       ``clock-figures-6``
+                                                    0 of 8,126 pins
                                                     over 60 ps
-clock gates of the top                              97 (7 ICGx4,         ``clock-figures-5``
+clock gates of the top                              97 (7 ICGx4,         ``clock-figures-6``
                                                     71 ICGx2, 19 ICGx1)
 clock gates of a lane                               108 ICGx1            ``lane-eco-4``
-top scan chains                                     2,006 / 2,005 /      ``clock-figures-5``
+top scan chains                                     2,006 / 2,007 /      ``clock-figures-6``
                                                     2,007 / 2,007
-lock-up latches on the top's chains                 91 (12 / 48 /        ``clock-figures-5``
-                                                    12 / 19)
+lock-up latches on the top's chains                 92 (12 / 46 /        ``clock-figures-6``
+                                                    15 / 19)
 registers clocked in idle                           219 of 73,732        ``power-report-1``
                                                     (0.3%)
 registers clocked in partial load                   23,610 of 73,732     ``power-report-1``
@@ -438,10 +440,11 @@ timer's ``get_fanout -endpoints_only`` from every input except the clocks,
 the resets, ``test_mode`` and ``scan_en``, and ``get_fanin
 -startpoints_only`` to every output. The scan ports count as data ports
 here, so the first and last flop of each of the top's chains are among
-them. On ``top-eco-9`` the ``core_clk`` port registers lie from 25.1 ps
-before to 16.4 ps after their mean at SS, and the ``axil_clk`` port
-registers from 23.6 ps before to 34.7 ps after theirs (``clock-figures-5``;
--27.6 / +18.6 and -24.0 / +35.0 ps on ``top-eco-8``, ``clock-figures-4``). On ``top-eco-5``
+them. On ``top-eco-10`` the ``core_clk`` port registers lie from 30.5 ps
+before to 25.9 ps after their mean at SS, and the ``axil_clk`` port
+registers from 22.0 ps before to 41.5 ps after theirs (``clock-figures-6``;
+-25.1 / +16.4 and -23.6 / +34.7 ps on release 1.0's ``top-eco-9``,
+``clock-figures-5``). On ``top-eco-5``
 they lay at -39.3 / +84.0 ps and -45.7 / +153.4 ps; a probe of that top
 traced the late ends to the W channel slice, whose clock ran from the
 AXI4-Lite root up to a branch buffer in the band and back down, and to
@@ -453,9 +456,9 @@ Sign-off bounds the spread at 5% of the period (47.1 ps on ``core_clk``,
 94.1 ps on ``axil_clk``) with its own reading of the arrivals, so these
 figures describe the tree and give no verdict.
 
-The two means at SS put the AXI4-Lite tree 107.6 ps ahead of the
-``core_clk`` registers on the routed top (657.1 and 549.5 ps,
-``clock-figures-5``). The tree step aims at about 143 ps on its placement
+The two means at SS put the AXI4-Lite tree 102.2 ps ahead of the
+``core_clk`` registers on the routed top (628.5 and 526.3 ps,
+``clock-figures-6``; 107.6 ps on ``top-eco-9``). The tree step aims at about 143 ps on its placement
 estimate (138.6 ps after six delay buffers), and the transfers between the
 two clocks were closed against the routed lead by the ECO rounds' repair.
 
@@ -463,22 +466,24 @@ The top's 97 gates are the 97 of the table in the gate hierarchy section,
 and their counts by cell agree with it (7 ICGx4 for the root and lane
 gates, 71 ICGx2 and 19 ICGx1). None of them is a copy made by the tree
 builder (an instance named ``clone_*``), where ``top-eco-3`` had three. The
-last ECO round of ``top-eco-9`` swapped no cell's Vt. The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
+last ECO round of ``top-eco-10`` swapped three cells to SLVT for slew,
+none of them a gate. The final lane netlist of ``lane-eco-4`` holds 108 gates (two of them
 SLVT) and 10,961 registers. It was not read again.
 
 The chains were traced in the SS session from each ``scan_in`` bit of the
 top, through buffers and inverters, to the next scan input or lock-up
 latch, and each ends at a ``scan_out`` bit. A bit that leads straight to a
-lane pin carries a lane's chain and is passed over. The 91 latches on the
-chains are the 91 instances named ``scan_lockup_*``.
+lane pin carries a lane's chain and is passed over. The 92 latches on the
+chains are the 92 instances named ``scan_lockup_*``.
 
 The clock-pin slew is the larger of the rising and falling slew at the
-clock pin of each register of the top. At TT the worst is 43.8 ps against
-the kit's 60 ps (53.7 ps at SS and 39.4 ps at FF, no pin over 60 ps at any
-corner; ``clock-figures-5``). The tree step split 262 clock pins on 54 nets off to 91 leaf
-buffers, and the ECO round added 8 more leaf buffers on 7 nets, for the
-pins still over 50 ps at SS or 25 um from their driver (``top-route-6``;
-the same 8 in ``top-eco-6``, ``top-eco-8`` and ``top-eco-9``).
+clock pin of each register of the top. At TT the worst is 34.2 ps against
+the kit's 60 ps (43.1 ps at SS and 30.1 ps at FF, no pin over 60 ps at any
+corner; ``clock-figures-6``). On ``top-eco-10`` the tree step split 326
+clock pins on 70 nets off to 108 leaf buffers, and the ECO round added one
+more leaf buffer for the one pin still over 50 ps at SS or 25 um from its
+driver (``axil-build-1``, ``top-eco-10``; release 1.0's ``top-eco-9`` had
+262 pins on 54 nets, 91 leaf buffers and 8 more from the ECO round).
 
 The clocked shares count the registers whose clock pin rose at least once
 in each test's window (2,000 cycles in idle, 1,632 in partial load, 2,176 on

@@ -150,3 +150,7 @@ axil-build-1,2026-12-30,both,lane-final and top-final for the AXI4-Lite mend,,,,
 lane-signoff-9,2026-12-30,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,signoff run signoff/cqe_lane.toml -j 4 --record on axil-build-1's lane (repeats lane-eco-4): SIGNOFF PASS 28 passed; figures equal lane-signoff-8 so signoff.csv unchanged; 97 min
 gatesim-top-1,2026-12-30,top,synthesized netlist bench,,,,,,,,signoff run signoff/cqe.toml --only gatesim on axil-build-1's top synthesis: 12 synthesized-netlist runs pass from the four starting states incl. resets; the final-netlist item errs (no final netlist yet) so the check is not passed
 top-eco-10,2026-12-30,top,ECO repair with two reroutes and Vt swaps (AXI4-Lite mend),11.7,,7.1,,0,,,axil-build-1's top: detailed route 2 h 07 min to no marker; eco1 at 290 ps (192 repeaters 112 on lane pins; 660 hold buffers; reroute 1 h 50 min to no marker); eco1b at 250 ps (185 repeaters 66 on lane pins; 100 hold buffers; reroute 2 h 14 min to no marker); eco2 no timing swap and 3 slew swaps (worst after 314.9 ps); flow extraction SS setup +11.69 ps FF hold +7.05 ps; views at 20:33
+flat-timing-12,2026-12-30,top with lanes,flat timing,11.7,,4.8,,,,,top-eco-10 with six copies of axil-build-1's lane: func SS setup +11.7 ps hold +10.4 ps; FF hold +4.8 ps; shift SS setup +245.5 ps; edge slew 291.4 ps at SS and 245.2 ps at FF with none over 320 ps; PASS
+power-ratio-9,2026-12-30,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 212.7 mW standard-cell power on top-eco-10
+clock-figures-6,2026-12-30,top,clock figures,,,,,,,,make clock-figures on top-eco-10: core_clk port registers -30.5/+25.9 ps and axil_clk -22.0/+41.5 ps about their means at SS; AXI4-Lite lead 102.2 ps; clock-pin slew worst 34.2 ps at TT; 97 gates
+handoff-8,2026-12-30,top with lanes,hand-off views,,,,,,,,make handoff on top-eco-10 and axil-build-1's lane: 18 views and the pin map pass
