@@ -45,7 +45,7 @@ First review
        on occupancy gates, and a lane gate feeds only its lane.
      - run ``partial`` completes with correct quotients; on the routed
        netlists two busy lanes of six draw 34.3% of full-load cell power
-       (``power-ratio-8``)
+       (``power-ratio-8``; 34.3% again on the mended top, ``power-ratio-9``)
    * - R4
      - L = 6 and 1024 rows: padding in the short last round misdeals the
        successor and the wrap row.
@@ -103,7 +103,8 @@ First review
        lanes +98.6 ps at SS and +27.0 ps at FF; on the delivered top
        ``flat-timing-11``: hold +10.4 ps at SS and +4.8 ps at FF over the
        whole block, after 911 hold buffers in the ECO rounds
-       (``top-eco-9``)
+       (``top-eco-9``); on the mended top ``flat-timing-12``: the same
+       +10.4 ps and +4.8 ps after 760 hold buffers (``top-eco-10``)
    * - R10
      - With alternating bumps the top's drop is about 2.3% average against a
        1.6% share.
@@ -214,7 +215,9 @@ the top must be laid out again to carry the mend.
        reset is seen on ``axil_clk``.
      - run ``resets``: START and BIST in four presentations with the reset
        falling from 3 cycles before to 7 after, and LOAD_DATA during BIST
-       with a core reset around it
+       with a core reset around it; also on the synthesized and routed
+       netlists of ``top-eco-10`` (sign-off's ``gatesim``,
+       ``top-signoff-13``)
    * - A2
      - ``core_rst_n`` falls in the middle of an ``axil_clk`` cycle while a
        read is presented. The readies fall at once through the core reset
@@ -228,7 +231,8 @@ the top must be laid out again to carry the mend.
        falls.
      - an edge monitor in every bench run, run ``resets`` with the reset
        falling 0.47, 1.04 and 1.41 ns into an ``axil_clk`` cycle, and
-       ``scripts/reset_xcheck``
+       ``scripts/reset_xcheck`` (on the routed netlists of ``top-eco-10``
+       in ``project-checks-7``)
    * - A3
      - STATUS read 2,582 core cycles after a BIST write returns BIST_BUSY 0
        with BIST_DONE 0, so a host that takes BIST_FAIL from the read in
@@ -237,7 +241,8 @@ the top must be laid out again to carry the mend.
      - BIST_BUSY reads high until the BIST event toggle has landed, as
        BUSY already did for DONE.
      - run ``bist``: STATUS polled back to back across the end of BIST at
-       every phase
+       every phase; also on the routed netlist of ``top-eco-10``
+       (``top-signoff-13``)
    * - A4
      - With the core reset copy registered, a release whose first
        synchronizer stage misses its edge kept the readies low for 5

@@ -154,3 +154,5 @@ flat-timing-12,2026-12-30,top with lanes,flat timing,11.7,,4.8,,,,,top-eco-10 wi
 power-ratio-9,2026-12-30,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.3% of 212.7 mW standard-cell power on top-eco-10
 clock-figures-6,2026-12-30,top,clock figures,,,,,,,,make clock-figures on top-eco-10: core_clk port registers -30.5/+25.9 ps and axil_clk -22.0/+41.5 ps about their means at SS; AXI4-Lite lead 102.2 ps; clock-pin slew worst 34.2 ps at TT; 97 gates
 handoff-8,2026-12-30,top with lanes,hand-off views,,,,,,,,make handoff on top-eco-10 and axil-build-1's lane: 18 views and the pin map pass
+power-report-8,2026-12-30,top with lanes,power and IR of three runs,,,,,,,,workload 238.6 mW (212.7 cells 25.8 SRAM estimate) on top-eco-10; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.648% VDD 1.560% VSS
+project-checks-7,2026-12-30,top with lanes,project checks,,,,,,,,make project-checks SIGNOFF_JOBS=2 on top-eco-10 and axil-build-1's lane beside top-signoff-13: all ten pass (flat timing with edge slew 291.4 ps; BIST with three planted faults in 2584 core cycles; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 1.6% top 1.8% lane; outline; power ratios; power report)
