@@ -156,3 +156,4 @@ clock-figures-6,2026-12-30,top,clock figures,,,,,,,,make clock-figures on top-ec
 handoff-8,2026-12-30,top with lanes,hand-off views,,,,,,,,make handoff on top-eco-10 and axil-build-1's lane: 18 views and the pin map pass
 power-report-8,2026-12-30,top with lanes,power and IR of three runs,,,,,,,,workload 238.6 mW (212.7 cells 25.8 SRAM estimate) on top-eco-10; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.648% VDD 1.560% VSS
 project-checks-7,2026-12-30,top with lanes,project checks,,,,,,,,make project-checks SIGNOFF_JOBS=2 on top-eco-10 and axil-build-1's lane beside top-signoff-13: all ten pass (flat timing with edge slew 291.4 ps; BIST with three planted faults in 2584 core cycles; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 1.6% top 1.8% lane; outline; power ratios; power report)
+top-signoff-13,2026-12-30,top,whole sign-off (recorded),11.7,,6.2,,0,,,SIGNOFF FAIL on top-eco-10: 27 pass; levels fails (lane-signoff-9 was written with --out elsewhere so no lane run judged the lane GDS); mutants open 24 of 30; lanes' power left out (13.1 mW) so figures not committed to signoff.csv; drc 8324 s

@@ -9,49 +9,51 @@ zerofier and streams 128-bit quotients to the hash engine. It is built in
 ASAP7 at 1.0625 GHz as a top `cqe` over `LANES` = 6 hardened lane
 partitions `cqe_lane`.
 
-<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-9" width="420">
+<img src="doc/figures/cqe.png" alt="Routed top cqe with six lanes, run top-eco-10" width="420">
 
-*The routed block (run `top-eco-9`): six lanes, each with its four SRAMs
+*The routed block (run `top-eco-10`): six lanes, each with its four SRAMs
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: the RTL at this commit mends three faults of release 1.0's
-AXI4-Lite side under core reset, and the bench passes on it. The top has
-not been laid out with the mend, so at the top no database matches this
-RTL yet, and the top's figures below are release 1.0's.** In release 1.0
-a START or BIST taken just before a core reset ran after it, a core reset
-dropped the AXI4-Lite readies between `axil_clk` edges, and one STATUS
-read at the end of BIST showed BIST_BUSY 0 with BIST_DONE 0 (rows A1 to A3
-of `doc/design_review.rst`, run `axil-reset-1`). The lane's RTL did not change,
-and the lane is signed off. `make top-final` at this commit lays out the
-mended top with the same flow. Release 1.0's top is built by make at
-commit `c9c9a17`.
+**Status: the lane is signed off. The top is laid out again with the
+AXI4-Lite mend (`top-eco-10`) and every project check passes on it, but
+its sign-off `top-signoff-13` ended in SIGNOFF FAIL on `levels`, with
+`mutants` open, so the block is not signed off.** `levels` failed because
+the lane's sign-off of this build (`lane-signoff-9`) was written to a
+folder of its own (`--out`), so the top's run found no run that had judged
+the lane's GDS; for the same reason it counted the lanes' power only from
+Liberty, so its power (13.1 mW) and static drop figures leave the lanes
+out and were not recorded in `runs/signoff.csv`. Its other 27 checks
+passed, DRC, LVS, the gate-level bench and timing among them. The next
+step is the lane's sign-off in its own default folder, then the top's
+again. This build mends three faults of release 1.0's
+AXI4-Lite side under core reset: a START or BIST taken just before a
+core reset ran after it, a core reset dropped the AXI4-Lite readies
+between `axil_clk` edges, and one STATUS read at the end of BIST showed
+BIST_BUSY 0 with BIST_DONE 0 (rows A1 to A3 of `doc/design_review.rst`,
+run `axil-reset-1`). The lane's RTL did not change. Both levels were built
+again with the flow of release 1.0 (`axil-build-1`), the top laid out anew
+(`top-eco-10`), and both signed off and checked on the results:
 
-Release 1.0, with the figures of commit `f8a8709` (the flow of `aeeb4fd`):
-the lane is signed off, and the top passes every sign-off check but
-`mutants`, which stays open on a `tool:` row, so the block as a whole is
-not signed off and the release bars are not met at the top. Every project
-check passed on its final databases.
-
-The figures of this release come from one clean build: a clean clone with
-an empty build folder built both levels through make (`release-build-2`,
-the lane with `make lane-final`, the top with `make top-final`, resumed
-from its last finished stage after the machine session ended), and `make
-signoff SIGNOFF_RECORD=--record` then ran both levels' sign-off and the
-project's checks on it (`release-signoff-1`, at commit `f8a8709`):
-
-- `signoff run signoff/cqe_lane.toml`: SIGNOFF PASS, 28 checks
-  (`lane-signoff-8`).
-- `signoff run signoff/cqe.toml`: SIGNOFF OPEN, 28 checks pass,
-  `mutants` open (`top-signoff-12`).
-- The project's ten checks pass (`project-checks-6`): flat timing in both
+- `signoff run signoff/cqe_lane.toml --record`: SIGNOFF PASS, 28 checks
+  (`lane-signoff-9`, figures equal to release 1.0's `lane-signoff-8`).
+- `signoff run signoff/cqe.toml --record`: SIGNOFF FAIL, 27 checks pass,
+  `levels` fails and `mutants` is open (`top-signoff-13`, above).
+- The project's ten checks pass (`project-checks-7`): flat timing in both
   modes at SS and FF with the edge slew check, both scan shifts, the
   memory BIST with three planted faults, the four-state reset simulation,
   the SLVT shares, the outline, the power ratios and the power report.
-- `signoff run signoff/cqe_lane.toml --release` on the same lane: SIGNOFF
-  PASS, 29 checks, the recorded figures compared (`lane-release-1`). It was
-  not run at the top: a release allows no open row, and `mutants` is open
-  there.
+- The hand-off views with their manifest (`handoff-8`) and the clocking
+  note's figures (`clock-figures-6`) were made from the same databases.
+
+These steps ran as separate commands, not as one `make signoff`: the lane's
+sign-off ran on the lane's databases before the top was routed, and the
+top's sign-off, the project's checks and the hand-off ran side by side
+after it. Rows of the table below that name `top-signoff-12` are release
+1.0's top and were not measured again on this top. `signoff run --release` was not run at either
+level on this build; it allows no open row, and `mutants` is open at the
+top. Release 1.0 is commit `f8a8709` (its top is built by make at
+`c9c9a17`).
 
 Open row (`signoff/pending`):
 
@@ -59,27 +61,31 @@ Open row (`signoff/pending`):
   hold a clock gate open (lane 2's gate, and the last gather stage's gate
   through `port_valid`); the command's own rule for power-saving enables
   would set them aside, but its proofs run under fixed CPU limits at every
-  `patience` setting and end undecided (`mut-top-4` to `mut-top-6`). The
-  other four change nothing that the ports can see in any legal run
-  (`mut-top-2`), and the bench may not reach inside the design.
+  `patience` setting and end undecided (`mut-top-4` to `mut-top-6`, tried
+  again in `mut-top-9`). The other four change nothing that the ports can
+  see in any legal run (`mut-top-2`), and the bench may not reach inside
+  the design.
 
-The delivered top, `top-eco-9`, is the routed top of `release-build-2`
-with three ECO rounds on its routed database: eco1 balances the port
+The delivered top, `top-eco-10`, is the routed top of `axil-build-1` with
+three ECO rounds on its routed database: eco1 balances the port
 registers and puts repeaters halfway along long wires into cell and lane
 inputs over 290 ps, then reroutes; eco1b reads eco1's rerouted wires as
 extracted and does the same for inputs over 250 ps, then reroutes; eco2
-swaps Vt where still needed (nothing on this top). The delivered lane is
-`lane-eco-4`'s, built again exactly by `release-build-2`.
+swaps Vt where still needed (three cells for slew on this top). The
+delivered lane is `lane-eco-4`'s, built again exactly by `axil-build-1`.
 
 Known weaknesses, found by the runs and probes named:
 
-- Slew on the lanes' edge nets passes flat timing with 11.1 ps to spare
-  (308.9 ps at SS, `flat-timing-11`). The lanes' views carry no slew limit
-  at their pins, so sign-off's `electrical` check does not see these pins;
-  flat timing does. Each full reroute moves a long net's slew by tens of
-  picoseconds (up to 83 ps on lane 1's `scan_in[1]` between eco1 and eco1b
-  of `top-eco-8`), which is why eco1b now puts repeaters on every data
-  input over 250 ps (255 of them in `top-eco-9`).
+- Slew on the lanes' edge nets passes flat timing with 28.6 ps to spare
+  (291.4 ps at SS, `flat-timing-12`; 308.9 ps on release 1.0's top). The
+  lanes' views carry no slew limit at their pins, so sign-off's
+  `electrical` check does not see these pins; flat timing does. Each full
+  reroute moves a long net's slew by tens of picoseconds (up to 83 ps on
+  lane 1's `scan_in[1]` between eco1 and eco1b of `top-eco-8`; eco1's
+  reroute of `top-eco-10` left lane 0's `deal_coset[3]` at 423.7 ps), which
+  is why eco1b puts repeaters on every data input over 250 ps (185 of them
+  in `top-eco-10`). After eco1b's reroute, eco2 still swapped three cells
+  to SLVT for slew, the worst pin ending at 314.9 ps (`top-eco-10`).
 - The ECO rounds reroute every signal net: routing only the changed nets
   stopped on DRT-1231 at scan pins of untouched registers in three tries
   (`top-eco-8`), as it had in `top-eco-1` and `top-eco-3`.
@@ -90,11 +96,16 @@ Known weaknesses, found by the runs and probes named:
   for paths that sign-off does not time.
 - The cause of the late `axil_clk` branch is still in the tree step: its
   detour guard pulls a branch buffer towards its loads' centre, away from a
-  far branch (`top-route-6`). The ECO round repairs the result with one
-  moved repeater and delay buffers for the early port registers; the tree
-  step was not changed.
-- The ECO rounds took 911 hold buffers (740 in eco1, 171 in eco1b;
-  `top-eco-9`).
+  far branch (`top-route-6`). The ECO round repairs the result by moving
+  clock pins up their branch and with delay buffers for the early port
+  registers (3 pins and 4 buffers in `top-eco-10`); the tree step was not
+  changed.
+- The ECO rounds took 760 hold buffers (660 in eco1, 100 in eco1b;
+  `top-eco-10`; 911 in release 1.0's `top-eco-9`).
+- The top's detailed route and the ECO rounds' reroutes took about twice
+  as long in `axil-build-1` and `top-eco-10` as in `release-build-2` at
+  the same thread count (eco1b's reroute 2 h 14 min against 58.9 min), as
+  did the lane's ECO route; the cause was not found.
 - Thin margins remain at the `core_clk` port registers: `lane_rst_n[4]` is
   39.3 ps after their mean against 47.05 ps (`top-signoff-12`).
 - Near copies of code (`duplicates` lists 257 pairs of places, most of
@@ -119,19 +130,19 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 | lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-8` |
 | top cells | 72,000 (36,000 planned) | 35,971 synthesized, 50,303 placed | `top-signoff-12` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
-| lane utilization | 54% | 53.5% routed | `lane-signoff-8`, `project-checks-6` |
+| lane utilization | 54% | 53.5% routed | `lane-signoff-9`, `project-checks-7` |
 | die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-8`, `top-signoff-12` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
-| SLVT share | at most 25% of cells | lane 1.8%, top 2.0% | `project-checks-6` |
+| SLVT share | at most 25% of cells | lane 1.8%, top 1.6% | `project-checks-7` |
 | static IR drop | lane 0.4%, top 2.0% | lane 0.342% (VSS); top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-8`, `top-signoff-12` |
-| IR at 1.25 times full load, both levels | 3% per rail | 1.649% VDD, 1.560% VSS (top at its worst lane plus that lane's own; an estimate) | `power-report-7` |
-| power on the workload (typical) | | 239.0 mW, of which 25.8 mW is SRAM at the specification's figures (an estimate) | `power-report-7` |
-| idle power | at most 15% of full load | 0.9% of 213.2 mW | `power-ratio-8` |
-| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-ratio-8` |
-| flat timing | slack at least 0 at SS and FF in both modes | SS setup +12.3 ps; FF hold +4.8 ps | `flat-timing-11` |
-| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-6` |
-| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-6` |
-| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `bist-gate-7` |
+| IR at 1.25 times full load, both levels | 3% per rail | 1.648% VDD, 1.560% VSS (top at its worst lane plus that lane's own; an estimate) | `power-report-8` |
+| power on the workload (typical) | | 238.6 mW, of which 25.8 mW is SRAM at the specification's figures (an estimate) | `power-report-8` |
+| idle power | at most 15% of full load | 0.9% of 212.7 mW | `power-ratio-9` |
+| partial-load power | at most 40% of full load | 34.3% (two of six lanes busy) | `power-ratio-9` |
+| flat timing | slack at least 0 at SS and FF in both modes | SS setup +11.7 ps; FF hold +4.8 ps | `flat-timing-12` |
+| four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-7` |
+| scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-7` |
+| memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-7` |
 | coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-8`, `top-signoff-12` |
 | mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-8`, `top-signoff-12` |
 | clock-pin slew | at most 60 ps | lane passes; top 43.8 ps at TT | `lane-signoff-8`, `top-signoff-12` |
