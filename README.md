@@ -33,7 +33,7 @@ between `axil_clk` edges, and one STATUS read at the end of BIST showed
 BIST_BUSY 0 with BIST_DONE 0 (rows A1 to A3 of `doc/design_review.rst`,
 run `axil-reset-1`). The lane's RTL did not change. Both levels were built
 again with the flow of release 1.0 (`axil-build-1`), the top laid out anew
-(`top-eco-10`), and both signed off and checked on the results:
+(`top-eco-10`), and both run through sign-off and checked on the results:
 
 - `signoff run signoff/cqe_lane.toml --record`: SIGNOFF PASS, 28 checks
   (`lane-signoff-9`, figures equal to release 1.0's `lane-signoff-8`).
@@ -50,7 +50,9 @@ These steps ran as separate commands, not as one `make signoff`: the lane's
 sign-off ran on the lane's databases before the top was routed, and the
 top's sign-off, the project's checks and the hand-off ran side by side
 after it. Rows of the table below that name `top-signoff-12` are release
-1.0's top and were not measured again on this top. `signoff run --release` was not run at either
+1.0's top and were not measured again on this top, and
+`doc/integration.rst` and `doc/spec.rst` still give release 1.0's top
+(`top-eco-9`, `top-signoff-12`); the clocking note gives this top's. `signoff run --release` was not run at either
 level on this build; it allows no open row, and `mutants` is open at the
 top. Release 1.0 is commit `f8a8709` (its top is built by make at
 `c9c9a17`).
