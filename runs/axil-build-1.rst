@@ -69,3 +69,7 @@ Not done here
 The top's ECO rounds, views and sign-off, and the project's checks on the
 top, had not run when this record was written. The top's figures in the
 README stay release 1.0's until they have.
+
+The top's detailed route, ECO rounds and views were finished in the next
+machine session (``top-eco-10``); its sign-off there is ``top-signoff-13``
+and the project's checks ``project-checks-7``.
