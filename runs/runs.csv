@@ -157,3 +157,4 @@ handoff-8,2026-12-30,top with lanes,hand-off views,,,,,,,,make handoff on top-ec
 power-report-8,2026-12-30,top with lanes,power and IR of three runs,,,,,,,,workload 238.6 mW (212.7 cells 25.8 SRAM estimate) on top-eco-10; top's own drop 0.926% VDD 0.843% VSS; combined at 1.25x 1.648% VDD 1.560% VSS
 project-checks-7,2026-12-30,top with lanes,project checks,,,,,,,,make project-checks SIGNOFF_JOBS=2 on top-eco-10 and axil-build-1's lane beside top-signoff-13: all ten pass (flat timing with edge slew 291.4 ps; BIST with three planted faults in 2584 core cycles; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 1.6% top 1.8% lane; outline; power ratios; power report)
 top-signoff-13,2026-12-30,top,whole sign-off (recorded),11.7,,6.2,,0,,,SIGNOFF FAIL on top-eco-10: 27 pass; levels fails (lane-signoff-9 was written with --out elsewhere so no lane run judged the lane GDS); mutants open 24 of 30; lanes' power left out (13.1 mW) so figures not committed to signoff.csv; drc 8324 s
+lane-signoff-10,2026-12-31,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,signoff run signoff/cqe_lane.toml -j 8 --record in its default folder build/signoff/cqe_lane on axil-build-1's lane: SIGNOFF PASS 28 passed (drc 2293 s; 80 min); figures equal lane-signoff-8 so signoff.csv unchanged; the run that the top's levels check reads
