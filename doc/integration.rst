@@ -52,26 +52,30 @@ first when any of their inputs changed. When they are known to be current,
 make's ``-o`` option on the two abstracts (``build/lane/views/cqe_lane.lef``
 and ``build/top/views/cqe.lef``, by their full paths) takes them as they are.
 Runs ``handoff-1`` to ``handoff-7`` were made that way, in about 4 minutes
-on one thread.
+on one thread; in ``handoff-8`` make found both levels' views current,
+so only the SDC views were written again.
 
-The views of run ``handoff-7`` come from these databases:
+The views of run ``handoff-8`` come from these databases:
 
 =========  ===================================================  ==================================
 level      database                                             runs
 =========  ===================================================  ==================================
-lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``release-build-2``: the lane of
-                                                                ``lane-final-3`` with the Vt swaps
-                                                                and slew buffers of ``lane-eco-4``,
+lane       ``build/lane/results/asap7/cqe_lane/eco/6_final``    ``axil-build-1``: the lane of
+                                                                release 1.0 (``lane-final-3``
+                                                                with the Vt swaps and slew
+                                                                buffers of ``lane-eco-4``),
                                                                 built again exactly
-top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-9``: ``release-build-2``'s
-                                                                top with its ECO rounds eco1 and
-                                                                eco1b and the swap round eco2,
-                                                                as checked in ``top-signoff-12``
+top        ``build/top/results/asap7/cqe/eco2/6_final``         ``top-eco-10``: ``axil-build-1``'s
+                                                                top with the AXI4-Lite reset
+                                                                mend, its ECO rounds eco1 and
+                                                                eco1b and the swap round eco2
 =========  ===================================================  ==================================
 
-Both come from one clean build at ``aeeb4fd`` (``release-build-2``), in
-which make built both levels from the committed files with an empty build
-folder.
+Both come from one build at ``af36be4`` (``axil-build-1``), in which make
+built both levels from the committed files into an empty build folder; the
+build was interrupted by the end of a machine session and resumed by make
+from its content stamps. Release 1.0's views came from ``aeeb4fd``
+(``release-build-2``, ``top-eco-9``).
 
 There is one SPEF per level. The ASAP7 platform of the flow gives a single
 OpenRCX rule file (``rcx_patterns.rules``) with one model, and the kit
@@ -252,7 +256,7 @@ SRAM of every lane with March C-. It overwrites the stores.
 What was checked
 ----------------
 
-``make handoff`` (runs ``handoff-1`` to ``handoff-7``) fails unless every view is present and
+``make handoff`` (runs ``handoff-1`` to ``handoff-8``) fails unless every view is present and
 not empty, every copied view is identical to its source, every written view
 is newer than the database it was written from, each file holds the expected
 macro, library, module, design or mode clocks, the top's GDS contains the

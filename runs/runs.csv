@@ -158,3 +158,4 @@ power-report-8,2026-12-30,top with lanes,power and IR of three runs,,,,,,,,workl
 project-checks-7,2026-12-30,top with lanes,project checks,,,,,,,,make project-checks SIGNOFF_JOBS=2 on top-eco-10 and axil-build-1's lane beside top-signoff-13: all ten pass (flat timing with edge slew 291.4 ps; BIST with three planted faults in 2584 core cycles; reset 0 violations in 1730 cycles; scan shift both levels; SLVT 1.6% top 1.8% lane; outline; power ratios; power report)
 top-signoff-13,2026-12-30,top,whole sign-off (recorded),11.7,,6.2,,0,,,SIGNOFF FAIL on top-eco-10: 27 pass; levels fails (lane-signoff-9 was written with --out elsewhere so no lane run judged the lane GDS); mutants open 24 of 30; lanes' power left out (13.1 mW) so figures not committed to signoff.csv; drc 8324 s
 lane-signoff-10,2026-12-31,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,signoff run signoff/cqe_lane.toml -j 8 --record in its default folder build/signoff/cqe_lane on axil-build-1's lane: SIGNOFF PASS 28 passed (drc 2293 s; 80 min); figures equal lane-signoff-8 so signoff.csv unchanged; the run that the top's levels check reads
+top-signoff-14,2026-12-31,top,whole sign-off (recorded),11.7,,6.2,,0,47210,,SIGNOFF OPEN on top-eco-10 after lane-signoff-10 in the default folder: 28 pass incl. levels; open: mutants (tool: row; 24 of 30 same six survivors); worst slew 314.9 ps; port skew core_clk 38.7 ps (47.05) axil_clk 34.6 ps (94.1) at SS; IR VDD 1.043% VSS 0.864%; power 256.8 mW; drc 9025 s

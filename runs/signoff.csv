@@ -11,19 +11,19 @@ cqe,bench_partial_lane_cycles_per_row,34
 cqe,bench_partial_start_ns,2107.37
 cqe,bench_workload_end_ns,4207.68
 cqe,bench_workload_start_ns,2160.07
-cqe,cell_area_um2,7092.47
+cqe,cell_area_um2,6860.9
 cqe,core_area_um2,247609
 cqe,die_area_um2,249823
-cqe,excepted_endpoints,44
+cqe,excepted_endpoints,48
 cqe,exceptions,18
-cqe,hold_slack_ns,0.005116
+cqe,hold_slack_ns,0.006159
 cqe,max_delays_ns,2.823
 cqe,period_ns,0.941
-cqe,power_mw,257.198
-cqe,setup_slack_ns,0.015889
-cqe,synth_cells,35971
-cqe,timed_endpoints,36194
-cqe,wire_length_um,595823
+cqe,power_mw,256.824
+cqe,setup_slack_ns,0.01169
+cqe,synth_cells,36082
+cqe,timed_endpoints,36204
+cqe,wire_length_um,594284
 cqe_lane,bench_cycles,3748
 cqe_lane,bench_fewer_lanes_end_ns,4691.36
 cqe_lane,bench_fewer_lanes_lane_cycles_per_row,34
