@@ -135,7 +135,7 @@ code alone and counted the top's ``SIGNOFF OPEN`` as passed.
 Surviving mutants
 -----------------
 
-The top's mutation draw leaves six survivors (runs ``top-signoff-11`` to ``top-signoff-13`` and
+The top's mutation draw leaves six survivors (runs ``top-signoff-11`` to ``top-signoff-14`` and
 ``mut-top-4`` to ``mut-top-6``, ``mut-top-8`` and ``mut-top-9``; the numbers below are those of
 ``mut-top-6``, where ``mut-top-2`` had 1, 12, 14, 17, 26 and 27). We worked the five below through
 the specification and the bench's port traces (all 12 runs, with and without

@@ -499,12 +499,19 @@ these shares will move a little with the final netlist.
 Open points
 -----------
 
-The figures above come from ``clock-figures-5`` on ``top-eco-9``. The
-register clock-pin slew at TT is within 60 ps on every pin (worst 43.8 ps),
+The figures above come from ``clock-figures-6`` on ``top-eco-10``. The
+register clock-pin slew at TT is within 60 ps on every pin (worst 34.2 ps),
 and sign-off's ``clocks`` check passes on this top, port register skew
-included: ``lane_rst_n[4]`` 39.3 ps after the ``core_clk`` port registers'
-mean against 47.05 ps (``top-signoff-12``; 40.6 ps on ``top-eco-8``,
-``top-signoff-11``).
+included: at SS the dealer's ``deal_data[139]`` register of stage 3 is
+38.7 ps after the ``core_clk`` port registers' mean against 47.05 ps, and
+the worst ``axil_clk`` port register 34.6 ps from its mean against 94.1
+ps (``top-signoff-14``; on release 1.0's ``top-eco-9`` ``lane_rst_n[4]``
+39.3 ps, ``top-signoff-12``; 40.6 ps on ``top-eco-8``,
+``top-signoff-11``). Sign-off reads other arrivals than ``make
+clock-figures`` does on the same top (a ``core_clk`` mean of 583.6 ps
+against 642.2 ps at SS, and the latest register 38.7 ps after it against
+25.9 ps); the cause of the difference was not traced, and the project
+takes sign-off's figure against the limit.
 
 On ``top-eco-5`` it failed (``top-signoff-9``): 6 of the 680 ``core_clk``
 port registers were over 47.05 ps from their mean at SS, the worst

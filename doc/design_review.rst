@@ -129,10 +129,11 @@ First review
        top of ``top-eco-5`` 0.864% on VSS and 1.044% on VDD with the
        lanes' power (``top-signoff-9``), 0.865% and 1.044% on the
        tops of ``top-eco-6`` (``top-signoff-10``), ``top-eco-8``
-       (``top-signoff-11``) and the delivered ``top-eco-9``
-       (``top-signoff-12``), and at 1.25 times full load 1.649% on VDD and
-       1.560% on VSS, top and lane together (``power-report-7``, an
-       estimate)
+       (``top-signoff-11``) and release 1.0's ``top-eco-9``
+       (``top-signoff-12``), and 1.043% and 0.864% on the mended
+       ``top-eco-10`` (``top-signoff-14``); at 1.25 times full load
+       1.648% on VDD and 1.560% on VSS, top and lane together
+       (``power-report-8``, an estimate)
    * - R11
      - A lane gate that resets closed keeps the lane's synchronous reset
        from landing.
@@ -217,7 +218,7 @@ the top must be laid out again to carry the mend.
        falling from 3 cycles before to 7 after, and LOAD_DATA during BIST
        with a core reset around it; also on the synthesized and routed
        netlists of ``top-eco-10`` (sign-off's ``gatesim``,
-       ``top-signoff-13``)
+       ``top-signoff-13`` and ``top-signoff-14``)
    * - A2
      - ``core_rst_n`` falls in the middle of an ``axil_clk`` cycle while a
        read is presented. The readies fall at once through the core reset
@@ -242,7 +243,7 @@ the top must be laid out again to carry the mend.
        BUSY already did for DONE.
      - run ``bist``: STATUS polled back to back across the end of BIST at
        every phase; also on the routed netlist of ``top-eco-10``
-       (``top-signoff-13``)
+       (``top-signoff-13`` and ``top-signoff-14``)
    * - A4
      - With the core reset copy registered, a release whose first
        synchronizer stage misses its edge kept the readies low for 5

@@ -9,16 +9,16 @@ the structure and budgets in :doc:`spec`, and the clock gates in
 :doc:`clocking`.
 
 The block is not signed off. The lane passes its own sign-off
-(``lane-signoff-8``). The top passes every check of its own sign-off but
+(``lane-signoff-10``). The top passes every check of its own sign-off but
 the mutation score, which stays open on a ``tool:`` row: it meets setup
 and hold at every corner in both modes through the lanes' views, the slew
-and port register skew limits, and its static drop, RTL comparison, LVS
-and DRC pass (``top-signoff-12``). Flat timing meets setup and hold in
-both modes at SS and FF, and its slew check on the nets across the lanes'
-edges, the worst 308.9 ps against 320 ps (``flat-timing-11``, in
-``project-checks-6``). Every open item and every known weakness is
-listed with its figure and cause in the README and, for the open items,
-in ``signoff/pending``.
+and port register skew limits, and its static drop, RTL comparison, LVS,
+DRC and level checks pass (``top-signoff-14``). Flat timing meets setup
+and hold in both modes at SS and FF, and its slew check on the nets
+across the lanes' edges, the worst 291.4 ps against 320 ps
+(``flat-timing-12``, in ``project-checks-7``). Every open item and every
+known weakness is listed with its figure and cause in the README and, for
+the open items, in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -266,7 +266,7 @@ each of these faults in a copy of the hand-off (``tests/cases/handoff``) and
 fails if the check lets one through.
 
 The layout, timing and power of the two databases were checked by their own
-sign-off runs (``lane-signoff-8`` for the lane, ``top-signoff-12`` for the
+sign-off runs (``lane-signoff-10`` for the lane, ``top-signoff-14`` for the
 top), with the results and open items in the README.
 
 These were not checked:

@@ -205,9 +205,10 @@ area recovery after the first release.
 The outline was fixed at RTL freeze from the lane's figure: the lane's die
 area is at most 31,400 um2 and the top's at most 250,000 um2.
 
-As built, with ``LANES`` = 6, the block holds 629,387 standard cells
-besides fill, tap and decap cells: 96,514 in each lane (``lane-signoff-8``)
-and 50,303 in the top (``top-eco-9``, ``top-signoff-12``), and 24 SRAM macros, four in each lane. The lane is
+As built, with ``LANES`` = 6, the block holds 626,294 standard cells
+besides fill, tap and decap cells: 96,514 in each lane (``lane-signoff-10``)
+and 47,210 in the top (``top-eco-10``, counted by ``project-checks-7``),
+and 24 SRAM macros, four in each lane. The lane is
 94.6 x 331.6 um and the die 632.0 x 395.3 um.
 
 Floorplan

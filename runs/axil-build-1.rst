@@ -72,4 +72,8 @@ README stay release 1.0's until they have.
 
 The top's detailed route, ECO rounds and views were finished in the next
 machine session (``top-eco-10``); its sign-off there is ``top-signoff-13``
-and the project's checks ``project-checks-7``.
+and the project's checks ``project-checks-7``. ``top-signoff-13`` failed
+``levels`` because ``lane-signoff-9`` had been written to another folder;
+the lane's run in its default folder (``lane-signoff-10``) and the top's
+after it (``top-signoff-14``, SIGNOFF OPEN on mutants only) followed in
+the session after.

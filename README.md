@@ -15,30 +15,28 @@ partitions `cqe_lane`.
 in a column on the west edge, under the band of the top's logic along the
 north edge, with the 40 x 40 um keep-out a third of the way in.*
 
-**Status: the lane is signed off. The top is laid out again with the
-AXI4-Lite mend (`top-eco-10`) and every project check passes on it, but
-its sign-off `top-signoff-13` ended in SIGNOFF FAIL on `levels`, with
-`mutants` open, so the block is not signed off.** `levels` failed because
-the lane's sign-off of this build (`lane-signoff-9`) was written to a
-folder of its own (`--out`), so the top's run found no run that had judged
-the lane's GDS; for the same reason it counted the lanes' power only from
-Liberty, so its power (13.1 mW) and static drop figures leave the lanes
-out and were not recorded in `runs/signoff.csv`. Its other 27 checks
-passed, DRC, LVS, the gate-level bench and timing among them. The next
-step is the lane's sign-off in its own default folder, then the top's
-again. This build mends three faults of release 1.0's
-AXI4-Lite side under core reset: a START or BIST taken just before a
-core reset ran after it, a core reset dropped the AXI4-Lite readies
-between `axil_clk` edges, and one STATUS read at the end of BIST showed
-BIST_BUSY 0 with BIST_DONE 0 (rows A1 to A3 of `doc/design_review.rst`,
-run `axil-reset-1`). The lane's RTL did not change. Both levels were built
+**Status: the lane is signed off (SIGNOFF PASS, `lane-signoff-10`). The
+top is laid out again with the AXI4-Lite mend (`top-eco-10`); its sign-off
+`top-signoff-14` ends in SIGNOFF OPEN: 28 checks pass, `levels` among
+them, and `mutants` is open on a `tool:` row, so the block is not signed
+off.** This build mends three faults of release 1.0's AXI4-Lite side
+under core reset: a START or BIST taken just before a core reset ran
+after it, a core reset dropped the AXI4-Lite readies between `axil_clk`
+edges, and one STATUS read at the end of BIST showed BIST_BUSY 0 with
+BIST_DONE 0 (rows A1 to A3 of `doc/design_review.rst`, run
+`axil-reset-1`). The lane's RTL did not change. Both levels were built
 again with the flow of release 1.0 (`axil-build-1`), the top laid out anew
 (`top-eco-10`), and both run through sign-off and checked on the results:
 
-- `signoff run signoff/cqe_lane.toml --record`: SIGNOFF PASS, 28 checks
-  (`lane-signoff-9`, figures equal to release 1.0's `lane-signoff-8`).
-- `signoff run signoff/cqe.toml --record`: SIGNOFF FAIL, 27 checks pass,
-  `levels` fails and `mutants` is open (`top-signoff-13`, above).
+- `signoff run signoff/cqe_lane.toml -j 8 --record`: SIGNOFF PASS, 28
+  checks (`lane-signoff-10`, in the default folder `build/signoff/cqe_lane`;
+  figures equal to release 1.0's `lane-signoff-8`).
+- `signoff run signoff/cqe.toml -j 8 --record`: SIGNOFF OPEN, 28 checks
+  pass and `mutants` is open (`top-signoff-14`). The first run on this
+  top, `top-signoff-13`, failed `levels`, because the lane's first run
+  (`lane-signoff-9`) had been written to another folder with `--out`, so
+  the top's run found no lane run that had judged the lane's GDS and
+  counted the lanes' power from Liberty alone.
 - The project's ten checks pass (`project-checks-7`): flat timing in both
   modes at SS and FF with the edge slew check, both scan shifts, the
   memory BIST with three planted faults, the four-state reset simulation,
@@ -46,16 +44,13 @@ again with the flow of release 1.0 (`axil-build-1`), the top laid out anew
 - The hand-off views with their manifest (`handoff-8`) and the clocking
   note's figures (`clock-figures-6`) were made from the same databases.
 
-These steps ran as separate commands, not as one `make signoff`: the lane's
-sign-off ran on the lane's databases before the top was routed, and the
-top's sign-off, the project's checks and the hand-off ran side by side
-after it. Rows of the table below that name `top-signoff-12` are release
-1.0's top and were not measured again on this top, and
-`doc/integration.rst` and `doc/spec.rst` still give release 1.0's top
-(`top-eco-9`, `top-signoff-12`); the clocking note gives this top's. `signoff run --release` was not run at either
-level on this build; it allows no open row, and `mutants` is open at the
-top. Release 1.0 is commit `f8a8709` (its top is built by make at
-`c9c9a17`).
+These steps ran as separate commands, not as one `make signoff`: the
+project's checks, the hand-off and the clock figures ran beside
+`top-signoff-13`, on the same databases as `top-signoff-14`, and the two
+levels' final sign-off runs ran one after the other. `signoff run
+--release` was not run at either level on this build; it allows no open
+row, and `mutants` is open at the top. Release 1.0 is commit `f8a8709`
+(its top is built by make at `c9c9a17`).
 
 Open row (`signoff/pending`):
 
@@ -108,8 +103,11 @@ Known weaknesses, found by the runs and probes named:
   as long in `axil-build-1` and `top-eco-10` as in `release-build-2` at
   the same thread count (eco1b's reroute 2 h 14 min against 58.9 min), as
   did the lane's ECO route; the cause was not found.
-- Thin margins remain at the `core_clk` port registers: `lane_rst_n[4]` is
-  39.3 ps after their mean against 47.05 ps (`top-signoff-12`).
+- Thin margins remain at the `core_clk` port registers: the dealer's
+  `deal_data[139]` register of stage 3 is 38.7 ps after their mean at SS
+  against 47.05 ps (`top-signoff-14`; release 1.0's `lane_rst_n[4]` 39.3
+  ps, `top-signoff-12`). Setup at SS is +11.7 ps, hold at FF +6.2 ps and
+  the worst slew 314.9 ps against 320 ps (`top-signoff-14`).
 - Near copies of code (`duplicates` lists 257 pairs of places, most of
   them in the bench and in the three SRAM fault models): the port register
   search in `flow/cqe/cts_post.tcl`, `flow/cqe/eco.tcl` and
@@ -125,18 +123,18 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-12` bench, run `workload` |
-| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +15.9 ps | `lane-signoff-8`, `top-signoff-12` |
-| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +5.1 ps at FF | `lane-signoff-8`, `top-signoff-12` |
-| slew at every pin | at most 0.32 ns | lane worst 291.8 ps; top worst 302.6 ps; the nets across the lanes' edges worst 308.9 ps | `lane-signoff-8`, `top-signoff-12`, `flat-timing-11` |
-| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-8` |
-| top cells | 72,000 (36,000 planned) | 35,971 synthesized, 50,303 placed | `top-signoff-12` |
+| sustained rate at 16 terms | at most 34.0 lane cycles a row | 34.000 | `top-signoff-14` bench, run `workload` |
+| core clock, setup at SS with 5% OCV | 941 ps, slack at least 0 | lane +35.1 ps; top +11.7 ps | `lane-signoff-10`, `top-signoff-14` |
+| hold at SS and FF | slack at least 0 | lane +4.8 ps at FF; top +6.2 ps at FF | `lane-signoff-10`, `top-signoff-14` |
+| slew at every pin | at most 0.32 ns | lane worst 291.8 ps; top worst 314.9 ps; the nets across the lanes' edges worst 291.4 ps | `lane-signoff-10`, `top-signoff-14`, `flat-timing-12` |
+| lane cells | 172,000 (86,000 planned) | 85,664 synthesized, 96,514 placed | `lane-signoff-10` |
+| top cells | 72,000 (36,000 planned) | 36,082 synthesized, 47,210 placed | `top-signoff-14`, `project-checks-7` |
 | lane count | 6 to 8, nearest 248,000 cells in all | 6 | `lane-gpl-2` |
-| lane utilization | 54% | 53.5% routed | `lane-signoff-9`, `project-checks-7` |
-| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-8`, `top-signoff-12` |
+| lane utilization | 54% | 53.5% routed | `lane-signoff-10`, `project-checks-7` |
+| die area | lane 31,400 um2, top 250,000 um2 | lane 31,368 um2, top 249,823 um2 (632.0 x 395.3 um, 1.599:1) | `lane-signoff-10`, `top-signoff-14` |
 | channels between lanes | at most 12 um | 12 um | `top-gpl-2` |
 | SLVT share | at most 25% of cells | lane 1.8%, top 1.6% | `project-checks-7` |
-| static IR drop | lane 0.4%, top 2.0% | lane 0.342% (VSS); top 1.044% VDD and 0.865% VSS with the lanes' power | `lane-signoff-8`, `top-signoff-12` |
+| static IR drop | lane 0.4%, top 2.0% | lane 0.342% (VSS); top 1.043% VDD and 0.864% VSS with the lanes' power | `lane-signoff-10`, `top-signoff-14` |
 | IR at 1.25 times full load, both levels | 3% per rail | 1.648% VDD, 1.560% VSS (top at its worst lane plus that lane's own; an estimate) | `power-report-8` |
 | power on the workload (typical) | | 238.6 mW, of which 25.8 mW is SRAM at the specification's figures (an estimate) | `power-report-8` |
 | idle power | at most 15% of full load | 0.9% of 212.7 mW | `power-ratio-9` |
@@ -145,13 +143,13 @@ the lane count and the channel width were fixed at `lane-gpl-2` and
 | four-state reset of the routed netlists | no control output unknown | 0 violations in 1,730 cycles | `project-checks-7` |
 | scan chains | every chain intact | lane 4, top 28 with the lanes' | `project-checks-7` |
 | memory BIST on the routed netlists | every memory passes; a planted fault is reported at its lane and memory | passes in 2,584 core cycles; three planted faults reported | `project-checks-7` |
-| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-8`, `top-signoff-12` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-8`, `top-signoff-12` |
-| clock-pin slew | at most 60 ps | lane passes; top 43.8 ps at TT | `lane-signoff-8`, `top-signoff-12` |
-| port register skew at SS | 5% of the period | top `core_clk` 39.3 ps (47.05), `axil_clk` 29.3 ps (94.1) | `top-signoff-12` |
+| coverage | 90% of lines and branches | lane 99.7% and 99.7%; top 99.3% and 98.8% | `lane-signoff-10`, `top-signoff-14` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 16 of 20; top 24 of 30 (open) and 20 of 20 | `lane-signoff-10`, `top-signoff-14` |
+| clock-pin slew | at most 60 ps | lane passes; top 34.2 ps at TT | `lane-signoff-10`, `top-signoff-14` |
+| port register skew at SS | 5% of the period | top `core_clk` 38.7 ps (47.05), `axil_clk` 34.6 ps (94.1) | `top-signoff-14` |
 
-As built, the block holds 629,387 standard cells besides fill, tap and decap
-cells: six lanes of 96,514 and 50,303 in the top, with 24 SRAM macros
+As built, the block holds 626,294 standard cells besides fill, tap and decap
+cells: six lanes of 96,514 and 47,210 in the top, with 24 SRAM macros
 (four in each lane). `LANES` is 6, the least that the plan allows: the
 plan asks for the count from 6 to 8 that comes nearest 248,000 cells in
 all, and at the first synthesis every count was above it (see
@@ -215,7 +213,12 @@ hours (`release-build-2`, `release-signoff-1`): `make lane-final` 4 h
 hour each at 12 threads, 16.6 GB at most), and the sign-off steps of
 `make signoff` 112 minutes, most of it the top's DRC (66 minutes). The
 lane's detailed route peaks at 29.5 GB, so the two levels' routes should
-not run side by side.
+not run side by side. In `axil-build-1` the top's detailed route and ECO
+reroutes took about twice as long (see the known weaknesses), and the
+final sign-off runs, one after the other at 8 threads, took 80 minutes for
+the lane (`lane-signoff-10`) and two and a half hours for the top
+(`top-signoff-14`), which is the length of its DRC (9,025 s) on this
+machine.
 Note that the floorplan stage's stamp includes `1_synth.sdc`, and
 `write_sdc` does not always write its derate lines in the same order, so
 a rerun of synthesis can rebuild a level whose netlist did not change.
