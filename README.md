@@ -59,7 +59,8 @@ Open row (`signoff/pending`):
   through `port_valid`); the command's own rule for power-saving enables
   would set them aside, but its proofs run under fixed CPU limits at every
   `patience` setting and end undecided (`mut-top-4` to `mut-top-6`, tried
-  again in `mut-top-9`). The other four change nothing that the ports can
+  again in `mut-top-9` and in `top-signoff-14`, with the same six
+  survivors). The other four change nothing that the ports can
   see in any legal run (`mut-top-2`), and the bench may not reach inside
   the design.
 
