@@ -82,17 +82,17 @@ top-cts-24,2026-12-27,top,global route (stopped),-10.5,,-131.3,,,46316,,f80884c:
 top-eco-4,2026-12-27,top,ECO repair with reroute and Vt swaps,13.3,,0.5,,0,,,top-route-5 with eco1 (71 leaf buffers; 79 slew and 824 hold buffers; full reroute at 12 threads in 63 min to no marker) and eco2 (8 Vt swaps: hold; setup -3.8 to +13.3 ps; slew); func SS setup +13.3 ps and FF hold +0.5 ps; one pin over 0.32 ns slew at SS
 clock-figures-1,2026-12-27,top,clock figures (timing sessions),,,,,,,,make clock-figures on top-eco-4: 0 of 8126 clock pins over 60 ps at TT (worst 35.1 ps); core_clk insertion at SS 562.8 to 798.0 ps
 top-signoff-8,2026-12-27,top,whole sign-off (recorded),13.3,,0.5,,0,49438,6999.6,SIGNOFF FAIL on top-eco-4: 24 pass; ir VSS 2.87% (first band row's lower rail barely tied to the grid) and levels (lane run older than axil_regs.sv) fail; rtl mutants electrical open; clocks pass (35.1 ps TT slew)
-lane-signoff-6,2026-12-27,cqe_lane,whole sign-off (recorded),,,,,,,,SIGNOFF PASS (28 checks) on lane-eco-4, repeated because lane-signoff-5 predates a change to rtl/top/axil_regs.sv that the lane run reads; the top's levels check then passes (partial run)
+lane-signoff-6,2026-12-27,cqe_lane,whole sign-off (recorded),,,,,,,,"SIGNOFF PASS (28 checks) on lane-eco-4, repeated because lane-signoff-5 predates a change to rtl/top/axil_regs.sv that the lane run reads; the top's levels check then passes (partial run)"
 project-checks-2,2026-12-27,top with lanes,project checks on the delivered databases,,,,,,,,make project-checks on top-eco-4 and lane-eco-4: all pass but flat_timing (FF hold -2.1 ps on 8 lane 5 inputs)
 flat-timing-6,2026-12-27,top with lanes,flat timing (routed),1.7,,-2.1,,,,,top-eco-4 with six lanes of lane-eco-4: SS passes in both modes; FF hold -2.1 ps on 8 lane 5 deal_data_in endpoints
 handoff-3,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-4 and lane-eco-4: every view present and checked; manifest in build/handoff
 power-ratio-4,2026-12-27,top with lanes,power ratios (routed),,,,,,,,idle 0.9% and partial 34.4% of 213.1 mW standard-cell power at TT; top-eco-4 and lane-eco-4 with their SPEF
 power-report-3,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workload 239.0 mW (213.1 cells 25.8 SRAM estimate); combined drop at 1.25x VDD 1.65% VSS 1.56% against 3%; the top's own worst VSS node 2.91% (workload) and 2.69% (idle) on the first band row's rail; top-eco-4 with lane-eco-4
 mut-top-3,2026-12-27,top,mutants,,,,,,,,24 of 30 at patience 200 (scratch configuration); each proof still runs under prlimit --cpu=20 and the two gate-enable proofs end undecided with empty logs
-top-route-6,2026-12-27,top,detailed route and extraction,-3.7,,-13.7,0,0,48834,,a07ee64..e828dc9: first band row on the grid, detour guard (2 AXI4-Lite buffers moved), 22% route reserve; DRT 55.4 min to no marker; before ECO: SS setup -3.7 ps (6 endpoints), FF hold -13.7 ps (6), 136 slew pins at SS; partial sign-off: rtl passes, ir VDD 1.04% VSS 0.86%
+top-route-6,2026-12-27,top,detailed route and extraction,-3.7,,-13.7,0,0,48834,,"a07ee64..e828dc9: first band row on the grid, detour guard (2 AXI4-Lite buffers moved), 22% route reserve; DRT 55.4 min to no marker; before ECO: SS setup -3.7 ps (6 endpoints), FF hold -13.7 ps (6), 136 slew pins at SS; partial sign-off: rtl passes, ir VDD 1.04% VSS 0.86%"
 top-eco-5,2026-12-27,top,ECO repair with reroute and Vt swaps,19.9,,3.4,,0,49458,,top-route-6 with eco1 (7 leaf buffers; 67 slew and 516 hold buffers; full reroute at 12 threads in 50.6 min to no marker) and eco2 (1 hold and 8 slew Vt swaps); flow extraction: SS setup +19.9 ps and FF hold +3.4 ps; three pins over 0.32 ns slew at SS
 handoff-4,2026-12-27,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-5 and lane-eco-4: 18 views and the pin map pass; a first start without -o began rebuilding the lane's floorplan and placement in the cache (stamps with another work path) and was stopped at the lane's tree step; the lane's final databases and views were not touched
-clock-figures-2,2026-12-27,top,clock figures,,,,,,,,make clock-figures on top-eco-5: core_clk SS insertion 584.3 to 831.0 ps (mean 656.9); port registers core -39.3/+84.0 ps and axil -45.7/+153.4 ps about their means at SS; clock-pin slew 56.1 ps at TT, 0 of 8123 over 60 ps
+clock-figures-2,2026-12-27,top,clock figures,,,,,,,,"make clock-figures on top-eco-5: core_clk SS insertion 584.3 to 831.0 ps (mean 656.9); port registers core -39.3/+84.0 ps and axil -45.7/+153.4 ps about their means at SS; clock-pin slew 56.1 ps at TT, 0 of 8123 over 60 ps"
 flat-timing-7,2026-12-27,top with lanes,flat timing,19.9,,3.4,,,,,top-eco-5 with six copies of lane-eco-4: func SS setup +19.9 ps hold +10.4 ps; func FF hold +3.4 ps; shift passes; PASS
 project-checks-3,2026-12-27,top with lanes,project checks,,,,,,,,make project-checks in three groups on top-eco-5 and lane-eco-4: all ten pass (BIST with three planted faults; reset 0 violations; scan shift both levels; SLVT 1.0% top and 1.8% lane; outline; flat timing; power ratios; power report)
 bist-gate-4,2026-12-27,top with lanes,memory BIST (gate level),,,,,,,,PASS on top-eco-5: clean run 2584 core cycles BIST_RESULT 0; three planted faults reported at their lane and memory
@@ -101,7 +101,7 @@ power-report-4,2026-12-27,top with lanes,power and IR of three runs,,,,,,,,workl
 top-signoff-9,2026-12-27,top,whole sign-off (recorded),19.9,,3.4,,0,49458,6996.2,SIGNOFF FAIL on top-eco-5: 26 pass incl. slack ir (VDD 1.04% VSS 0.86%) rtl equiv gatesim lvs drc levels; clocks fails on port skew (8 late port registers); electrical (3 slew pins) and mutants (tool:) open; a first start was OOM-killed and does not count
 ci-8,2026-12-27,both,CI from a clean clone,,,,,,,,.ci/run at 9730379 with an empty HOME beside the top's sign-off: 7 passed 0 failed in about 20 minutes
 top-eco-6,2026-12-28,top,ECO repair with reroute and Vt swaps,15.4,,1.1,,0,49753,,top-route-6 with eco1 (ports edit: 3 clock pins moved up their branch incl. the W slice's repeater onto the axil root net and 89 delay buffers; 68 long-wire repeaters; 8 leaf buffers; 16 slew and 738 hold buffers; full reroute at 12 threads in 48.2 min to no marker) and eco2 (3 slew Vt swaps); flow extraction: port registers -22.8/+21.4 ps core and -24.8/+35.6 ps axil about their means at SS; no pin over 0.32 ns
-clock-figures-3,2026-12-28,top,clock figures,,,,,,,,make clock-figures on top-eco-6: port registers core -22.8/+21.4 ps and axil -24.8/+35.6 ps about their means at SS; clock-pin slew 40.9 ps at TT, 0 of 8123 over 60 ps
+clock-figures-3,2026-12-28,top,clock figures,,,,,,,,"make clock-figures on top-eco-6: port registers core -22.8/+21.4 ps and axil -24.8/+35.6 ps about their means at SS; clock-pin slew 40.9 ps at TT, 0 of 8123 over 60 ps"
 handoff-5,2026-12-28,top with lanes,hand-off views,,,,,,,,make handoff (with -o on the two abstracts) on top-eco-6 and lane-eco-4: 18 views and the pin map pass
 top-signoff-10,2026-12-28,top,whole sign-off (recorded),15.4,,1.1,,0,49753,7025.1,SIGNOFF OPEN on top-eco-6: 28 pass incl. clocks (port skew 43.1 ps core against 47.05) electrical (worst slew 319.7 ps against 320) slack ir (VDD 1.04% VSS 0.86%) rtl equiv gatesim lvs drc levels; open: mutants (tool: row)
 flat-timing-8,2026-12-28,top with lanes,flat timing,15.4,,1.1,,,,,top-eco-6 with six copies of lane-eco-4: func SS setup +15.4 ps hold +10.4 ps; func FF hold +1.1 ps; shift SS setup +237.2 ps and FF hold +1.1 ps; PASS
@@ -146,7 +146,7 @@ ci-13,2026-12-28,both,CI from a clean clone,,,,,,,,.ci/run at 53a8d62 with an em
 axil-reset-1,2026-12-30,top,RTL bench and four-state reset,,,,,,,,AXI4-Lite side under core reset (0585c7f 0f37a1c): new bench fails on c9c9a17's RTL (bist: BIST_BUSY 0 with BIST_DONE 0 at 1291 axil cycles; resets: outputs moved 0.943 ns after an axil edge) and passes 17 of 17 on 0f37a1c (bench-3); reset_xcheck passes 0 violations in 1730 cycles; top not laid out with the mend
 mut-top-8,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --only coverage mutants -j 2 on 0f37a1c (AXI4-Lite core reset mend): coverage passes; mutants 24 of 30 with the same six survivors (1 11 13 16 25 27) and one proved equivalent; pdr proofs again under prlimit --cpu=107 and --cpu=20; 34 min
 mut-top-9,2026-12-30,top,coverage and mutants on the RTL,,,,,,,,signoff 1.6d --only coverage mutants -j 2 on 4816749 with the tool: row tried again: coverage passes; mutants 24 of 30 with the same six survivors (1 11 13 16 25 27) and one proved equivalent; pdr proofs again under prlimit --cpu=107 and --cpu=20; 37 min
-axil-build-1,2026-12-30,both,lane-final and top-final for the AXI4-Lite mend,,,,,,,,lane repeated lane-eco-4 exactly (ECO table line for line); lane-signoff-9 SIGNOFF PASS 28 checks with lane-signoff-8's figures; top routed globally with no overflow at WNS +0.3 ps; gatesim-top-1: 12 synthesized-netlist runs pass, final netlist not yet built
+axil-build-1,2026-12-30,both,lane-final and top-final for the AXI4-Lite mend,,,,,,,,"lane repeated lane-eco-4 exactly (ECO table line for line); lane-signoff-9 SIGNOFF PASS 28 checks with lane-signoff-8's figures; top routed globally with no overflow at WNS +0.3 ps; gatesim-top-1: 12 synthesized-netlist runs pass, final netlist not yet built"
 lane-signoff-9,2026-12-30,cqe_lane,whole sign-off (recorded),35.1,,4.8,,0,96514,,signoff run signoff/cqe_lane.toml -j 4 --record on axil-build-1's lane (repeats lane-eco-4): SIGNOFF PASS 28 passed; figures equal lane-signoff-8 so signoff.csv unchanged; 97 min
 gatesim-top-1,2026-12-30,top,synthesized netlist bench,,,,,,,,signoff run signoff/cqe.toml --only gatesim on axil-build-1's top synthesis: 12 synthesized-netlist runs pass from the four starting states incl. resets; the final-netlist item errs (no final netlist yet) so the check is not passed
 top-eco-10,2026-12-30,top,ECO repair with two reroutes and Vt swaps (AXI4-Lite mend),11.7,,7.1,,0,,,axil-build-1's top: detailed route 2 h 07 min to no marker; eco1 at 290 ps (192 repeaters 112 on lane pins; 660 hold buffers; reroute 1 h 50 min to no marker); eco1b at 250 ps (185 repeaters 66 on lane pins; 100 hold buffers; reroute 2 h 14 min to no marker); eco2 no timing swap and 3 slew swaps (worst after 314.9 ps); flow extraction SS setup +11.69 ps FF hold +7.05 ps; views at 20:33
